@@ -1,0 +1,993 @@
+Tavua-HHD specification
+=======================
+
+Tavua-HHD finds two-dimensional hierarchical heavy hitters in the header stream
+of a DDoS-scrubbing ASIC. Every core clock cycle it can take one IPv4 header
+(source, destination and length) from the parser. It adds the length to
+count-min counters at 24 prefix-pair nodes, and at the end of each window it
+reports up to 16 heavy prefix pairs with their discounted byte counts to the
+mitigation engine. There is no backpressure on the header input, so the block
+sustains one header per cycle: 960 Mpps in revision A0 and 1.0 Gpps in B0.
+
+The block is built in ASAP7 as a top level, ``hhd_top``, with six placements of
+one hardened partition, ``hhd_slice``. Revision A0 is closed at 960 MHz. B0 is a
+timing ECO on the routed A0 database that reaches 1.0 GHz with the same logic.
+
+Ports, registers and the order of requests that meet on one resource are
+specified in Tavua-HHD interface. Here we give the behaviour behind them, the
+floorplan and the clocking.
+
+Names
+-----
+
+The following names are fixed, because the sign-off limits and the constraints
+use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``hhd_top``
+     - AXI block and header input at the west end, reporter at the east end
+   * - Partition
+     - ``hhd_slice``
+     - one master, placed as ``u_slice_0`` (west) to ``u_slice_5`` (east)
+   * - Core clock
+     - ``clk``
+     - 1041.6 ps in A0, 1000 ps in B0
+   * - AXI clock
+     - ``aclk``
+     - twice the core period, from the same source, rising on every other
+       ``clk`` rising edge
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` runs both clocks at 10 ns with ``scan_en`` high
+   * - Core reset
+     - ``rst_n``
+     - active low, synchronous to ``clk``
+   * - AXI reset
+     - ``aresetn``
+     - active low, synchronous to ``aclk``
+
+No clock is asynchronous to another, so the design has no synchronizers. Every
+register has a synchronous reset, because the ASAP7 scan flops have no
+asynchronous one. The slice sees only ``clk``.
+
+Lattice
+-------
+
+Prefix levels are coded 0 to 4 for /0, /8, /16, /24 and /32. A node is a level
+pair (s, d) of a source level and a destination level. The key of a header at a
+node is its source masked to s and its destination masked to d, taken as one
+64-bit value with the source in bits 63:32.
+
+The 24 non-root nodes are numbered in walk order, most specific first: by
+descending s + d, then by descending s. Node i is placed in slice i div 4 as
+local node i mod 4. The root (0, 0) is node 24 and is a single counter at the
+west end of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 10 25 25
+
+   * - Node
+     - Slice
+     - Local
+     - s
+     - d
+     - Source prefix
+     - Destination prefix
+   * - 0
+     - 0
+     - 0
+     - 4
+     - 4
+     - /32
+     - /32
+   * - 1
+     - 0
+     - 1
+     - 4
+     - 3
+     - /32
+     - /24
+   * - 2
+     - 0
+     - 2
+     - 3
+     - 4
+     - /24
+     - /32
+   * - 3
+     - 0
+     - 3
+     - 4
+     - 2
+     - /32
+     - /16
+   * - 4
+     - 1
+     - 0
+     - 3
+     - 3
+     - /24
+     - /24
+   * - 5
+     - 1
+     - 1
+     - 2
+     - 4
+     - /16
+     - /32
+   * - 6
+     - 1
+     - 2
+     - 4
+     - 1
+     - /32
+     - /8
+   * - 7
+     - 1
+     - 3
+     - 3
+     - 2
+     - /24
+     - /16
+   * - 8
+     - 2
+     - 0
+     - 2
+     - 3
+     - /16
+     - /24
+   * - 9
+     - 2
+     - 1
+     - 1
+     - 4
+     - /8
+     - /32
+   * - 10
+     - 2
+     - 2
+     - 4
+     - 0
+     - /32
+     - /0
+   * - 11
+     - 2
+     - 3
+     - 3
+     - 1
+     - /24
+     - /8
+   * - 12
+     - 3
+     - 0
+     - 2
+     - 2
+     - /16
+     - /16
+   * - 13
+     - 3
+     - 1
+     - 1
+     - 3
+     - /8
+     - /24
+   * - 14
+     - 3
+     - 2
+     - 0
+     - 4
+     - /0
+     - /32
+   * - 15
+     - 3
+     - 3
+     - 3
+     - 0
+     - /24
+     - /0
+   * - 16
+     - 4
+     - 0
+     - 2
+     - 1
+     - /16
+     - /8
+   * - 17
+     - 4
+     - 1
+     - 1
+     - 2
+     - /8
+     - /16
+   * - 18
+     - 4
+     - 2
+     - 0
+     - 3
+     - /0
+     - /24
+   * - 19
+     - 4
+     - 3
+     - 2
+     - 0
+     - /16
+     - /0
+   * - 20
+     - 5
+     - 0
+     - 1
+     - 1
+     - /8
+     - /8
+   * - 21
+     - 5
+     - 1
+     - 0
+     - 2
+     - /0
+     - /16
+   * - 22
+     - 5
+     - 2
+     - 1
+     - 0
+     - /8
+     - /0
+   * - 23
+     - 5
+     - 3
+     - 0
+     - 1
+     - /0
+     - /8
+   * - 24
+     - west end
+     - 
+     - 0
+     - 0
+     - /0
+     - /0
+
+The node table, the prefix masks, the hash and every constant named here are
+defined once in the package ``hhd_pkg``. A slice learns its position from the
+3-bit ``slice_id`` input, which the top ties to 0 to 5. The slice captures
+``slice_id`` in flops while its reset is asserted and decodes its nodes from
+those flops, so one master serves all six places without a parameter and the
+tie inputs are kept off the hash path.
+
+Counting
+--------
+
+Each node keeps ``ROWS`` count-min rows. ``ROWS`` is 2, a package constant. A
+row of a node is a lane with two counter RAMs, bank A and bank B, so a slice
+holds 16 counter RAMs and one candidate RAM, and the block 102 macros. Another
+row count would change the macro count, the floorplan and the outline, and is
+not part of this specification.
+
+A counter RAM (``hhd_counter_ram`` around ``fakeregfile_128x64``) has 128 words
+of two 32-bit counters. Half 0 is bits 31:0 and half 1 is bits 63:32. Writes
+go through the bit mask, so one counter changes and its neighbour keeps its
+value.
+
+Row r hashes a key with its own 64-bit seed::
+
+   x     = key ^ seed[r]
+   y     = x ^ (~rotl(x, 1) & rotl(x, 2))
+   index = y[63:56] ^ y[55:48] ^ ... ^ y[7:0]
+
+Index bit 7 selects the half, and bits 6:0 are the word address. The chi step
+makes the index nonlinear in the key for a fixed seed. A plain XOR of key and
+seed followed by a linear fold would only permute the outputs.
+
+The bank that counts is the window parity carried with the header. Every bank
+keeps its own copy of the seeds and thresholds, loaded when the bank becomes
+active. Headers therefore hash with the active bank's seeds, and the walk of a
+window re-reads its counters with the seeds that the window was counted with.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge at which the top's input register captures a
+header (edge 0). For slice k:
+
+#. Edge k + 1. The slice's header register captures ``hdr_in_*``. The same
+   register drives ``hdr_out_*``, so a header moves one slice per cycle.
+#. Edge k + 1 to k + 2. Every node masks the pair and every lane hashes the key
+   into an index. The index drives the active bank's read address directly, and
+   a flop keeps a copy.
+#. Edge k + 2. The RAM samples the address. Read data follows 218 ps later
+   (240 ps with the 10% derate that the typical-only model needs).
+#. Edge k + 2 to k + 3. The lane selects the bank, forwards the previous
+   packet's written word if it hit the same bank and word, selects the half,
+   adds the length and drives the write port with the mask of that half.
+#. Edge k + 3. The counter is written. Slice 5 writes at edge 8, one cycle
+   inside the nine cycles that keep window boundaries aligned with the
+   neighbouring flow meter.
+
+The add saturates at 2^32 - 1. A header with ``hdr_valid`` low changes no
+counter.
+
+The forward register holds each written word whole, both the new half and the
+other half as it was read. A packet one cycle behind that hits the same bank
+and word takes the forward whichever half it adds to, because its RAM read is
+sampled on the edge of the earlier write. Bank is part of the compare, because
+two packets one cycle apart can belong to different windows. A packet two or
+more cycles behind reads the RAM after the write and needs no forward. The
+design never uses read data from an edge that also writes the word.
+
+Candidates
+----------
+
+After the add, every node takes the minimum of its rows' new counter values as
+the key's estimate. A key enters the insert queue when its estimate is at or
+above the node's threshold (the active bank's copy) and it is not already a
+candidate of the current window. The key does not need to cross the threshold
+on its own packet, because other keys that share its counters can lift its
+minimum.
+
+Membership is decided by tags in flops, one per entry of the current window,
+holding the entry's counter index in every row (16 bits). A key matches when
+its indices equal a tag in every row. Two keys with equal indices in every row
+have equal estimates and share one entry, which keeps the key that was
+inserted first. The key is also compared with the inserts that are queued or
+on their way into the RAM, and membership is checked again when an entry is
+allocated, so that back-to-back packets of one key create one entry.
+
+The candidate RAM (``hhd_candidate_ram`` around ``fakeram_256x128``) holds
+entries of 128 bits: the masked key pair (64), the estimate at insertion (32)
+and the discounted count (32). The address is the window parity in bit 7, the
+local node in bits 6:5 and the entry in bits 4:0, so every node has 32 entries
+per window. Entries of a region are allocated in order from 0, and a fill count
+per region and node replaces per-entry valid bits. A region is emptied in one
+cycle by clearing its fill counts. The RAM has no write mask, so a field update
+writes the whole entry back from a held copy.
+
+The insert queue has at least four places, so that one packet that qualifies
+at all four nodes loses nothing. The candidate RAM has a single port, and the
+reporter's queries use it first. An insert that finds its node's region full is
+dropped and counted in ``SLICE_s_DROP_FULL``. One that finds the queue full is
+dropped and counted in ``SLICE_s_DROP_QUEUE``. Every insert is counted in
+``SLICE_s_INSERTS``.
+
+Every insert of a window is written to the RAM within DRAIN cycles (24) of the
+slice's last counter write of that window. The reporter's queries leave the
+port free in that time, so the queue depth and the insert pipeline together
+must fit in it.
+
+Windows
+-------
+
+The window timer is at the west end. A window is L cycles long, where L is the
+live value of ``WINDOW_LENGTH``, at least 4096. Window n has parity n mod 2, and
+the parity is carried with every header as ``hdr_*_window``, valid or not. The
+window boundary therefore follows the header stream through the row, and a
+header is counted in the window in which it reached the top's input register.
+
+During window w + 1 the idle bank holds window w. The reporter walks it, and
+then it is cleared, 128 cycles with every lane in parallel, before it counts
+window w + 2.
+
+Configuration written over AXI takes effect at the next window boundary. At the
+edge where a register first sees the new parity, the bank copies (in the
+slices and at the west end) and the live copies (window length at the west end
+and at the reporter) take the pending value held before that edge. A write that
+arrives on the same edge goes into the pending copy only and takes effect one
+boundary later. The configuration and header buses move one slice per cycle in
+step, so every place sees writes and boundaries in the same order.
+
+Headers are discarded at the west input until the window timer starts, and the
+first cycle of window 0 is the first counted cycle. The exact start after a
+core reset is given under Resets.
+
+Report walk
+-----------
+
+The reporter at the east end sees the parity change on slice 5's
+``hdr_out_window`` in cycle T. It waits DRAIN = 24 cycles, so that the last
+writes and inserts of the old window have landed, and then walks the old
+window's bank. If the previous window's records are still streaming, the walk
+waits for them, because a record can't be withdrawn once ``rpt_valid`` is
+asserted.
+
+The walk visits nodes 0 to 23 in order and then the root. For each node it
+reads the entries with READ_ENTRY queries, and may stop at the first entry that
+is not found, because entries are allocated in order. The owning slice answers
+with the key and the estimate re-read from the idle bank, and with the node's
+threshold for that window. For the root, the estimate is the exact root count
+of the window.
+
+Discounted count
+~~~~~~~~~~~~~~~~
+
+A pair q is a descendant of p when q's levels are both at least p's, q is not
+p, and q's key masked to p's levels equals p's key. The heavy set H holds the
+pairs reported so far in this window. For a candidate p:
+
+* G(p) is the set of members of H that are descendants of p with no other
+  member of H between them and p.
+* For two members q1 and q2 of G(p), the greatest lower bound glb(q1, q2) exists
+  when their source prefixes are nested and their destination prefixes are
+  nested. It is the pair of the longer source prefix and the longer destination
+  prefix.
+* The discounted count is the estimate of p, minus the estimate of each member
+  of G(p), plus the estimate of glb(q1, q2) for each unordered pair of members
+  whose lower bound exists and is contained in no third member of G(p).
+
+Without the third-member condition, three overlapping members add one lower
+bound back too often. With h1 at (4,2), h2 at (3,3) and h3 at (2,4) under p at
+(2,2), all sharing one flow, glb(h1, h3) lies inside h2 and is not added.
+
+The estimate of a lower bound is fetched from its node with an ESTIMATE query.
+The sum is signed and at least 40 bits wide. It is clamped to 0 to 2^32 - 1
+before the threshold compare, the write-back and the record, because a
+descendant's estimate can exceed its parent's through count-min noise.
+
+A pair whose discounted count is at or above its node's threshold joins the
+heavy set. The set holds 16 pairs in flops with key, levels, estimate and
+discounted count. A pair that qualifies when the set is full is dropped, takes
+no part in later pairs' G(p), and sets the overflow flag. The discounted count
+is written back to the candidate entry with a WRITE_BACK query. The root is
+treated last, with the same rule.
+
+Deadline and clear
+~~~~~~~~~~~~~~~~~~
+
+The idle bank must be clear before its next window starts, whatever the walk's
+state. The deadline is T + L - CLEAR_LEAD, with CLEAR_LEAD = 192 and L the
+reporter's live window length, which switches at the same boundary T. The
+deadline thus follows the length of the window in which the walk runs, not the
+window being reported.
+
+At the deadline the reporter stops issuing walk queries and sends CLEAR for the
+bank behind the last query. A walk that ends earlier sends CLEAR when it ends.
+A walk that was cut short or never started is an overrun. The reporter sends no
+further query for a bank after its CLEAR.
+
+The lead is checked against the slowest place, slice 0:
+
+* CLEAR is on slice 5's ``qry_in`` by cycle T + L - 191 and enters slice 0's
+  query register at the edge that starts cycle T + L - 185.
+* A slice finishes its 128 clear writes within 136 cycles of receiving CLEAR,
+  so slice 0 is clear by T + L - 49.
+* The first header of window w + 2 is written in slice 0 at the edge that
+  starts cycle T + L - 3, five slices ahead of the reporter's view.
+
+That leaves 46 cycles. A slice starts its clear writes only after the counter
+reads of queries that entered it before the CLEAR, so no walk read meets a
+clear write.
+
+Records
+~~~~~~~
+
+After the walk, the heavy pairs stream out on ``rpt_*`` in the order they
+joined the set, as valid/ready records of key, levels and discounted count.
+``rpt_last`` marks the window's final record, which also carries the empty,
+overflow, overrun and saturated flags. A window whose walk never started is
+owed one final record flagged empty and overrun. Owed records go out in window
+order from a counter that saturates at 255. The record format and flags are
+given in Tavua-HHD interface, section Record stream.
+
+Buses through the row
+---------------------
+
+The top can't route east-west across a slice, because the slices use M1 to M6
+and the top's only other layer, M7, is vertical. Every east-west bus therefore
+passes through the slices with one register per slice, and every slice output
+is driven straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 34 40
+
+   * - Bus
+     - Flow
+     - Slice ports
+     - Carries
+   * - header
+     - east
+     - ``hdr_in_*``, ``hdr_out_*``
+     - valid, source, destination, length, window parity
+   * - reset
+     - east
+     - ``rst_in_n``, ``rst_out_n``
+     - the core reset, one cycle per slice
+   * - configuration
+     - east
+     - ``cfg_in_*``, ``cfg_out_*``
+     - register writes and register reads from the AXI block
+   * - answer
+     - east
+     - ``ans_in_*``, ``ans_out_*``
+     - query answers, and register-read answers on their own channel
+   * - query
+     - west
+     - ``qry_in_*`` (east edge), ``qry_out_*`` (west edge)
+     - reporter queries and clears, and read data on its way to the AXI block
+
+The west end is position -1 on every bus. It drives slice 0's ``hdr_in``,
+``rst_in_n``, ``cfg_in`` and ``ans_in`` and takes slice 0's ``qry_out``. The
+reporter takes slice 5's outputs and drives its ``qry_in``.
+
+Query timing
+~~~~~~~~~~~~
+
+A query that is in its owner's query register during cycle c has its answer in
+the owner's answer register during cycle c + QLAT, with QLAT = 6. The owner of
+the root is the west end. A query driven onto slice 5's ``qry_in`` in cycle t
+for an owner at position k therefore appears on slice 5's ``ans_out`` in cycle
+t + 1 + 2(5 - k) + 6, which is t + 7 for slice 5 and t + 19 for the root. The
+reporter schedules its queries so that no two answers need one slot of the
+answer bus. A slice that holds its own answer while ``ans_in_valid`` is high
+has met a design error, and an assertion fires.
+
+Register reads
+~~~~~~~~~~~~~~
+
+A register outside the AXI block is read round the row. The read leaves on the
+configuration bus with a 4-bit tag. The owning slice puts its answer on its
+read channel (``ans_out_rd_*``) in the cycle in which the read itself appears
+on its ``cfg_out``, so the read and its answer reach the east end together.
+The reporter turns every read into exactly one READ_DATA on the query bus,
+carrying the slice's data, its own register, or an error for an address nobody
+owns. The west end hands it to the AXI block, which drops an answer whose tag
+is not the one it waits for.
+
+Tags are cleared by the core reset only, which also flushes the row, so an
+answer left over from before an AXI reset can never match a later read.
+
+Between the clocks
+~~~~~~~~~~~~~~~~~~
+
+``aclk`` rises on every other ``clk`` rising edge. A ``clk``-domain phase bit
+marks these shared edges. A strobe from the AXI block is acted on by the core
+side only on a shared edge, so one AXI transfer makes exactly one bus request.
+An event from the core side (read data, the end of the sweep, a core reset) is
+held in a ``clk`` register until an ``aclk`` edge has taken it. Both directions
+are timed as ordinary synchronous paths.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears all core state. The sequence is:
+
+#. ``rst_n`` enters the west end's reset register, passes slices 0 to 5 on
+   ``rst_in_n`` and ``rst_out_n`` one cycle each, and reaches the reporter,
+   which registers it once more. The chain is 8 registers long.
+#. When a slice's reset ends, it sweeps both banks of every counter RAM
+   (128 cycles) and empties its candidate table.
+#. The west end knows when the last sweep has ended. The core side then asks
+   for a reload, and the AXI block re-sends every configuration register over
+   the configuration bus as live writes, which load the pending, bank and live
+   copies at once.
+#. The west end waits until the last live write has passed slice 5, and starts
+   the window timer at a fixed point, 256 cycles after the reset ends.
+
+A "reload needed" level on the core side is set by the core reset and cleared
+when the last live write has been issued. Whenever the AXI block leaves its own
+reset with the level set, it starts the whole reload again. An AXI reset that
+overlaps the end of the sweep or the reload can therefore delay counting but
+never stop it.
+
+The start is fixed so that the testbench and the reference model agree on the
+first counted header. If ``rst_n`` is first sampled high at edge E0, and
+``aresetn`` has been high for at least 4 ``aclk`` cycles before E0, the header
+sampled at the top's ports at edge E0 + 256 + c (c at least 0) is counted in
+window c div L. Headers sampled earlier are discarded. The budget behind
+START = 256 is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - reset reaches slice 5 and its sweep ends
+     - 6 + 128
+   * - sweep end taken at an ``aclk`` edge
+     - up to 2
+   * - 30 live writes, one per ``aclk`` cycle
+     - 60
+   * - last write passes slice 5
+     - 7
+   * - total
+     - about 203
+
+START leaves about 50 cycles in hand, and the west end waits for it even when
+sweep and reload finish earlier. If ``aresetn`` is asserted during the reload,
+the start moves to the first edge after the restarted reload's last write has
+passed slice 5, which ``STATUS`` bit 3 shows.
+
+A remote read outstanding when a core reset starts is answered at once with
+SLVERR. ``rpt_valid`` stays low during a core reset, and the owed-record count
+is cleared by it.
+
+AXI reset
+~~~~~~~~~
+
+An AXI reset alone returns the register file to its defaults and clears the
+AXI block's transfer state. After it, the AXI block sends the defaults to the
+core as ordinary writes, which take effect at the next window boundary. The
+core keeps counting and reporting, and its counters and read tags keep their
+values.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - A westward query meets the reset front head on and can jump a
+       one-cycle reset. With 16 cycles the 8-register chain holds every core
+       unit in reset together for 9 cycles, so nothing on any bus survives,
+       and the AXI block sees the reset on 8 ``aclk`` edges.
+   * - ``aresetn``
+     - 2 ``aclk`` cycles
+     - The ``clk``-side part of the AXI block samples ``aresetn`` only on
+       shared edges, and sees it on two of them.
+
+Shorter pulses are outside this specification. Both resets may be asserted in
+any order and for any overlap. The AXI port accepts no transfer while either
+reset is asserted, while the sweep or the reload runs, or while the defaults
+after an AXI reset are being sent.
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - counters in every bank, candidate tables, windows, walk, heavy set,
+       record stream, owed records, read tags, all count registers
+     - the AXI register file (re-sent by the reload)
+   * - ``aresetn``
+     - the AXI register file (to its defaults) and the AXI transfer state
+     - every core state, read tags, count registers
+
+Errors and counts
+-----------------
+
+The block drops nothing silently:
+
+* An insert dropped for a full region or a full queue is counted per slice.
+* A walk cut short or never started is counted and flagged overrun.
+* A window whose heavy set overflowed is counted and flagged.
+* A count that rests on a saturated counter is flagged.
+
+Count registers saturate at 2^32 - 1, except ``HEADERS`` and ``WINDOWS``, which
+wrap. In a long window the root saturates after 262,160 maximum-length
+headers.
+
+An AXI access to an unmapped address, a write to a read-only register and a
+write to ``WINDOW_LENGTH`` below 4096 are answered with SLVERR and change
+nothing.
+
+Floorplan
+---------
+
+The outline is long and narrow, about 6:1, because the flow cache and the
+policer sit above and below the block. Headers enter at the west edge and
+records leave at the east edge, so the long dimension is mostly wire, and
+every east-west bus is registered in each slice.
+
+The figures below are estimates from the macro sizes and the cell estimate.
+They are replaced by those of the first synthesis and placement, and the
+outline is fixed at RTL freeze.
+
+Slice
+~~~~~
+
+A slice has four node columns and one candidate column.
+
+* A lane is bank A (mirrored, pins east), about 11 um of lane logic, and bank B
+  (pins west), so it is 8.36 + 11.0 + 8.36 = 27.72 um wide and 33.6 um tall.
+* A node column has its row-0 lane at the north edge, its row-1 lane at the
+  south edge, and its mask, hash and insert logic in a middle band of
+  136.0 - 2 x 33.6 = 68.8 um.
+* Neighbouring columns meet back to back, so every RAM pin faces lane logic.
+* The candidate RAM (84 um tall, taller than the band) stands at the east side
+  with its pins west, facing a 5 um channel that keeps them clear of column 3's
+  bank B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - counter RAMs, 16 x 8.36 x 33.6 um
+     - 4,494 um2
+   * - candidate RAM, 16.72 x 84.0 um
+     - 1,404 um2
+   * - macro area per slice
+     - 5,899 um2
+   * - cells after scan and repair (20,000 cells)
+     - about 3,200 um2
+   * - area at 52% utilization
+     - 17,500 um2
+   * - width, 4 x 27.72 + 5.0 + 16.72 + 1.4
+     - 134.0 um
+   * - height, column 135.2 plus 0.8
+     - 136.0 um
+   * - utilization at 134 x 136 um (18,224 um2)
+     - 49.9%
+   * - cell area left at 52%
+     - 377 um2
+
+The membership tags are the largest open item. They are 128 entries of 16 bits,
+2,048 scan flops of 0.3645 um2, or 747 um2 before their compare logic, about
+twice the room left. Each micron of slice width gives 70.7 um2 of cell room at
+52% and adds six microns to the die, so the flops alone need about 5 um more.
+The first synthesis settles the width.
+
+Buses enter and leave at the same heights on the west and east edges, in the
+middle band, so that neighbouring slices connect straight across the channel.
+Each edge carries 445 bus pins and 8 scan pins. The pins are on M6, which the
+candidate RAM leaves free (its obstructions cover M1 to M4 only), so the
+east-edge pins can sit behind it. At one pin per two M6 tracks (0.128 um), 453
+pins take 58 um of the 68.8 um band. ``clk``, ``scan_en`` and ``slice_id`` enter
+on the south edge.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - west end
+     - 16 um
+   * - six slices
+     - 6 x 134 = 804 um
+   * - five channels between slices
+     - 5 x 8 = 40 um (at most 12)
+   * - east end
+     - 36 um
+   * - length
+     - 896 um, rounded to 900 um
+   * - height, slices 136 + south strip 6 + edge margins 4
+     - 146 um
+   * - aspect ratio
+     - 6.2
+   * - macros in the block
+     - 102, 35,393 um2
+
+The top's own 16,600 cells, about 2,300 um2 at the slices' density, sit mostly
+in the two ends (7,072 um2 between them), with repeaters and feeders in the
+channels and the strip. The strip, about 6 um tall, runs under the slices along
+the south edge and carries the ``clk`` trunk, ``scan_en`` and the ``slice_id``
+ties.
+
+Top pins are on these sides:
+
+* West edge: ``hdr_*``, ``rst_n``, ``scan_en`` and ``scan_in``.
+* East edge: ``rpt_*`` and ``scan_out``.
+* North edge, over the west end: ``aclk``, ``aresetn`` and ``s_axi_*``, 108 pins
+  on M5 and M7 within the first 16 um.
+* South edge, centre: ``clk``.
+
+Slices route on M1 to M6 and the top up to M7.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge. A balanced trunk along the
+strip feeds the six slice ``clk`` pins with matched delay, because the
+slice-to-slice paths see any difference directly, and feeds both ends.
+``aclk`` clocks only the AXI block, and its tree is matched to the ``clk``
+tree's arrival at the west end.
+
+The counter RAMs' clock pins may be fed up to 75 ps ahead of the lane
+registers. That meets the RAMs' 50 ps hold and the 8 ps hold uncertainty
+without a delay chain on every input. The budget for hold buffers is 10% of a
+slice's cells.
+
+Clock gates (``hhd_clock_gate``, with the test enable on ``scan_en``) cover each
+counter bank's RAM clocks and the configuration, heavy-set, queue and
+idle-engine registers. A bank's clocks run only for its own traffic, walk reads
+and clear.
+
+Budgets
+~~~~~~~
+
+The counter add runs from the RAM read through the forward, the add and the
+write. The hash runs from the slice's header register to the RAM's read
+address. Both are fixed to one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term (ps)
+     - A0, 1041.6
+     - B0, 1000
+   * - counter add, RAM read with derate
+     - 240
+     - 240
+   * - counter add, RAM setup
+     - 50
+     - 50
+   * - counter add, uncertainty
+     - 30
+     - 30
+   * - counter add, OCV and skew
+     - 10
+     - 10
+   * - counter add, left for logic and wire
+     - 712
+     - 670
+   * - counter add, margin over 500 of logic and wire
+     - 212
+     - 170
+   * - hash, early RAM clock
+     - 75
+     - 75
+   * - hash, RAM setup, uncertainty, OCV and skew
+     - 90
+     - 90
+   * - hash, left for logic and wire
+     - 877
+     - 835
+   * - hash, margin over 650 expected
+     - 227
+     - 185
+
+Port budgets follow fixed shares of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Share
+     - A0 (ps)
+     - B0 (ps)
+   * - slice output, flop to pin
+     - 40%
+     - 416.6
+     - 400
+   * - channel and skew between slices
+     - 20%
+     - 208.3
+     - 200
+   * - slice input, pin to flop
+     - 40%
+     - 416.6
+     - 400
+   * - header input, outside the block
+     - 40%
+     - 416.6
+     - 400
+   * - header input, port to input register
+     - 60%
+     - 625.0
+     - 600
+   * - report ports, outside the block
+     - 50%
+     - 520.8
+     - 500
+   * - AXI ports, outside the block (``aclk``)
+     - 45%
+     - 937.4
+     - 900
+
+The slice's constraints therefore set 60% of the period (625.0 ps in A0) as
+input and output delay on every bus port.
+
+A0 is closed with LVT and RVT cells and as little SLVT as it needs, aiming
+under 10%. The limit of 35% is then headroom for B0.
+
+Power and IR
+------------
+
+Slices have M5 and M6 straps with pins on M6, and the top joins them with M7
+straps. The static drop limit of 3% per rail is shared between the levels,
+because their drops add: 1% in the slice and 2% in the top. At the typical
+supply of 0.70 V, that is 7 mV and 14 mV.
+
+The RAM figures come from the requirements as a floor and from the macros'
+Liberty, which charges 1.345 pJ on each rising and falling clock edge whatever
+the enables do. A counter RAM with both clocks running every cycle draws
+4 x 1.345 pJ per cycle, 5.16 mW at 960 MHz and 5.38 mW at 1.0 GHz. Sign-off
+takes the Liberty power at the workload's activity and raises no RAM below the
+floor. The figures rest on a typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Per slice, one header per cycle (mW)
+     - Floor
+     - A0
+     - B0
+   * - 8 active counter RAMs
+     - 32
+     - 41.3
+     - 43.0
+   * - 8 idle counter RAMs, clocks gated
+     - 8
+     - 8
+     - 8
+   * - candidate RAM
+     - 3
+     - 3
+     - 3
+   * - total, counting
+     - 43
+     - 52.3
+     - 54.0
+   * - total, during a clear (idle bank at the active floor)
+     - 67
+     - 76.3
+     - 78.0
+
+Without the bank clock gates the idle RAMs would draw the full clock power, and
+a slice's RAMs about 90 mW. The workload for power and IR includes a clear,
+when every bank is busy.
+
+Scan
+----
+
+Each slice has eight chains. At the top, chain i runs from ``scan_in[i]`` on
+the west edge through the west end, slices 0 to 5 and the east end to
+``scan_out[i]`` on the east edge. A lockup latch sits at each slice output and
+at each change of clock. In the RTL ``scan_out`` is tied low and ``scan_in`` is
+unused, and the chains are stitched in the layout flow.
+
+B0 timing ECO
+-------------
+
+B0 raises the clock from 960 MHz to 1.0 GHz, 41.6 ps per cycle, by timing ECO
+rounds on the routed A0 database after netlist freeze. The rules are:
+
+* Only sizing, Vt swaps and data-path buffers are used.
+* The clock tree, flops, macros and scan chains stay as they are.
+* At most 4% of any level's instances are added or moved.
+* Each round is proved equivalent to the frozen netlist and signed off again,
+  and its WNS, TNS and changed instances are recorded.
+* The slice master serves six placements, so its ECO must close in all six
+  contexts.
+* SLVT stays within 35% of cells.
+
+Vt swaps keep the footprint and move nothing, so they come first. The ID
+register keeps its value, because B0 changes no logic.
+
+The figures below are replaced by those of the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Instances (estimate)
+     - 4% allowance
+   * - ``hhd_slice``
+     - 20,000
+     - 800
+   * - ``hhd_top`` own logic
+     - 16,600
+     - 664
