@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements and
+the plan alone, by working concrete cases through it. Every finding held and
+was fixed. R1 to R14 come from the first review and S1 to S5 from the second.
+
+Bench runs are named after their test cases. ``directed``, ``lattice``,
+``seeds``, ``saturate``, ``window_change`` and ``workload`` run against the
+reference model. ``stall``, ``resets`` and ``axi`` are driven by the testbench
+itself and checked by its monitors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three reported pairs under (2,2) share one flow, and adding back all
+       three pairwise lower bounds reports the parent with 200 bytes where
+       100 remain.
+     - serious
+     - A lower bound of two members of G(p) is added back only when no third
+       member contains it.
+     - bench run ``lattice`` (the five-flow case and random small lattices)
+   * - R2
+     - Other keys' packets lift a key's minimum over the threshold, so a rule
+       that needs a crossing on the key's own packet never inserts it.
+     - serious
+     - Insert when the minimum after the add is at or above the threshold and
+       the key is not yet a candidate, decided by tags of counter indices.
+     - bench run ``directed`` (shared counters), recall in ``workload``
+   * - R3
+     - A packet on the other half of a word is read on the edge the previous
+       packet writes it, and a forward on bank, word and half misses it.
+     - serious
+     - Forward on bank and word from a 64-bit register holding the written
+       word whole.
+     - bench run ``directed`` (opposite halves back to back) with RAM models
+       that return X, and the wrapper's assertion
+   * - R4
+     - A child's count-min noise exceeds its parent's estimate, and the
+       parent's remainder wraps to about 2^32.
+     - serious
+     - Signed sum of at least 40 bits, clamped to 0 to 2^32 - 1 before the
+       compare, the write-back and the record.
+     - bench run ``directed`` (child noise above parent), and the bench check
+       that no count exceeds its estimate or the root count
+   * - R5
+     - A seed written in window w takes effect at the boundary, and the walk
+       of w then hashes with the new seed and loses every candidate.
+     - serious
+     - A seed copy per bank, loaded when the bank becomes active, and queries
+       hash with the queried bank's seeds.
+     - bench run ``seeds``
+   * - R6
+     - With ``rpt_ready`` low for several windows, or a window shortened from
+       a long one, the idle bank becomes active again uncleared.
+     - serious
+     - The deadline follows the current window's length, the clear starts at
+       the deadline in every case behind the walk's last query, and a short or
+       missing walk is flagged and counted.
+     - bench runs ``stall`` and ``window_change``, and the lane assertion that
+       a bank is clear before its next window's first write
+   * - R7
+     - A core reset during a remote read leaves the AXI master waiting for
+       ever, and an AXI reset leaves an old answer for the next read.
+     - serious
+     - Read tags, stale answers dropped, and SLVERR at once for a read
+       outstanding when a core reset starts.
+     - bench run ``resets`` (each reset in every cycle of a read's round
+       trip, then a read in the first cycle allowed), AXI protocol monitor
+   * - R8
+     - A request held for one ``aclk`` cycle is taken on two ``clk`` edges,
+       and a one-cycle event on the ``clk`` side is missed.
+     - serious
+     - A phase bit for the shared edges, strobes acted on only there, core
+       events held until an ``aclk`` edge takes them, and a minimum ``rst_n``
+       length.
+     - bench run ``axi`` (back-to-back remote reads on both phases, with and
+       without a walk), ``resets`` at the minimum length on both phases, and
+       the one-request-per-transfer assertion
+   * - R9
+     - After a core reset the re-sent registers wait for a boundary, so the
+       first window runs with zero thresholds and zero length.
+     - serious
+     - The reload writes load the live copies at once, and the timer starts
+       after the last one has passed slice 5.
+     - every bench run (a core reset makes the case's settings live for
+       window 0), and the timer's assertion on the minimum length
+   * - R10
+     - In a long window a /32 flow and its parent both saturate, the parent's
+       remainder is 0, and nothing says why.
+     - serious
+     - A saturation flag on every record with a saturated term and on the
+       final record.
+     - bench run ``saturate``
+   * - R11
+     - The RAM Liberty charges every clock edge, so idle banks with free
+       clocks put a slice's RAMs at about 90 mW instead of 43 mW.
+     - serious
+     - A clock gate on each bank's RAM clocks. IR runs at Liberty power with
+       the requirements' figures as a floor, on a workload with a clear.
+     - sign-off power and ir on the ``workload`` activity, and a count of idle
+       bank clock toggles in the gate-level run
+   * - R12
+     - A low synthesis count would pick three rows, 150 macros and a slice at
+       70% in the planned outline.
+     - serious
+     - Cells are counted as placed, and a row count other than 2 re-derives
+       the macro count, floorplan and outline and is reviewed again.
+     - cell counts of the first synthesis and placement, floorplan check in CI
+       (macro count, utilization, aspect ratio, height)
+   * - R13
+     - The 84 um candidate RAM left 1.4 um in front of its pins, with up to
+       53 pins facing the back of a counter RAM.
+     - minor
+     - The slice is widened for a 5 um channel on the RAM's pin side
+       (134 x 136 um).
+     - congestion and detailed-route opens at the RAM's edge on the first
+       slice layout, sign-off routing
+   * - R14
+     - ``slice_id`` through the node decode to the RAM address misses by
+       about 340 ps, or is left unconstrained.
+     - minor
+     - ``slice_id`` is captured in flops during reset, and the masks come from
+       the flops.
+     - sign-off slack and constrained on the slice in ``func`` at the slow
+       corner, with no path from ``slice_id`` to a RAM pin
+   * - S1
+     - An AXI reset that overlaps the end of the sweep or the reload consumes
+       the sweep-end event, and the block never starts counting.
+     - serious
+     - A core-side "reload needed" level, set by the core reset and cleared
+       when the last live write is issued. The AXI block restarts the whole
+       reload whenever it leaves reset with the level set.
+     - bench run ``resets`` (``aresetn`` at its minimum in each ``aclk``
+       cycle from the sweep's end to the reload's last write)
+   * - S2
+     - Headers arriving between the sweep and the reload were counted before
+       the seeds and thresholds were loaded.
+     - serious
+     - Headers are discarded at the west input until the window timer
+       starts, and that cycle is the first counted (START = 256).
+     - bench run ``resets`` (headers from the end of the reset on, none
+       counted before the start)
+   * - S3
+     - After a short AXI reset a register read could return the previous
+       read's data, because ``aresetn`` reset the tag counter.
+     - serious
+     - Tags are cleared by the core reset only, which also flushes the row,
+       and ``aresetn`` has a minimum length of 2 ``aclk`` cycles.
+     - bench run ``resets`` (``aresetn`` in each cycle of a remote read, then
+       a read of another register)
+   * - S4
+     - Back-to-back packets of one key created several candidate entries,
+       because membership was checked only against stored tags.
+     - serious
+     - Compare with queued and in-flight inserts too, and check again at
+       allocation.
+     - bench run ``directed`` (eight back-to-back headers of one key), with
+       ``SLICE_s_INSERTS`` checked
+   * - S5
+     - The number of final records after a long report stall was undefined.
+     - serious
+     - One flagged final record per lost window, in order, from a counter of
+       owed records that saturates at 255.
+     - bench run ``stall``
+
+Later changes
+-------------
+
+The fixed interface refines the plan in these points. None changes the
+architecture, and the specification follows them.
+
+* A fill count per region and node replaces the 256 candidate valid flops,
+  because entries are allocated in order and a region is emptied whole. The
+  region still empties in one cycle.
+* Every estimate answer carries the node's threshold for the queried bank, so
+  the reporter keeps only the window length, and a walk uses its own window's
+  thresholds by construction.
+* Register reads are answered on a read channel of their own, so they never
+  compete with query answers for a slot.
+* ``rst_n`` must last 16 cycles rather than the reset chain's length and two
+  cycles. A westward query can jump a one-cycle reset, and 16 cycles keep
+  every core unit in reset together for 9 cycles.
+* The window timer starts at a fixed 256 cycles after the core reset, so that
+  the testbench and the reference model agree on the first counted header.
+* The AXI port stays closed while the defaults are sent after an AXI reset, so
+  that a later write is never overtaken by a default.
