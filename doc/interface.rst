@@ -416,8 +416,8 @@ register file. Every other register is reset by ``rst_n`` only.
      - ``STATUS``
      - RO
      - 0x0000_0003
-     - bit 0 busy (sweep or reload), bit 1 reload needed, bit 2 window parity,
-       bit 3 timer running
+     - bit 0 busy, bit 1 reload needed, bit 2 window parity, bit 3 timer
+       running
    * - 0x200 + 0x20 s
      - ``SLICE_s_INSERTS``, s = 0 to 5
      - RO
@@ -458,9 +458,11 @@ Every other address, including 0x020 to 0x024 (kept for a third seed row), is
 unmapped. Count registers saturate at 2^32 - 1, except ``HEADERS`` and
 ``WINDOWS``. The ID is "HD" followed by 0x0A00.
 
-``STATUS`` bits 0 and 1 are set from a core reset until the reload ends, and
-the port accepts no transfer in that time, so a read over the port sees them
-low. Bit 2 is the parity of the header in the west end's input register.
+``STATUS`` bit 0 is set from a core reset at least until the reload ends and
+is clear once the window timer runs. Bit 1 is set from a core reset until the
+last live write of the reload has been issued. The port accepts no transfer
+while bit 1 is set, so a read over the port sees it low. Bit 2 is the parity of
+the header in the west end's input register.
 
 A seed is written as two registers, and each takes effect at its own boundary.
 Both halves should be written in one window to avoid a window that counts with

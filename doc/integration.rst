@@ -1,0 +1,196 @@
+Integration notes
+=================
+
+Tavua-HHD is one hard block, ``hhd_top``, placed between the flow cache above
+it and the policer below. Headers come from the parser at its west edge and
+records go to the mitigation engine at its east edge. We deliver two
+revisions of the same design: A0 at 960 MHz and B0 at 1.0 GHz.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - A0
+     - B0
+   * - ``clk`` period
+     - 1041.6 ps
+     - 1000 ps
+   * - ``aclk`` period
+     - 2083.2 ps
+     - 2000 ps
+   * - throughput
+     - 960 Mpps
+     - 1.0 Gpps
+   * - database
+     - routed from the frozen netlist
+     - timing ECO rounds on the routed A0 database
+   * - function, pins, outline, scan chains, ``ID``
+     - reference
+     - the same as A0
+
+B0 changes only cell sizes, threshold voltages and data-path buffers, within
+4% of each level's instances, and each round is proved equivalent to the
+frozen netlist. The register map, the scan patterns and the abstract's pins
+are therefore shared, and the ``ID`` register reads 0x4844_0A00 in both.
+
+Clocks
+------
+
+* ``clk`` is the core clock and ``aclk`` the AXI clock at half its frequency.
+  Both come from one source, and ``aclk`` rises on every other ``clk`` rising
+  edge. No clock is asynchronous, and the block has no synchronizers, because
+  every transfer between the two clocks is timed as a synchronous path.
+* The chip must deliver both clocks with their rising edges aligned at the
+  block's pins. The block's constraints allow no skew between the pins beyond
+  the clock uncertainty, so any skew the chip adds must be budgeted against
+  the AXI ports.
+* Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is closed at
+  SS, 0.63 V, 100 C with 5% OCV for setup and hold, and at FF for hold.
+* In ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. ``scan_en``
+  must be low in ``func``.
+
+The ``clk`` pin is at the middle of the south edge, and ``aclk`` is on the
+north edge over the west end.
+
+Resets
+------
+
+Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
+``aresetn`` to ``aclk``. The block has no reset synchronizers, so the chip's
+reset controller must release each reset on an edge of its own clock.
+
+* ``rst_n`` must be low for at least 16 ``clk`` cycles.
+* ``aresetn`` must be low for at least 2 ``aclk`` cycles.
+* The two may be asserted in any order and may overlap.
+
+At power-up we expect this sequence:
+
+#. Assert both resets while the clocks run.
+#. Release ``aresetn``, and at least 4 ``aclk`` cycles later release
+   ``rst_n``. The block sweeps its counters, reloads the default configuration
+   and starts counting exactly 256 ``clk`` cycles after ``rst_n`` is sampled
+   high.
+#. Write the configuration over AXI once the port accepts transfers. Writes
+   take effect at the next window boundary.
+#. To have a new configuration in force from the first window, pulse
+   ``rst_n`` alone after writing it. The reload then loads it before counting
+   starts.
+
+An AXI reset alone returns the registers to their defaults, which reach the
+core at the next window boundary. A core reset alone clears the counters,
+candidates and records in flight, and keeps the register file. Details are in
+Tavua-HHD specification, section Resets.
+
+Ports and timing budgets
+------------------------
+
+The port list is in Tavua-HHD interface, section Top ports. Every output is
+driven from a flop. The block's constraints assume these shares of the period
+outside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Outside
+     - A0 (ps)
+     - B0 (ps)
+   * - ``hdr_*`` inputs
+     - 40%
+     - 416.6
+     - 400
+   * - ``rpt_*`` outputs and ``rpt_ready``
+     - 50%
+     - 520.8
+     - 500
+   * - ``s_axi_*`` (``aclk`` period)
+     - 45%
+     - 937.4
+     - 900
+
+The parser must sit next to the west edge, since it has 40% of the period.
+The mitigation engine is at the far end of the east edge and has half.
+
+Outline, pins and layers
+------------------------
+
+The figures below are estimates and are replaced by those of the first
+placement.
+
+* Outline about 900 x 146 um, about 6:1. The height is set by the blocks above
+  and below.
+* West edge: ``hdr_*``, ``rst_n``, ``scan_en`` and ``scan_in``.
+* East edge: ``rpt_*`` and ``scan_out``.
+* North edge, over the west end: ``aclk``, ``aresetn`` and ``s_axi_*``.
+* South edge, centre: ``clk``.
+
+The block routes on M1 to M7. M8 and above are left to the chip. Over the
+block the chip may route on M8 and M9 only.
+
+Power and IR
+------------
+
+The block has one supply pair, VDD and VSS, with M7 straps on which the chip's
+grid lands from M8. Inside, the slices have M5 and M6 straps with pins on M6,
+which the top's M7 straps join.
+
+The static drop limit of 3% per rail is shared inside the block, 1% in the
+slices and 2% in the top, and is checked with the block fed at its M7 pins.
+The chip's own drop down to those pins is therefore not in the block's
+budget and must be held by the chip's grid.
+
+The RAM power is below, per block, at one header per cycle. The requirements'
+figures (4 mW per active and 1 mW per idle counter RAM, 3 mW per candidate
+RAM) are a floor, and the macros' Liberty, which is typical-only, gives more
+for the active banks. These figures are estimates. The block's total power is
+replaced by the figure of the sign-off power run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RAM power of the block (mW)
+     - Floor
+     - A0
+     - B0
+   * - counting
+     - 258
+     - 314
+     - 324
+   * - during a clear
+     - 402
+     - 458
+     - 468
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[7:0]`` on the west edge to
+``scan_out[7:0]`` on the east edge, shifted at 10 ns in ``shift`` mode. Each
+chain runs through the west end, the six slices and the east end, with a
+lockup latch at each slice output and at each change of clock. Every clock
+gate takes ``scan_en`` as its test enable. The chain lengths are replaced by
+those of the first placement.
+
+Hand-off
+--------
+
+For each revision we deliver:
+
+* GDS of the whole block, with the slice's layout merged in,
+* the LEF abstract (outline, pins, obstructions up to M7),
+* Liberty timing models at the slow and fast corners,
+* the final Verilog netlist,
+* SPEF at each corner,
+* the SDC for ``func`` and for ``shift``.
+
+With B0 come its ECO scripts, which apply to the routed A0 database, and the
+timing record of every round (WNS, TNS and changed instances). All views are
+built by make from a clean checkout, and the README gives the targets and the
+sign-off status. Figures that rest on the RAMs' typical-only models are
+estimates.
