@@ -351,15 +351,15 @@ per region and node replaces per-entry valid bits. A region is emptied in one
 cycle by clearing its fill counts. The RAM has no write mask, so a field update
 writes the whole entry back from a held copy.
 
-The insert queue has at least four places, so that one packet that qualifies
-at all four nodes loses nothing. The candidate RAM has a single port, and the
-reporter's queries use it first. An insert that finds its node's region full is
+The insert queue has room for an insert from every node at once, so that one
+packet that qualifies at all four nodes loses nothing. The candidate RAM has a
+single port, and the reporter's queries use it first. An insert that finds its node's region full is
 dropped and counted in ``SLICE_s_DROP_FULL``. One that finds the queue full is
 dropped and counted in ``SLICE_s_DROP_QUEUE``. Every insert is counted in
 ``SLICE_s_INSERTS``.
 
-Every insert of a window is written to the RAM within DRAIN cycles (24) of the
-slice's last counter write of that window. The reporter's queries leave the
+Every insert of a window that is not dropped is written to the RAM within
+DRAIN cycles (24) of the slice's last counter write of that window. The reporter's queries leave the
 port free in that time, so the queue depth and the insert pipeline together
 must fit in it.
 
@@ -737,7 +737,7 @@ A slice has four node columns and one candidate column.
      - 377 um2
 
 The membership tags are the largest open item. They are 128 entries of 16 bits,
-2,048 scan flops of 0.3645 um2, or 747 um2 before their compare logic, about
+2,048 of the kit's smallest scan flop (0.3645 um2), or 747 um2 before their compare logic, about
 twice the room left. Each micron of slice width gives 70.7 um2 of cell room at
 52% and adds six microns to the die, so the flops alone need about 5 um more.
 The first synthesis settles the width.
