@@ -452,7 +452,7 @@ bank behind the last query. A walk that ends earlier sends CLEAR when it ends.
 A walk that was cut short or never started is an overrun. The reporter sends no
 further query for a bank after its CLEAR.
 
-The lead is checked against the slowest place, slice 0:
+CLEAR_LEAD is checked against the slowest place, slice 0:
 
 * CLEAR is on slice 5's ``qry_in`` by cycle T + L - 191 and enters slice 0's
   query register at the edge that starts cycle T + L - 185.
