@@ -1,0 +1,16 @@
+# CORE CLOCK
+if {[info exists ::env(CLOCK_PERIOD)]} {
+  set period $::env(CLOCK_PERIOD)
+} else {
+  set period 1041.6
+}
+create_clock -name clk -period $period [get_ports clk]
+
+# MODE
+# Scan shift is off in functional timing. The flow leaves scan_en free (scan_free) so
+# that the shift paths get hold repair in the same session.
+if {![info exists ::scan_free] || !$::scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] budgets.sdc]

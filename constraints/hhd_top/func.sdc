@@ -1,0 +1,20 @@
+# CORE AND AXI CLOCKS
+# aclk is divided from the core clock's source, so both are timed as one
+# synchronous pair with coincident rising edges.
+if {[info exists ::env(CLOCK_PERIOD)]} {
+  set period $::env(CLOCK_PERIOD)
+} else {
+  set period 1041.6
+}
+create_clock -name clk -period $period [get_ports clk]
+set axi_period [expr {2 * $period}]
+create_clock -name aclk -period $axi_period [get_ports aclk]
+
+# MODE
+# Scan shift is off in functional timing. The flow leaves scan_en free (scan_free) so
+# that the shift paths get hold repair in the same session.
+if {![info exists ::scan_free] || !$::scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] budgets.sdc]

@@ -1,0 +1,11 @@
+# CORE AND AXI CLOCKS
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set axi_period $period
+create_clock -name aclk -period $axi_period [get_ports aclk]
+
+# MODE
+# Scan shift: every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] budgets.sdc]
