@@ -1,0 +1,43 @@
+include = "signoff/hhd_top.limits.toml"
+design = "designs/hhd_top.json"
+patience = 3
+
+[files]
+synth = "build/hhd_top/1_synth/synth.v"
+def = "build/hhd_top/final/final.def"
+gds = "build/hhd_top/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hhd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hhd_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "hhd_slice"
+lef = "build/hhd_slice/views/hhd_slice.lef"
+gds = "build/hhd_slice/final/final.gds"
+lib = { slow = "build/hhd_slice/views/hhd_slice_SS.lib", typical = "build/hhd_slice/views/hhd_slice_TT.lib", fast = "build/hhd_slice/views/hhd_slice_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement"
+
+# POWER
+[power]
+workload = "test=workload"
