@@ -59,7 +59,7 @@ module hhd_record_out
   assign offer_owed = !active && owed != '0;
   assign owe = walk_lost && owed != '1;
   assign load = !rpt_valid;
-  assign report_busy = active || owed != '0;
+  assign report_busy = active || owed != '0 || rpt_valid;
   assign reading = active;
 
   // REPORT STATE
@@ -142,7 +142,7 @@ module hhd_record_out
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(report_start && report_busy));
+      assert (!(report_start && (active || owed != '0)));
     end
   end
 
