@@ -134,6 +134,7 @@ module hhd_slice
   // CONTROL
   logic [2:0]                            slice_id_seen;
   logic [NODES_PER_SLICE*8-1:0]          keeps;
+  logic [ROWS*64-1:0]                    count_seeds;
   logic [ROWS*64-1:0]                    seeds_a;
   logic [ROWS*64-1:0]                    seeds_b;
   logic [NODES_PER_SLICE*COUNT_BITS-1:0] thresholds_a;
@@ -151,12 +152,13 @@ module hhd_slice
     .slice_id        (slice_id),
     .slice_id_seen   (slice_id_seen),
     .keeps           (keeps),
-    .cfg_valid       (cfg_in_valid),
-    .cfg_op          (cfg_in_op),
-    .cfg_addr        (cfg_in_addr),
-    .cfg_data        (cfg_in_data),
-    .window_next     (hdr_in_window),
+    .cfg_valid       (cfg_out_valid),
+    .cfg_op          (cfg_out_op),
+    .cfg_addr        (cfg_out_addr),
+    .cfg_data        (cfg_out_data),
     .window          (hdr_out_window),
+    .window_next     (hdr_in_window),
+    .count_seeds     (count_seeds),
     .seeds_a         (seeds_a),
     .seeds_b         (seeds_b),
     .thresholds_a    (thresholds_a),
@@ -173,7 +175,6 @@ module hhd_slice
   // The header register is stage 1; counters are written at the end of stage 2, and the
   // crossing logic sees them in stage 3 and decides in stage 4.
   logic                count_valid;
-  logic [ROWS*64-1:0]  count_seeds;
   logic [LEN_BITS-1:0] update_length;
   logic [3:2]          stage_valid;
   logic [3:2]          stage_window;
@@ -197,8 +198,6 @@ module hhd_slice
     stage_key[3]    <= stage_key[2];
     stage_key[4]    <= stage_key[3];
   end
-
-  assign count_seeds = hdr_out_window ? seeds_b : seeds_a;
 
   // NODES
   localparam int FILL_BITS = ENTRY_BITS + 1;

@@ -8,14 +8,15 @@ module hhd_slice_ctrl
   output logic [2:0]                           slice_id_seen,
   output logic [NODES_PER_SLICE*8-1:0]         keeps,
 
-  // CONFIGURATION BUS INPUT
+  // CONFIGURATION AND HEADER REGISTERS
   input  logic                                 cfg_valid,
   input  logic [1:0]                           cfg_op,
   input  logic [9:0]                           cfg_addr,
   input  logic [31:0]                          cfg_data,
+  input  logic                                 window,
   input  logic                                 window_next,     // header bus input
-  input  logic                                 window,          // header register
 
+  output logic [ROWS*64-1:0]                   count_seeds,     // for the header in the register
   output logic [ROWS*64-1:0]                   seeds_a,
   output logic [ROWS*64-1:0]                   seeds_b,
   output logic [NODES_PER_SLICE*COUNT_BITS-1:0] thresholds_a,
@@ -58,16 +59,28 @@ module hhd_slice_ctrl
   end
 
   // CONFIGURATION WRITES
-  // Writes are decoded at the bus input, so that a write in the same bus cycle as the first
-  // header of a window reaches the pending copy only, while the one before it is loaded.
+  // Writes act one cycle after the bus register takes them, and so do window boundaries, so
+  // a write in the same bus cycle as the first header of a window reaches the pending copy
+  // only.
   logic       write;
   logic       live;
+  logic       window_seen;
   logic       boundary;
+  logic       boundary_next;
   logic [7:0] threshold_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_seen <= 1'b0;
+    end else begin
+      window_seen <= window;
+    end
+  end
 
   assign write = cfg_valid && (cfg_op == CFG_WRITE || cfg_op == CFG_WRITE_LIVE);
   assign live = cfg_op == CFG_WRITE_LIVE;
-  assign boundary = window_next != window;
+  assign boundary = window != window_seen;
+  assign boundary_next = window_next != window;
   assign threshold_word = REG_THRESHOLD[9:2] + 8'(slice_id_seen);
 
   for (genvar w = 0; w < ROWS * 2; w++) begin : g_seed_word
@@ -75,29 +88,37 @@ module hhd_slice_ctrl
     localparam logic [31:0] WORD_RESET = SEED_RESET[(w % 2)*32 +: 32];
     logic        hit;
     logic [31:0] pending;
+    logic [31:0] pending_next;
     logic [31:0] bank [2];
+    logic [31:0] active;
 
     assign hit = write && cfg_addr == REG_SEED0_LO + 10'(w);
+    assign pending_next = hit ? cfg_data : pending;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending <= WORD_RESET;
         bank[0] <= WORD_RESET;
         bank[1] <= WORD_RESET;
+        active  <= WORD_RESET;
       end else begin
-        if (hit) begin
-          pending <= cfg_data;
-        end
+        pending <= pending_next;
         for (int b = 0; b < 2; b++) begin
           if (hit && live) begin
             bank[b] <= cfg_data;
-          end else if (boundary && window_next == 1'(b)) begin
+          end else if (boundary && window == 1'(b)) begin
             bank[b] <= pending;
           end
+        end
+        if (boundary_next || (hit && live)) begin
+          active <= pending_next;
         end
       end
     end
 
+    // The copy of the counting bank is loaded as the first header of a window enters the
+    // register, so the hash path starts at a flop.
+    assign count_seeds[w*32 +: 32] = active;
     assign seeds_a[w*32 +: 32] = bank[0];
     assign seeds_b[w*32 +: 32] = bank[1];
   end
@@ -121,7 +142,7 @@ module hhd_slice_ctrl
         for (int b = 0; b < 2; b++) begin
           if (hit && live) begin
             bank[b] <= cfg_data;
-          end else if (boundary && window_next == 1'(b)) begin
+          end else if (boundary && window == 1'(b)) begin
             bank[b] <= pending;
           end
         end
