@@ -55,4 +55,4 @@ report_cell_usage -flat > $out/cells.rpt
 report_cell_usage > $out/cells_by_unit.rpt
 report_checks -path_count 20 -format end > $out/ends.rpt
 report_checks -path_count 5 > $out/paths.rpt
-write_netlist $out/$top.v
+write_netlist $out/synth.v
