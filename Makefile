@@ -1,0 +1,109 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+BUILD := build
+RTL_DIR := rtl
+export PLATFORM_DIR RTL_DIR THREADS
+
+include tools/tools.mk
+
+.PHONY: all slice top ci-flow check-floorplan ci-eqcheck clean
+.DELETE_ON_ERROR:
+
+all: slice top
+
+# FLOW BY LEVEL AND STAGE
+# Each stage reads the database of the one before and writes its own in a folder
+# of the level, with a DEF beside it for the open tools and the sign-off checks.
+#   1_synth      synth.v
+#   2_floorplan  floorplan.odb (outline, macros, pins, taps), power.odb, scan.odb
+#   3_place      placed.odb
+#   4_cts        cts.odb
+#   5_route      routed.odb
+#   final        final.odb, final.def, final.gds
+#   views        LEF and Liberty of the slice for the top
+
+# $(1): level, $(2): short name for the targets
+define level_flow
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
+  SLICE_LEF=$(BUILD)/hhd_slice/views/hhd_slice.lef SLICE_LIB_DIR=$(BUILD)/hhd_slice/views
+$(1)_SDC := constraints/$(1).func.sdc constraints/$(1).budgets.sdc
+$(1)_STEP = mkdir -p $$($(1)_DIR)/logs && $$($(1)_ENV) $$(LAYOUT) flow/$$(1).tcl > $$($(1)_DIR)/logs/$$(1).log 2>&1 \
+  || (tail -30 $$($(1)_DIR)/logs/$$(1).log; false)
+
+$$($(1)_DIR)/1_synth/synth.v: $(RTL_DIR)/hhd_pkg.sv $$(wildcard $(RTL_DIR)/*.sv) $$($(1)_SDC) tools/synth.tcl
+	mkdir -p $$(@D)
+	$$(SYNTHESIS) $(1) constraints/$(1).func.sdc $$(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/$(1).sv > $$(@D)/synth.log 2>&1 \
+	  || (tail -20 $$(@D)/synth.log; false)
+	grep -E 'FLOW-04[012]' $$(@D)/synth.log
+
+$$($(1)_DIR)/1_synth/by_unit/cells_by_unit.rpt: $$($(1)_DIR)/1_synth/synth.v
+	SYNTH_BY_UNIT=1 $$(SYNTHESIS) $(1) constraints/$(1).func.sdc $$(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/$(1).sv \
+	  > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
+
+$(1)_FLOW := flow/libraries.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC)
+$$($(1)_DIR)/2_floorplan/floorplan.odb: $$($(1)_DIR)/1_synth/synth.v flow/floorplan.tcl $$($(1)_FLOW)
+	$$(call $(1)_STEP,floorplan)
+$$($(1)_DIR)/2_floorplan/power.odb: $$($(1)_DIR)/2_floorplan/floorplan.odb flow/power.tcl
+	$$(call $(1)_STEP,power)
+$$($(1)_DIR)/2_floorplan/scan.odb: $$($(1)_DIR)/2_floorplan/power.odb flow/scan.tcl flow/stitch.tcl
+	$$(call $(1)_STEP,scan)
+$$($(1)_DIR)/3_place/placed.odb: $$($(1)_DIR)/2_floorplan/scan.odb flow/place.tcl
+	$$(call $(1)_STEP,place)
+$$($(1)_DIR)/4_cts/cts.odb: $$($(1)_DIR)/3_place/placed.odb flow/cts.tcl
+	$$(call $(1)_STEP,cts)
+$$($(1)_DIR)/5_route/routed.odb: $$($(1)_DIR)/4_cts/cts.odb flow/route.tcl
+	$$(call $(1)_STEP,route)
+$$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/5_route/routed.odb flow/finish.tcl
+	$$(call $(1)_STEP,finish)
+$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb flow/stream.py
+	$$(KLAYOUT) -zz -rd def=$$($(1)_DIR)/final/final.def -rd out=$$@ -rd level=$(1) \
+	  -rd slice_gds=$(BUILD)/hhd_slice/final/final.gds -r flow/stream.py > $$($(1)_DIR)/logs/stream.log 2>&1
+
+$(2)-synth: $$($(1)_DIR)/1_synth/synth.v
+$(2)-units: $$($(1)_DIR)/1_synth/by_unit/cells_by_unit.rpt
+$(2)-floorplan: $$($(1)_DIR)/2_floorplan/scan.odb
+$(2)-place: $$($(1)_DIR)/3_place/placed.odb
+$(2)-cts: $$($(1)_DIR)/4_cts/cts.odb
+$(2)-route: $$($(1)_DIR)/5_route/routed.odb
+$(2)-final: $$($(1)_DIR)/final/final.gds
+$(2)-picture: $$($(1)_DIR)/3_place/placed.odb
+	LEVEL=$(1) DEF=$$($(1)_DIR)/3_place/placed.def IMAGE=$$($(1)_DIR)/3_place/placed.png \
+	  SLICE_LEF=$(BUILD)/hhd_slice/views/hhd_slice.lef $$(IMAGE) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
+$(2)-check: $$($(1)_DIR)/3_place/placed.odb
+	$$($(1)_ENV) $$(LAYOUT) scripts/check_floorplan.tcl
+.PHONY: $(2)-synth $(2)-units $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-picture $(2)-check
+endef
+
+$(eval $(call level_flow,hhd_slice,slice))
+$(eval $(call level_flow,hhd_top,top))
+
+slice: slice-final slice-views
+top: top-final
+
+# SLICE VIEWS FOR THE TOP
+# One session for each corner, from the constraints without port drivers.
+SLICE_VIEWS := $(foreach corner,SS TT FF,$(hhd_slice_DIR)/views/hhd_slice_$(corner).lib)
+$(hhd_slice_DIR)/views/hhd_slice_%.lib: $(hhd_slice_DIR)/final/final.odb flow/views.tcl
+	mkdir -p $(@D)
+	$(hhd_slice_ENV) NO_PORT_DRIVERS=1 CORNERS="$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) $*" \
+	  $(LAYOUT) flow/views.tcl > $(hhd_slice_DIR)/logs/views_$*.log 2>&1 || (tail -30 $(hhd_slice_DIR)/logs/views_$*.log; false)
+$(hhd_slice_DIR)/views/hhd_slice.lef: $(hhd_slice_DIR)/views/hhd_slice_SS.lib
+slice-views: $(SLICE_VIEWS)
+.PHONY: slice-views
+
+$(hhd_top_DIR)/2_floorplan/floorplan.odb: $(SLICE_VIEWS) $(hhd_slice_DIR)/views/hhd_slice.lef
+
+# CHECKS
+# The slice through global placement, held to its constraints, macros and supplies.
+ci-flow: $(hhd_slice_DIR)/3_place/placed.odb
+	$(hhd_slice_ENV) $(LAYOUT) flow/checks.tcl
+check-floorplan: slice-check
+ci-eqcheck: $(hhd_slice_DIR)/3_place/placed.odb
+	tools/equivalence.sh hhd_slice $(hhd_slice_DIR)/3_place/placed.v $(hhd_slice_DIR)/1_synth/stages \
+	  $(hhd_slice_DIR)/equivalence
+
+clean:
+	rm -rf $(BUILD)/hhd_slice $(BUILD)/hhd_top
+
+# SIGN-OFF AND CI TARGETS
