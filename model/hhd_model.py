@@ -211,6 +211,7 @@ class HhdModel:
         self.window = Window(0, 0, self.pending.copy())
         self.windows = [self.window]
         self.walks = {}
+        self.walk_cycles = {}
         self.records = []
         self.crossings = [[] for _ in range(6)]
         self.warnings = []
@@ -271,8 +272,13 @@ class HhdModel:
             raise ValueError("bad header length or repeat")
         self._advance(cycle)
         window = self.window
+        if cycle < window.start:
+            raise ValueError("header at %d falls in a window the model has closed" % cycle)
         if cycle + repeat > window.end:
-            raise ValueError("a header run may not cross a window boundary")
+            inside = window.end - cycle
+            self.header(cycle, src, dst, length, inside)
+            self.header(window.end, src, dst, length, repeat - inside)
+            return
         self.last_cycle = cycle + repeat - 1
         window.headers += repeat
         window.root = saturate(window.root + length * repeat)
@@ -393,6 +399,7 @@ class HhdModel:
             window = self.windows[index]
             records, cost = self._walk(window)
             self.records.extend(records)
+            self.walk_cycles[index] = cost
             budget = self.windows[index + 1].config.window_length - CLEAR_LEAD - DRAIN
             if cost > budget:
                 self.warnings.append("window %d: walk may overrun (%d of %d cycles)" % (index, cost, budget))
@@ -420,8 +427,16 @@ class Stimulus:
         model = HhdModel(self.window_length, self.seeds, self.thresholds)
         for cycle, address, data in self.writes:
             model.write(cycle, address, data)
-        for cycle, src, dst, length in self.headers:
-            model.header(cycle, src, dst, length)
+        run = None
+        for cycle, src, dst, length in sorted(self.headers):
+            if run and run[0] + run[4] == cycle and run[1:4] == [src, dst, length]:
+                run[4] += 1
+                continue
+            if run:
+                model.header(*run)
+            run = [cycle, src, dst, length, 1]
+        if run:
+            model.header(*run)
         model.finish(self.windows)
         return model
 

@@ -224,6 +224,16 @@ class CountingTest(unittest.TestCase):
         self.assertEqual(single.crossings, bulk.crossings)
         self.assertEqual(single.windows[0].counters, bulk.windows[0].counters)
 
+    def test_repeat_across_boundary(self):
+        thresholds = thresholds_with(5000, t24=NEVER)
+        single = model(thresholds)
+        bulk = model(thresholds)
+        for cycle in range(4000, 4200):
+            single.header(cycle, address("10.1.1.5"), address("20.2.2.7"), 90)
+        bulk.header(4000, address("10.1.1.5"), address("20.2.2.7"), 90, repeat=200)
+        self.assertEqual([r.line() for r in single.finish(3)], [r.line() for r in bulk.finish(3)])
+        self.assertEqual(single.crossings, bulk.crossings)
+
     def test_shared_indices_share_entry(self):
         src = address("10.0.0.1")
         first = address("20.0.0.1")
