@@ -15,19 +15,19 @@ module hhd_discount
 
   // HEAVY SET
   input  logic [HEAVY-1:0]  cover_set,
-  input  logic              pair_compatible,
-  input  logic [3:0]        pair_src_pick,
-  input  logic [3:0]        pair_dst_pick,
-  input  logic              bound_contained,
-  input  logic [2:0]        bound_src_level,
-  input  logic [2:0]        bound_dst_level,
+  input  logic [HEAVY-1:0]  holders,
+  input  logic [31:0]       member_src,
+  input  logic [31:0]       member_dst,
+  input  logic [2:0]        member_src_level,
+  input  logic [2:0]        member_dst_level,
   input  logic [31:0]       member_estimate,
-  output logic [3:0]        pair_first,
-  output logic [3:0]        pair_second,
-  output logic [3:0]        bound_src_pick,
-  output logic [3:0]        bound_dst_pick,
-  output logic [HEAVY-1:0]  bound_others,
-  output logic [3:0]        member_index,
+  output logic [3:0]        key_index,
+  output logic [3:0]        value_index,
+  output logic              probe,
+  output logic [31:0]       bound_src,
+  output logic [31:0]       bound_dst,
+  output logic [2:0]        bound_src_level,
+  output logic [2:0]        bound_dst_level,
   output logic              join_set,
   output logic [31:0]       count,
   output logic              saturated,
@@ -51,6 +51,8 @@ module hhd_discount
     REDUCE,
     SUBTRACT,
     PAIR_SELECT,
+    PAIR_SECOND,
+    PAIR_PROBE,
     PAIR_CHECK,
     PAIR_REQUEST,
     SETTLE,
@@ -64,7 +66,13 @@ module hhd_discount
   logic [HEAVY-1:0]      subtract_rest;
   logic [HEAVY-1:0]      first_rest;     // members still to be taken as the first of a pair
   logic [HEAVY-1:0]      second_rest;
-  logic                  compatible;
+  logic [31:0]           first_src;
+  logic [31:0]           first_dst;
+  logic [2:0]            first_src_level;
+  logic [2:0]            first_dst_level;
+  logic                  nested_src;
+  logic                  nested_dst;
+  logic                  contained;
   logic [4:0]            outstanding;
   logic                  term_valid;
   logic                  term_negative;
@@ -91,6 +99,33 @@ module hhd_discount
     return index;
   endfunction
 
+  // Bytes of the address fixed by a prefix level, most significant byte in bit 3.
+  function automatic logic [3:0] fixed_bytes(input logic [2:0] level);
+    logic [3:0] bytes;
+    case (level)
+      3'd0: bytes = 4'b0000;
+      3'd1: bytes = 4'b1000;
+      3'd2: bytes = 4'b1100;
+      3'd3: bytes = 4'b1110;
+      default: bytes = 4'b1111;
+    endcase
+    return bytes;
+  endfunction
+
+  function automatic logic nested(input logic [31:0] a, input logic [2:0] a_level,
+                                  input logic [31:0] b, input logic [2:0] b_level);
+    logic [3:0] shared;
+    logic [3:0] match;
+    shared = fixed_bytes(a_level) & fixed_bytes(b_level);
+    for (int i = 0; i < 4; i++) begin
+      match[i] = a[8*i +: 8] == b[8*i +: 8];
+    end
+    return &(~shared | match);
+  endfunction
+
+  assign nested_src = nested(first_src, first_src_level, member_src, member_src_level);
+  assign nested_dst = nested(first_dst, first_dst_level, member_dst, member_dst_level);
+
   assign is_root = cand_node == 5'(ROOT_NODE);
   assign idle = state == IDLE;
   assign retire = state == RETIRE && (is_root || write_grant);
@@ -98,11 +133,11 @@ module hhd_discount
   assign join_set = retire && reaches;
   assign write_request = state == RETIRE && !is_root;
   assign bound_request = state == PAIR_REQUEST;
-  assign member_index = lowest_index(subtract_rest);
-  assign pair_first = lowest_index(first_rest);
-  assign pair_second = lowest_index(second_rest);
-  assign bound_others = cover_members & ~lowest_bit(first_rest) & ~lowest_bit(second_rest);
+  assign value_index = lowest_index(subtract_rest);
+  assign key_index = state == PAIR_SECOND ? lowest_index(second_rest) : lowest_index(first_rest);
+  assign probe = state == PAIR_PROBE;
   assign first_next = first_rest & ~lowest_bit(first_rest);
+  assign contained = |(holders & cover_members & ~lowest_bit(first_rest) & ~lowest_bit(second_rest));
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -124,16 +159,24 @@ module hhd_discount
         end
         PAIR_SELECT: begin
           if (second_rest != '0) begin
-            state <= PAIR_CHECK;
+            state <= PAIR_SECOND;
           end else if (first_next == '0) begin
             state <= SETTLE;
           end
         end
-        PAIR_CHECK: begin
-          if (compatible && !bound_contained) begin
-            state <= PAIR_REQUEST;
+        PAIR_SECOND: begin
+          if (nested_src && nested_dst) begin
+            state <= PAIR_PROBE;
           end else begin
             state <= PAIR_SELECT;
+          end
+        end
+        PAIR_PROBE: state <= PAIR_CHECK;
+        PAIR_CHECK: begin
+          if (contained) begin
+            state <= PAIR_SELECT;
+          end else begin
+            state <= PAIR_REQUEST;
           end
         end
         PAIR_REQUEST: begin
@@ -159,6 +202,8 @@ module hhd_discount
   end
 
   // MEMBER AND PAIR WALK
+  // The lower bound of two members takes the longer prefix on each side. It is compared with the
+  // whole heavy set to find a third member of the cover that contains it.
   always_ff @(posedge clk) begin
     case (state)
       REDUCE: begin
@@ -172,17 +217,37 @@ module hhd_discount
       end
       PAIR_SELECT: begin
         if (second_rest != '0) begin
-          compatible <= pair_compatible;
-          bound_src_pick <= pair_src_pick;
-          bound_dst_pick <= pair_dst_pick;
+          first_src <= member_src;
+          first_dst <= member_dst;
+          first_src_level <= member_src_level;
+          first_dst_level <= member_dst_level;
         end else begin
           first_rest <= first_next;
           second_rest <= first_next & ~lowest_bit(first_next);
         end
       end
+      PAIR_SECOND: begin
+        if (first_src_level >= member_src_level) begin
+          bound_src <= first_src;
+          bound_src_level <= first_src_level;
+        end else begin
+          bound_src <= member_src;
+          bound_src_level <= member_src_level;
+        end
+        if (first_dst_level >= member_dst_level) begin
+          bound_dst <= first_dst;
+          bound_dst_level <= first_dst_level;
+        end else begin
+          bound_dst <= member_dst;
+          bound_dst_level <= member_dst_level;
+        end
+        if (!(nested_src && nested_dst)) begin
+          second_rest <= second_rest & ~lowest_bit(second_rest);
+        end
+      end
       PAIR_CHECK: begin
         bound_node <= node_of_levels(bound_src_level, bound_dst_level);
-        if (!compatible || bound_contained) begin
+        if (contained) begin
           second_rest <= second_rest & ~lowest_bit(second_rest);
         end
       end

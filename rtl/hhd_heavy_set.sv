@@ -21,20 +21,17 @@ module hhd_heavy_set
   output logic [HEAVY-1:0]  saturated,
   output logic [HEAVY-1:0]  cover_set,        // descendants with no other descendant above them
 
-  // PAIR RELATIONS
-  input  logic [3:0]        pair_first,
-  input  logic [3:0]        pair_second,
-  output logic              pair_compatible,
-  output logic [3:0]        pair_src_pick,    // member with the more specific source
-  output logic [3:0]        pair_dst_pick,
-  input  logic [3:0]        bound_src_pick,
-  input  logic [3:0]        bound_dst_pick,
-  input  logic [HEAVY-1:0]  bound_others,
-  output logic              bound_contained,
+  // LOWER BOUND PROBE
+  // While probe is high the compare takes the probe pair in place of the candidate.
+  input  logic              probe,
+  input  logic [31:0]       probe_src,
+  input  logic [31:0]       probe_dst,
+  input  logic [2:0]        probe_src_level,
+  input  logic [2:0]        probe_dst_level,
+  output logic [HEAVY-1:0]  holders,          // members that contain the compared pair
 
   // READ PORTS
-  input  logic [3:0]        src_index,
-  input  logic [3:0]        dst_index,
+  input  logic [3:0]        key_index,
   input  logic [3:0]        value_index,
   output logic [31:0]       read_src,
   output logic [2:0]        read_src_level,
@@ -101,6 +98,16 @@ module hhd_heavy_set
   // 16-WAY MASKED COMPARE
   // Two prefixes on one side are nested when they agree on the bytes that both fix.
   // The longer one then lies below the shorter one.
+  logic [31:0] compare_src;
+  logic [31:0] compare_dst;
+  logic [2:0]  compare_src_level;
+  logic [2:0]  compare_dst_level;
+
+  assign compare_src = probe ? probe_src : cand_src;
+  assign compare_dst = probe ? probe_dst : cand_dst;
+  assign compare_src_level = probe ? probe_src_level : cand_src_level;
+  assign compare_dst_level = probe ? probe_dst_level : cand_dst_level;
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < HEAVY; k++) begin
       logic [3:0] cand_bytes_src;
@@ -109,12 +116,12 @@ module hhd_heavy_set
       logic [3:0] member_bytes_dst;
       logic       nested_src;
       logic       nested_dst;
-      cand_bytes_src = fixed_bytes(cand_src_level);
-      cand_bytes_dst = fixed_bytes(cand_dst_level);
+      cand_bytes_src = fixed_bytes(compare_src_level);
+      cand_bytes_dst = fixed_bytes(compare_dst_level);
       member_bytes_src = fixed_bytes(member_src_level[k]);
       member_bytes_dst = fixed_bytes(member_dst_level[k]);
-      nested_src = &(~(cand_bytes_src & member_bytes_src) | byte_match(cand_src, member_src[k]));
-      nested_dst = &(~(cand_bytes_dst & member_bytes_dst) | byte_match(cand_dst, member_dst[k]));
+      nested_src = &(~(cand_bytes_src & member_bytes_src) | byte_match(compare_src, member_src[k]));
+      nested_dst = &(~(cand_bytes_dst & member_bytes_dst) | byte_match(compare_dst, member_dst[k]));
       cand_covers_src[k] <= nested_src & ~|(cand_bytes_src & ~member_bytes_src);
       cand_covers_dst[k] <= nested_dst & ~|(cand_bytes_dst & ~member_bytes_dst);
       member_covers_src[k] <= nested_src & ~|(member_bytes_src & ~cand_bytes_src);
@@ -215,32 +222,13 @@ module hhd_heavy_set
     end
   end
 
-  // PAIR RELATIONS
-  always_comb begin
-    logic first_holds_src;
-    logic first_holds_dst;
-    first_holds_src = contains_src[pair_first][pair_second];
-    first_holds_dst = contains_dst[pair_first][pair_second];
-    pair_compatible = (first_holds_src | contains_src[pair_second][pair_first])
-                    & (first_holds_dst | contains_dst[pair_second][pair_first]);
-    pair_src_pick = first_holds_src ? pair_second : pair_first;
-    pair_dst_pick = first_holds_dst ? pair_second : pair_first;
-  end
-
-  // A third member contains the bound when it contains the more specific prefix on each side.
-  always_comb begin
-    bound_contained = 1'b0;
-    for (int k = 0; k < HEAVY; k++) begin
-      bound_contained = bound_contained
-                      | (bound_others[k] & contains_src[k][bound_src_pick] & contains_dst[k][bound_dst_pick]);
-    end
-  end
+  assign holders = valid & member_covers_src & member_covers_dst;
 
   // READ PORTS
-  assign read_src = member_src[src_index];
-  assign read_src_level = member_src_level[src_index];
-  assign read_dst = member_dst[dst_index];
-  assign read_dst_level = member_dst_level[dst_index];
+  assign read_src = member_src[key_index];
+  assign read_src_level = member_src_level[key_index];
+  assign read_dst = member_dst[key_index];
+  assign read_dst_level = member_dst_level[key_index];
   assign read_estimate = member_estimate[value_index];
   assign read_count = member_count[value_index];
 

@@ -109,16 +109,14 @@ module hhd_reporter
   logic             write_request;
   logic             write_grant;
   logic [HEAVY-1:0] cover_set;
-  logic             pair_compatible;
-  logic [3:0]       pair_src_pick;
-  logic [3:0]       pair_dst_pick;
-  logic [3:0]       pair_first;
-  logic [3:0]       pair_second;
-  logic [3:0]       bound_src_pick;
-  logic [3:0]       bound_dst_pick;
-  logic [HEAVY-1:0] bound_others;
-  logic             bound_contained;
-  logic [3:0]       discount_index;
+  logic [HEAVY-1:0] holders;
+  logic             probe;
+  logic [31:0]      bound_src;
+  logic [31:0]      bound_dst;
+  logic [2:0]       bound_src_level;
+  logic [2:0]       bound_dst_level;
+  logic [3:0]       discount_key_index;
+  logic [3:0]       discount_value_index;
   logic             join_set;
   logic [31:0]      cand_count;
   logic             cand_saturated;
@@ -129,8 +127,7 @@ module hhd_reporter
   logic [HEAVY-1:0] member_saturated;
   logic             record_reading;
   logic [3:0]       record_index;
-  logic [3:0]       src_index;
-  logic [3:0]       dst_index;
+  logic [3:0]       key_index;
   logic [3:0]       value_index;
   logic [31:0]      read_src;
   logic [2:0]       read_src_level;
@@ -141,9 +138,8 @@ module hhd_reporter
   logic             record_sent;
 
   // The walk and the record stream never use the heavy set together.
-  assign src_index = record_reading ? record_index : bound_src_pick;
-  assign dst_index = record_reading ? record_index : bound_dst_pick;
-  assign value_index = record_reading ? record_index : discount_index;
+  assign key_index = record_reading ? record_index : discount_key_index;
+  assign value_index = record_reading ? record_index : discount_value_index;
 
   always_ff @(posedge clk) begin
     rst_n <= rst_in_n;
@@ -212,8 +208,8 @@ module hhd_reporter
     .discount_idle  (discount_idle),
     .bound_request  (bound_request),
     .bound_node     (bound_node),
-    .bound_src      (read_src),
-    .bound_dst      (read_dst),
+    .bound_src      (bound_src),
+    .bound_dst      (bound_dst),
     .bound_grant    (bound_grant),
     .write_request  (write_request),
     .write_node     (head_node),
@@ -279,19 +275,19 @@ module hhd_reporter
     .cand_threshold  (head_threshold),
     .cand_pop        (cand_pop),
     .cover_set       (cover_set),
-    .pair_compatible (pair_compatible),
-    .pair_src_pick   (pair_src_pick),
-    .pair_dst_pick   (pair_dst_pick),
-    .bound_contained (bound_contained),
-    .bound_src_level (read_src_level),
-    .bound_dst_level (read_dst_level),
+    .holders         (holders),
+    .member_src      (read_src),
+    .member_dst      (read_dst),
+    .member_src_level (read_src_level),
+    .member_dst_level (read_dst_level),
     .member_estimate (read_estimate),
-    .pair_first      (pair_first),
-    .pair_second     (pair_second),
-    .bound_src_pick  (bound_src_pick),
-    .bound_dst_pick  (bound_dst_pick),
-    .bound_others    (bound_others),
-    .member_index    (discount_index),
+    .key_index       (discount_key_index),
+    .value_index     (discount_value_index),
+    .probe           (probe),
+    .bound_src       (bound_src),
+    .bound_dst       (bound_dst),
+    .bound_src_level (bound_src_level),
+    .bound_dst_level (bound_dst_level),
     .join_set        (join_set),
     .count           (cand_count),
     .saturated       (cand_saturated),
@@ -322,17 +318,13 @@ module hhd_reporter
     .overflow        (overflow),
     .saturated       (member_saturated),
     .cover_set       (cover_set),
-    .pair_first      (pair_first),
-    .pair_second     (pair_second),
-    .pair_compatible (pair_compatible),
-    .pair_src_pick   (pair_src_pick),
-    .pair_dst_pick   (pair_dst_pick),
-    .bound_src_pick  (bound_src_pick),
-    .bound_dst_pick  (bound_dst_pick),
-    .bound_others    (bound_others),
-    .bound_contained (bound_contained),
-    .src_index       (src_index),
-    .dst_index       (dst_index),
+    .probe           (probe),
+    .probe_src       (bound_src),
+    .probe_dst       (bound_dst),
+    .probe_src_level (bound_src_level),
+    .probe_dst_level (bound_dst_level),
+    .holders         (holders),
+    .key_index       (key_index),
     .value_index     (value_index),
     .read_src        (read_src),
     .read_src_level  (read_src_level),
@@ -342,9 +334,11 @@ module hhd_reporter
     .read_count      (read_count)
   );
 
+  // The record stream also takes the reset input unregistered, so that rpt_valid is already low
+  // in the first cycle of the reset.
   hhd_record_out u_records (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n && rst_in_n),
     .report_start     (report_start),
     .report_overrun   (walk_abort),
     .report_overflow  (overflow),
