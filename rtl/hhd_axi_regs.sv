@@ -223,7 +223,15 @@ module hhd_axi_regs
   end
 
   assign select_index = reload_active ? reload_index : setting_index;
-  assign selected = settings[select_index];
+
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (select_index == 5'(i)) begin
+        selected = settings[i];
+      end
+    end
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_strobe
     assign strobe_mask[b*8 +: 8] = {8{write_strobe[b]}};

@@ -40,9 +40,6 @@ module hhd_axi_slave (
   output logic        quiet           // no access pending or about to start
 );
 
-  localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
-
   typedef enum logic [2:0] {
     IDLE,
     WRITE_ACCEPT,
@@ -130,23 +127,31 @@ module hhd_axi_slave (
     end
   end
 
+  // RESPONSES
+  // Only OKAY and SLVERR are answered, so bit 0 of each response is a constant.
+  logic write_failed;
+  logic read_failed;
+
   always_ff @(posedge aclk) begin
     if (reset) begin
-      s_axi_bresp <= OKAY;
+      write_failed <= 1'b0;
     end else if (state == WRITE) begin
-      s_axi_bresp <= write_error ? SLVERR : OKAY;
+      write_failed <= write_error;
     end
   end
 
   always_ff @(posedge aclk) begin
     if (reset) begin
-      s_axi_rresp <= OKAY;
+      read_failed <= 1'b0;
       s_axi_rdata <= '0;
     end else if (state == READ && read_ready) begin
-      s_axi_rresp <= read_error ? SLVERR : OKAY;
+      read_failed <= read_error;
       s_axi_rdata <= read_data;
     end
   end
+
+  assign s_axi_bresp = {write_failed, 1'b0};
+  assign s_axi_rresp = {read_failed, 1'b0};
 
   // MASTER HOLDS VALID UNTIL READY
   always_ff @(posedge aclk) begin
