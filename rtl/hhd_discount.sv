@@ -135,7 +135,6 @@ module hhd_discount
   assign bound_request = state == PAIR_REQUEST;
   assign value_index = lowest_index(subtract_rest);
   assign key_index = state == PAIR_SECOND ? lowest_index(second_rest) : lowest_index(first_rest);
-  assign probe = state == PAIR_PROBE;
   assign first_next = first_rest & ~lowest_bit(first_rest);
   assign contained = |(holders & cover_members & ~lowest_bit(first_rest) & ~lowest_bit(second_rest));
 
@@ -259,6 +258,15 @@ module hhd_discount
       default: begin
       end
     endcase
+  end
+
+  // The probe select fans out to every compare, so it comes straight from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe <= 1'b0;
+    end else begin
+      probe <= state == PAIR_SECOND && nested_src && nested_dst && !abort;
+    end
   end
 
   // BOUND ANSWERS IN FLIGHT

@@ -61,6 +61,7 @@ module hhd_record_out
   assign load = !rpt_valid;
   assign report_busy = active || owed != '0 || rpt_valid;
   assign reading = active;
+  assign record_sent = rpt_valid && rpt_ready;
 
   // REPORT STATE
   always_ff @(posedge clk) begin
@@ -127,15 +128,6 @@ module hhd_record_out
         rpt_dst_level <= '0;
         rpt_count <= '0;
       end
-    end
-  end
-
-  // The handshake is counted a cycle late, to keep rpt_ready off the counter's carry chain.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_sent <= 1'b0;
-    end else begin
-      record_sent <= rpt_valid && rpt_ready;
     end
   end
 

@@ -36,6 +36,10 @@ module hhd_reporter_regs
   logic        read_request;
   logic        own_address;
   logic [31:0] own_data;
+  logic        count_walk;
+  logic        count_overrun;
+  logic        count_overflow;
+  logic        count_record;
 
   // WINDOW LENGTH
   // Only the pending copy is kept. The copy that a window runs with is the pending value at its
@@ -49,6 +53,21 @@ module hhd_reporter_regs
   end
 
   // COUNTERS
+  // Events are registered first, so that only the increment is left in the counters' cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_walk <= 1'b0;
+      count_overrun <= 1'b0;
+      count_overflow <= 1'b0;
+      count_record <= 1'b0;
+    end else begin
+      count_walk <= walk_done;
+      count_overrun <= walk_overrun;
+      count_overflow <= heavy_overflow;
+      count_record <= record_sent;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walks <= '0;
@@ -56,16 +75,16 @@ module hhd_reporter_regs
       heavy_overflows <= '0;
       records <= '0;
     end else begin
-      if (walk_done && walks != '1) begin
+      if (count_walk && walks != '1) begin
         walks <= walks + 1'b1;
       end
-      if (walk_overrun && walk_overruns != '1) begin
+      if (count_overrun && walk_overruns != '1) begin
         walk_overruns <= walk_overruns + 1'b1;
       end
-      if (heavy_overflow && heavy_overflows != '1) begin
+      if (count_overflow && heavy_overflows != '1) begin
         heavy_overflows <= heavy_overflows + 1'b1;
       end
-      if (record_sent && records != '1) begin
+      if (count_record && records != '1) begin
         records <= records + 1'b1;
       end
     end

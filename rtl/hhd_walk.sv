@@ -84,7 +84,9 @@ module hhd_walk
   logic        walking;
   logic        armed;
   logic [4:0]  drain_count;
-  logic [31:0] deadline_count;
+  logic [15:0] deadline_high;
+  logic [15:0] deadline_low;
+  logic        deadline_borrow;
   logic        deadline;
   logic        walk_finish;
   logic        clear_pending;
@@ -115,7 +117,7 @@ module hhd_walk
 
   // BOUNDARY AND DEADLINE
   assign boundary = window != window_seen;
-  assign deadline = armed && deadline_count == 32'(CLEAR_LEAD + 3) && !walk_finish;
+  assign deadline = armed && deadline_high == '0 && deadline_low == 16'(CLEAR_LEAD + 4) && !walk_finish;
   assign walk_finish = walking && read_node == NODES_DONE && inflight == '0 && queue_empty
                      && discount_idle;
   assign walk_start = walk_due && !walking && drain_count == '0 && !report_busy && !deadline;
@@ -166,15 +168,21 @@ module hhd_walk
     end
   end
 
-  // The count runs down from the new window's length. It stops three cycles short of the lead
-  // (input register, boundary and grant), so that the clear is in the query register
-  // CLEAR_LEAD cycles before the window ends.
+  // The count runs down from the new window's length and stops four cycles short of the lead
+  // (input register, boundary, grant and a register read that may take the bus first), so the
+  // clear is on the query bus at least CLEAR_LEAD - 1 cycles before the window ends here.
+  // The upper half takes the borrow a cycle late, to keep the carry chain short. It is then one
+  // too high for a cycle while the lower half reads 0xFFFF, which never meets the compare.
   always_ff @(posedge clk) begin
     if (boundary) begin
-      deadline_count <= window_length;
+      deadline_high <= window_length[31:16];
+      deadline_low <= window_length[15:0];
+      deadline_borrow <= 1'b0;
       walk_bank <= window_seen;
     end else if (armed) begin
-      deadline_count <= deadline_count - 1'b1;
+      deadline_low <= deadline_low - 1'b1;
+      deadline_borrow <= deadline_low == '0;
+      deadline_high <= deadline_high - {15'd0, deadline_borrow};
     end
   end
 
