@@ -1,0 +1,1458 @@
+module hhd_tb;
+  import hhd_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  localparam int START = 256;              // first counted edge after E0
+  localparam int MIN_CORE_RESET = 16;      // clk cycles
+  localparam int MIN_AXI_RESET = 2;        // aclk cycles
+  localparam int RING = 1024;
+  localparam int MAX_EDGES = 400000;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [4:0] LAST = 5'h10;
+  localparam logic [4:0] EMPTY = 5'h08;
+  localparam logic [4:0] OVERFLOW = 5'h04;
+  localparam logic [4:0] OVERRUN = 5'h02;
+  localparam logic [4:0] SATURATED = 5'h01;
+
+  localparam int PENDING = 1;
+  localparam int DONE = 2;
+  localparam int LOST = 3;
+
+  // byte addresses
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_WINDOW_LENGTH = 12'h008;
+  localparam logic [11:0] A_SEED0_LO = 12'h010;
+  localparam logic [11:0] A_SEED0_HI = 12'h014;
+  localparam logic [11:0] A_SEED1_LO = 12'h018;
+  localparam logic [11:0] A_SEED1_HI = 12'h01C;
+  localparam logic [11:0] A_THRESHOLD = 12'h040;
+  localparam logic [11:0] A_HEADERS = 12'h100;
+  localparam logic [11:0] A_WINDOWS = 12'h104;
+  localparam logic [11:0] A_STATUS = 12'h108;
+  localparam logic [11:0] A_SLICE = 12'h200;
+  localparam logic [11:0] A_WALKS = 12'h300;
+  localparam logic [11:0] A_WALK_OVERRUNS = 12'h304;
+  localparam logic [11:0] A_HEAVY_OVERFLOWS = 12'h308;
+  localparam logic [11:0] A_RECORDS = 12'h30C;
+
+  // seeds that make two chosen keys share every counter at node 0
+  localparam logic [63:0] TEST_SEED0 = 64'h3C6E_F372_FE94_F82B;
+  localparam logic [63:0] TEST_SEED1 = 64'hA54F_F53A_5F1D_36F1;
+
+  typedef struct packed {
+    logic [15:0] window;
+    logic [31:0] src;
+    logic [31:0] dst;
+    logic [2:0]  src_level;
+    logic [2:0]  dst_level;
+    logic [31:0] count;
+    logic [4:0]  flags;
+    logic [31:0] earliest;                 // first edge at which it may be taken
+  } record_t;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic aclk;
+  logic probe;
+  logic rst_n;
+  logic aresetn;
+  real  period_ns;
+  int unsigned edge_count;
+
+  // DUT PORTS
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        hdr_valid;
+  logic [31:0] hdr_src;
+  logic [31:0] hdr_dst;
+  logic [13:0] hdr_len;
+  logic        rpt_valid;
+  logic        rpt_ready;
+  logic [31:0] rpt_src;
+  logic [31:0] rpt_dst;
+  logic [2:0]  rpt_src_level;
+  logic [2:0]  rpt_dst_level;
+  logic [31:0] rpt_count;
+  logic        rpt_last;
+  logic        rpt_empty;
+  logic        rpt_overflow;
+  logic        rpt_overrun;
+  logic        rpt_saturated;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  hhd_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hdr_valid(hdr_valid),
+    .hdr_src(hdr_src),
+    .hdr_dst(hdr_dst),
+    .hdr_len(hdr_len),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .rpt_src(rpt_src),
+    .rpt_dst(rpt_dst),
+    .rpt_src_level(rpt_src_level),
+    .rpt_dst_level(rpt_dst_level),
+    .rpt_count(rpt_count),
+    .rpt_last(rpt_last),
+    .rpt_empty(rpt_empty),
+    .rpt_overflow(rpt_overflow),
+    .rpt_overrun(rpt_overrun),
+    .rpt_saturated(rpt_saturated),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready)
+  );
+
+  // MONITORS
+  logic monitors_on;
+  int   axi_monitor_errors;
+  int   report_monitor_errors;
+
+  hhd_tb_axi_monitor u_axi_monitor (
+    .probe(probe),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .enable(monitors_on),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .errors(axi_monitor_errors)
+  );
+
+  hhd_tb_report_monitor u_report_monitor (
+    .probe(probe),
+    .rst_n(rst_n),
+    .enable(monitors_on),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .rpt_src(rpt_src),
+    .rpt_dst(rpt_dst),
+    .rpt_src_level(rpt_src_level),
+    .rpt_dst_level(rpt_dst_level),
+    .rpt_count(rpt_count),
+    .rpt_last(rpt_last),
+    .rpt_empty(rpt_empty),
+    .rpt_overflow(rpt_overflow),
+    .rpt_overrun(rpt_overrun),
+    .rpt_saturated(rpt_saturated),
+    .errors(report_monitor_errors)
+  );
+
+  // ERRORS
+  int errors;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("BENCH FAIL at clk edge %0d (%0t): %s", edge_count, $realtime, text);
+    if (errors >= 12) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + axi_monitor_errors + report_monitor_errors;
+    $display("bench: %0d clk edges, %0d bench errors, %0d AXI monitor errors, %0d report monitor errors",
+             edge_count, errors, axi_monitor_errors, report_monitor_errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  always @(posedge probe) begin
+    if (axi_monitor_errors + report_monitor_errors >= 12) begin
+      finish_run();
+    end
+    if (edge_count >= MAX_EDGES) begin
+      fail($sformatf("watchdog: %0d clk edges", MAX_EDGES));
+      finish_run();
+    end
+  end
+
+  // RANDOM NUMBERS
+  // A private generator keeps a run's stimulus the same in every simulator.
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // CLOCK GENERATION
+  // aclk rises on odd clk edges. Stimulus changes at clk falling edges, and the bench's own
+  // observers sample at the probe, a quarter period before each rising edge.
+  initial begin
+    clk = 1'b0;
+    aclk = 1'b0;
+    probe = 1'b0;
+    edge_count = 0;
+    period_ns = 1.0416;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 4.0);
+      probe = 1'b1;
+      #(period_ns / 4.0);
+      edge_count = edge_count + 1;
+      clk = 1'b1;
+      aclk = ~aclk;
+      probe = 1'b0;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  task automatic next_negedge();
+    @(negedge clk);
+  endtask
+
+  // Returns at the falling edge before clk edge number `target`.
+  task automatic goto_edge(input int unsigned target);
+    if (edge_count + 1 > target) begin
+      fail($sformatf("bench is late for clk edge %0d", target));
+      return;
+    end
+    while (edge_count + 1 < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // The same, but a target already passed is no fault.
+  task automatic wait_edge(input int unsigned target);
+    while (edge_count + 1 < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Returns at the falling edge before an aclk rising edge.
+  task automatic axi_slot();
+    do begin
+      @(negedge clk);
+    end while (edge_count % 2 != 0);
+  endtask
+
+  // CORE RESET TRACKING
+  int unsigned rst_low_run;
+  int unsigned reset_first_low;            // first edge of the last core reset
+  int unsigned e0;                         // first edge with rst_n high after it
+  int unsigned start_edge;                 // e0 + START
+  int unsigned core_resets;
+  bit          counting;                   // the bench knows which headers count
+
+  // HEADER SCHEDULE
+  int unsigned schedule_edge [$];
+  logic [31:0] schedule_src [$];
+  logic [31:0] schedule_dst [$];
+  logic [13:0] schedule_len [$];
+  int unsigned headers_counted;
+  int unsigned headers_at [0:RING-1];
+
+  task automatic add_header(input int unsigned at_edge, input logic [31:0] src, input logic [31:0] dst,
+                            input logic [13:0] len);
+    if (schedule_edge.size() != 0 && schedule_edge[$] >= at_edge) begin
+      fail($sformatf("header schedule out of order at clk edge %0d", at_edge));
+      return;
+    end
+    schedule_edge.push_back(at_edge);
+    schedule_src.push_back(src);
+    schedule_dst.push_back(dst);
+    schedule_len.push_back(len);
+  endtask
+
+  task automatic drop_schedule();
+    schedule_edge.delete();
+    schedule_src.delete();
+    schedule_dst.delete();
+    schedule_len.delete();
+  endtask
+
+  function automatic int unsigned headers_scheduled();
+    return schedule_edge.size();
+  endfunction
+
+  always @(negedge clk) begin
+    if (schedule_edge.size() != 0 && schedule_edge[0] <= edge_count) begin
+      fail($sformatf("header for clk edge %0d was never driven", schedule_edge[0]));
+      schedule_edge.delete();
+      schedule_src.delete();
+      schedule_dst.delete();
+      schedule_len.delete();
+    end
+    if (schedule_edge.size() != 0 && schedule_edge[0] == edge_count + 1) begin
+      hdr_valid = 1'b1;
+      hdr_src = schedule_src.pop_front();
+      hdr_dst = schedule_dst.pop_front();
+      hdr_len = schedule_len.pop_front();
+      void'(schedule_edge.pop_front());
+    end else begin
+      hdr_valid = 1'b0;
+      hdr_src = random_word();
+      hdr_dst = random_word();
+      hdr_len = 14'(random_word());
+    end
+  end
+
+  // RECORD SCOREBOARD
+  record_t     expected_records [$];
+  bit          record_checking;
+  int unsigned tail_window;                // records of this window on are not awaited
+  int unsigned report_window;              // window of the next record taken
+  int unsigned records_taken;              // since the last core reset
+  int unsigned records_at [0:RING-1];
+  int unsigned last_record_edge;
+  int          ready_mode;                 // 0 always ready, 1 random, 2 held low
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_ALWAYS: rpt_ready = 1'b1;
+      READY_RANDOM: rpt_ready = random_below(4) != 0;
+      default: rpt_ready = 1'b0;
+    endcase
+  end
+
+  function automatic string record_text(input logic [31:0] src, input logic [31:0] dst, input logic [2:0] sl,
+                                         input logic [2:0] dl, input logic [31:0] count, input logic [4:0] flags);
+    return $sformatf("%h %h (%0d,%0d) count %h flags %h", src, dst, sl, dl, count, flags);
+  endfunction
+
+  task automatic take_record(input int unsigned at_edge);
+    record_t expected;
+    logic [4:0] flags;
+    string seen;
+    flags = {rpt_last, rpt_empty, rpt_overflow, rpt_overrun, rpt_saturated};
+    seen = record_text(rpt_src, rpt_dst, rpt_src_level, rpt_dst_level, rpt_count, flags);
+    records_taken++;
+    last_record_edge = at_edge;
+    if (record_checking) begin
+      if (expected_records.size() == 0) begin
+        if (report_window < tail_window) begin
+          fail($sformatf("unexpected record of window %0d: %s", report_window, seen));
+        end
+      end else begin
+        expected = expected_records.pop_front();
+        if (expected.window != report_window) begin
+          fail($sformatf("record %s closes window %0d, but window %0d was expected next",
+                         seen, report_window, expected.window));
+        end else if (rpt_src !== expected.src || rpt_dst !== expected.dst ||
+                     rpt_src_level !== expected.src_level || rpt_dst_level !== expected.dst_level ||
+                     rpt_count !== expected.count || flags !== expected.flags) begin
+          fail($sformatf("window %0d record: expected %s, seen %s", report_window,
+                         record_text(expected.src, expected.dst, expected.src_level, expected.dst_level,
+                                     expected.count, expected.flags), seen));
+        end else if (at_edge < expected.earliest) begin
+          fail($sformatf("window %0d record %s taken at clk edge %0d, before the window could be walked (%0d)",
+                         report_window, seen, at_edge, expected.earliest));
+        end
+      end
+    end
+    if (rpt_last === 1'b1) begin
+      report_window++;
+    end
+  endtask
+
+  task automatic expect_record(input int unsigned window, input logic [31:0] src, input logic [31:0] dst,
+                               input int sl, input int dl, input logic [31:0] count, input logic [4:0] flags,
+                               input int unsigned earliest);
+    record_t entry;
+    entry.window = 16'(window);
+    entry.src = src;
+    entry.dst = dst;
+    entry.src_level = 3'(sl);
+    entry.dst_level = 3'(dl);
+    entry.count = count;
+    entry.flags = flags;
+    entry.earliest = earliest;
+    expected_records.push_back(entry);
+  endtask
+
+  task automatic wait_records(input int unsigned limit_edge, input string what);
+    while (expected_records.size() != 0 && edge_count < limit_edge) begin
+      @(negedge clk);
+    end
+    if (expected_records.size() != 0) begin
+      fail($sformatf("%s: %0d expected records missing, next one of window %0d: %s", what,
+                     expected_records.size(), expected_records[0].window,
+                     record_text(expected_records[0].src, expected_records[0].dst, expected_records[0].src_level,
+                                 expected_records[0].dst_level, expected_records[0].count,
+                                 expected_records[0].flags)));
+      expected_records.delete();
+    end
+  endtask
+
+  // AXI SIDE OF THE PROBE
+  int unsigned axi_up;                     // aclk edges since aresetn was sampled high
+  int unsigned ar_count;
+  int unsigned r_count;
+  int unsigned aw_count;
+  int unsigned w_count;
+  int unsigned b_count;
+  int          read_state [0:RING-1];
+  logic [31:0] read_data [0:RING-1];
+  logic [1:0]  read_resp [0:RING-1];
+  int unsigned read_ar_edge [0:RING-1];
+  int unsigned read_r_edge [0:RING-1];
+  int          write_state [0:RING-1];
+  logic [1:0]  write_resp [0:RING-1];
+  int unsigned write_edge [0:RING-1];
+  int unsigned aw_edge_of [0:RING-1];
+  int unsigned w_edge_of [0:RING-1];
+  int          response_mode;              // 0 always ready, 1 random
+
+  always @(negedge clk) begin
+    if (edge_count % 2 == 0) begin
+      s_axi_rready = response_mode == 0 || random_below(3) != 0;
+      s_axi_bready = response_mode == 0 || random_below(3) != 0;
+    end
+  end
+
+  task automatic probe_axi(input int unsigned at_edge);
+    int unsigned issued;
+    if (aresetn !== 1'b1) begin
+      axi_up = 0;
+      while (r_count < ar_count) begin
+        read_state[r_count % RING] = LOST;
+        r_count++;
+      end
+      issued = aw_count > w_count ? aw_count : w_count;
+      aw_count = issued;
+      w_count = issued;
+      while (b_count < issued) begin
+        write_state[b_count % RING] = LOST;
+        b_count++;
+      end
+      return;
+    end
+    axi_up++;
+    if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1 && r_count < ar_count) begin
+      read_data[r_count % RING] = s_axi_rdata;
+      read_resp[r_count % RING] = s_axi_rresp;
+      read_r_edge[r_count % RING] = at_edge;
+      read_state[r_count % RING] = DONE;
+      r_count++;
+    end
+    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+      read_ar_edge[ar_count % RING] = at_edge;
+      read_state[ar_count % RING] = PENDING;
+      ar_count++;
+    end
+    if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1 && b_count < aw_count && b_count < w_count) begin
+      write_resp[b_count % RING] = s_axi_bresp;
+      write_state[b_count % RING] = DONE;
+      b_count++;
+    end
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+      aw_edge_of[aw_count % RING] = at_edge;
+      aw_count++;
+    end
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+      w_edge_of[w_count % RING] = at_edge;
+      w_count++;
+    end
+  endtask
+
+  // PROBE
+  always @(posedge probe) begin
+    int unsigned at_edge;
+    at_edge = edge_count + 1;
+
+    if (rst_n === 1'b0) begin
+      if (rst_low_run == 0) begin
+        reset_first_low = at_edge;
+      end
+      rst_low_run++;
+      counting = 1'b0;
+      headers_counted = 0;
+      records_taken = 0;
+      report_window = 0;
+    end else if (rst_n === 1'b1 && rst_low_run != 0) begin
+      rst_low_run = 0;
+      e0 = at_edge;
+      start_edge = at_edge + START;
+      counting = 1'b1;
+      core_resets++;
+    end
+
+    if (counting && hdr_valid && at_edge >= start_edge) begin
+      headers_counted++;
+    end
+    headers_at[at_edge % RING] = headers_counted;
+
+    if (monitors_on && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+      take_record(at_edge);
+    end
+    records_at[at_edge % RING] = records_taken;
+
+    if (at_edge % 2 == 1) begin
+      probe_axi(at_edge);
+    end
+  end
+
+  // AXI MASTER
+  // Valids rise only at a slot after an aclk edge that sampled aresetn high, and fall with it.
+  task automatic axi_slot_up();
+    axi_slot();
+    while (axi_up == 0 || aresetn !== 1'b1) begin
+      axi_slot();
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          output bit lost, output int unsigned ar_edge, output int unsigned r_edge);
+    int unsigned id;
+    lost = 1'b0;
+    data = 32'd0;
+    resp = 2'b00;
+    ar_edge = 0;
+    r_edge = 0;
+    axi_slot_up();
+    id = ar_count;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    forever begin
+      axi_slot();
+      if (ar_count != id) begin
+        break;
+      end
+      if (aresetn !== 1'b1 || axi_up == 0) begin
+        s_axi_arvalid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 12'(random_word());
+    ar_edge = read_ar_edge[id % RING];
+    while (read_state[id % RING] == PENDING) begin
+      axi_slot();
+    end
+    if (read_state[id % RING] == LOST) begin
+      lost = 1'b1;
+      return;
+    end
+    data = read_data[id % RING];
+    resp = read_resp[id % RING];
+    r_edge = read_r_edge[id % RING];
+  endtask
+
+  // Back-to-back reads: the next AR is offered in the slot after the last one was taken.
+  logic [11:0] burst_address [0:63];
+  logic [31:0] burst_data [0:63];
+  logic [1:0]  burst_resp [0:63];
+  int unsigned burst_ar_edge [0:63];
+  int unsigned burst_r_edge [0:63];
+
+  task automatic read_burst(input int count, output bit lost);
+    int unsigned base;
+    int issued;
+    lost = 1'b0;
+    issued = 0;
+    axi_slot_up();
+    base = ar_count;
+    s_axi_araddr = burst_address[0];
+    s_axi_arvalid = 1'b1;
+    while (issued < count) begin
+      axi_slot();
+      if (aresetn !== 1'b1 || axi_up == 0) begin
+        s_axi_arvalid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+      if (ar_count - base > issued) begin
+        issued++;
+        if (issued < count) begin
+          s_axi_araddr = burst_address[issued];
+        end else begin
+          s_axi_arvalid = 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      while (read_state[(base + i) % RING] == PENDING) begin
+        axi_slot();
+      end
+      if (read_state[(base + i) % RING] == LOST) begin
+        lost = 1'b1;
+        return;
+      end
+      burst_data[i] = read_data[(base + i) % RING];
+      burst_resp[i] = read_resp[(base + i) % RING];
+      burst_ar_edge[i] = read_ar_edge[(base + i) % RING];
+      burst_r_edge[i] = read_r_edge[(base + i) % RING];
+    end
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int aw_delay, input int w_delay,
+                           output logic [1:0] resp, output bit lost, output int unsigned taken_edge);
+    int unsigned id;
+    bit aw_done;
+    bit w_done;
+    int slot;
+    lost = 1'b0;
+    resp = 2'b00;
+    taken_edge = 0;
+    axi_slot_up();
+    id = aw_count;
+    if (w_count != id || b_count != id) begin
+      fail("bench started a write with another one open");
+    end
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    slot = 0;
+    forever begin
+      if (aw_count != id) begin
+        aw_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_count != id) begin
+        w_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (aw_done && w_done) begin
+        break;
+      end
+      if (slot != 0 && (aresetn !== 1'b1 || axi_up == 0)) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        lost = 1'b1;
+        return;
+      end
+      if (!aw_done && slot == aw_delay) begin
+        s_axi_awaddr = address;
+        s_axi_awvalid = 1'b1;
+      end
+      if (!w_done && slot == w_delay) begin
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+        s_axi_wvalid = 1'b1;
+      end
+      axi_slot();
+      slot++;
+    end
+    s_axi_awaddr = 12'(random_word());
+    s_axi_wdata = random_word();
+    s_axi_wstrb = 4'(random_word());
+    taken_edge = aw_edge_of[id % RING] > w_edge_of[id % RING] ? aw_edge_of[id % RING] : w_edge_of[id % RING];
+    while (b_count <= id && write_state[id % RING] != LOST) begin
+      axi_slot();
+      if (axi_up == 0 && b_count <= id) begin
+        lost = 1'b1;
+        return;
+      end
+    end
+    if (write_state[id % RING] == LOST) begin
+      lost = 1'b1;
+      return;
+    end
+    resp = write_resp[id % RING];
+  endtask
+
+  // REGISTER FILE MODEL
+  logic [31:0] shadow [0:1023];
+
+  function automatic bit writable(input logic [11:0] address);
+    logic [9:0] word;
+    word = address[11:2];
+    return word == REG_WINDOW_LENGTH || (word >= REG_SEED0_LO && word <= REG_SEED1_HI) ||
+           (word >= REG_THRESHOLD && word <= REG_THRESHOLD + 10'(ROOT_NODE));
+  endfunction
+
+  task automatic shadow_defaults();
+    for (int i = 0; i < 1024; i++) begin
+      shadow[i] = 32'd0;
+    end
+    shadow[REG_ID] = ID_VALUE;
+    shadow[REG_WINDOW_LENGTH] = WINDOW_LENGTH_RESET;
+    shadow[REG_SEED0_LO] = SEED0_RESET[31:0];
+    shadow[REG_SEED0_HI] = SEED0_RESET[63:32];
+    shadow[REG_SEED1_LO] = SEED1_RESET[31:0];
+    shadow[REG_SEED1_HI] = SEED1_RESET[63:32];
+    for (int n = 0; n <= ROOT_NODE; n++) begin
+      shadow[REG_THRESHOLD + n] = THRESHOLD_RESET;
+    end
+  endtask
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] value;
+    for (int b = 0; b < 4; b++) begin
+      value[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old[8*b +: 8];
+    end
+    return value;
+  endfunction
+
+  // A write whose answer the register map decides; returns the handshake edge.
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output int unsigned taken_edge);
+    logic [31:0] value;
+    logic [1:0] expected;
+    logic [1:0] resp;
+    bit lost;
+    value = merge(shadow[address[11:2]], data, strobe);
+    expected = writable(address) && !(address[11:2] == REG_WINDOW_LENGTH && value < MIN_WINDOW) ? OKAY : SLVERR;
+    axi_write(address, data, strobe, random_below(3) == 0 ? random_below(3) : 0,
+              random_below(3) == 0 ? random_below(3) : 0, resp, lost, taken_edge);
+    if (lost) begin
+      fail($sformatf("write of %h to %h was lost", data, address));
+      return;
+    end
+    if (resp !== expected) begin
+      fail($sformatf("write of %h (strobes %b) to %h answered %b, expected %b", data, strobe, address, resp, expected));
+    end
+    if (expected == OKAY) begin
+      shadow[address[11:2]] = value;
+    end
+  endtask
+
+  task automatic write_word(input logic [11:0] address, input logic [31:0] data);
+    int unsigned taken_edge;
+    write_register(address, data, 4'hF, taken_edge);
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    axi_read(address, data, resp, lost, ar_edge, r_edge);
+    if (lost) begin
+      fail($sformatf("%s: read of %h was lost", what, address));
+    end else if (resp !== OKAY || data !== expected) begin
+      fail($sformatf("%s: read of %h gave %h/%b, expected %h/OKAY", what, address, data, resp, expected));
+    end
+  endtask
+
+  task automatic read_error_check(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    axi_read(address, data, resp, lost, ar_edge, r_edge);
+    if (lost) begin
+      fail($sformatf("%s: read of %h was lost", what, address));
+    end else if (resp !== SLVERR || data !== 32'd0) begin
+      fail($sformatf("%s: read of %h gave %h/%b, expected 0/SLVERR", what, address, data, resp));
+    end
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] data, input string what);
+    logic [1:0] resp;
+    bit lost;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    axi_read(address, data, resp, lost, ar_edge, r_edge);
+    if (lost || resp !== OKAY) begin
+      fail($sformatf("%s: read of %h gave %b (lost %0d)", what, address, resp, lost));
+    end
+  endtask
+
+  // HEADERS and RECORDS move while a read is in flight, so the value must lie between the
+  // count some cycles before the AR and the count at the R.
+  task automatic read_count_check(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    int unsigned low;
+    int unsigned high;
+    axi_read(address, data, resp, lost, ar_edge, r_edge);
+    if (lost || resp !== OKAY) begin
+      fail($sformatf("%s: read of %h gave %b (lost %0d)", what, address, resp, lost));
+      return;
+    end
+    count_bounds(address, ar_edge, r_edge, low, high);
+    if (data < low || data > high) begin
+      fail($sformatf("%s: %h reads %0d, expected %0d to %0d", what, address, data, low, high));
+    end
+  endtask
+
+  task automatic count_bounds(input logic [11:0] address, input int unsigned ar_edge, input int unsigned r_edge,
+                              output int unsigned low, output int unsigned high);
+    if (address == A_HEADERS) begin
+      low = headers_at[(ar_edge - 16) % RING];
+      high = headers_at[r_edge % RING];
+    end else begin
+      low = records_at[(ar_edge - 16) % RING];
+      high = records_at[r_edge % RING];
+    end
+  endtask
+
+  // RESETS
+  task automatic drop_valids();
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  // Core reset with its first low sample at clk edge `first` for `length` edges.
+  task automatic core_reset_at(input int unsigned first, input int length);
+    goto_edge(first);
+    rst_n = 1'b0;
+    goto_edge(first + length);
+    rst_n = 1'b1;
+  endtask
+
+  // Core reset of `length` cycles whose release edge E0 has the parity `phase` (1: an aclk edge).
+  task automatic core_reset(input int length, input int phase);
+    int unsigned first;
+    first = edge_count + 2;
+    if ((first + length) % 2 != phase) begin
+      first++;
+    end
+    core_reset_at(first, length);
+  endtask
+
+  // AXI reset sampled low on `cycles` aclk edges from the odd edge `first`.
+  task automatic axi_reset_at(input int unsigned first, input int cycles);
+    goto_edge(first);
+    aresetn = 1'b0;
+    drop_valids();
+    goto_edge(first + 2 * cycles);
+    aresetn = 1'b1;
+    shadow_defaults();
+  endtask
+
+  // Both resets from a random state, AXI reset released first.
+  task automatic reset_both();
+    int unsigned first;
+    record_checking = 1'b0;
+    expected_records.delete();
+    first = edge_count + 2;
+    if (first % 2 == 0) begin
+      first++;
+    end
+    goto_edge(first);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    drop_valids();
+    goto_edge(first + 2 * (MIN_AXI_RESET + random_below(3)));
+    aresetn = 1'b1;
+    shadow_defaults();
+    goto_edge(first + MIN_CORE_RESET + 12 + random_below(4));
+    rst_n = 1'b1;
+  endtask
+
+  // CONFIGURATION
+  logic [31:0] live_length;                // as the bench expects it for window 0 after a restart
+  logic [31:0] live_threshold [0:ROOT_NODE];
+  logic [63:0] live_seed [0:1];
+
+  task automatic program_config(input logic [31:0] length, input logic [31:0] threshold, input logic [63:0] seed0,
+                         input logic [63:0] seed1);
+    write_word(A_WINDOW_LENGTH, length);
+    write_word(A_SEED0_LO, seed0[31:0]);
+    write_word(A_SEED0_HI, seed0[63:32]);
+    write_word(A_SEED1_LO, seed1[31:0]);
+    write_word(A_SEED1_HI, seed1[63:32]);
+    for (int n = 0; n <= ROOT_NODE; n++) begin
+      write_word(A_THRESHOLD + 12'(4 * n), threshold);
+    end
+  endtask
+
+  // Live copies after a reload of the register file as the bench holds it.
+  task automatic take_live();
+    live_length = shadow[REG_WINDOW_LENGTH];
+    live_seed[0] = {shadow[REG_SEED0_HI], shadow[REG_SEED0_LO]};
+    live_seed[1] = {shadow[REG_SEED1_HI], shadow[REG_SEED1_LO]};
+    for (int n = 0; n <= ROOT_NODE; n++) begin
+      live_threshold[n] = shadow[REG_THRESHOLD + n];
+    end
+  endtask
+
+  // Core reset alone after programming; window 0 runs on the programmed values.
+  task automatic restart(input int phase);
+    record_checking = 1'b0;
+    expected_records.delete();
+    core_reset(MIN_CORE_RESET + random_below(5), phase);
+    take_live();
+    next_negedge();
+    clear_expected_counts();
+    record_checking = 1'b1;
+  endtask
+
+  function automatic int unsigned counted_edge(input int unsigned cycle);
+    return start_edge + cycle;
+  endfunction
+
+  // TRAFFIC OF DISJOINT FLOWS
+  // Flows differ in the top byte of both addresses, so they meet only at the root, and the
+  // bench checks with the package's hash that no flow shares both rows of a node with others.
+  logic [31:0] flow_src [0:15];
+  logic [31:0] flow_dst [0:15];
+  logic [31:0] flow_bytes [0:15];
+  int          flow_count;
+  int unsigned inserts_expected [0:SLICES-1];
+
+  task automatic clear_expected_counts();
+    for (int s = 0; s < SLICES; s++) begin
+      inserts_expected[s] = 0;
+    end
+  endtask
+
+  function automatic logic [31:0] flow_source(input int id);
+    return {8'(8 + 7 * id), 8'(id * 37 + 1), 8'(id * 91 + 2), 8'(id * 53 + 3)};
+  endfunction
+
+  function automatic logic [31:0] flow_destination(input int id);
+    return {8'(130 + 5 * id), 8'(id * 29 + 4), 8'(id * 71 + 5), 8'(id * 13 + 6)};
+  endfunction
+
+  task automatic begin_window();
+    flow_count = 0;
+  endtask
+
+  // `packets` headers of `len` bytes every `gap` cycles from counted cycle `cycle`.
+  task automatic add_flow(input logic [31:0] src, input logic [31:0] dst, input int unsigned cycle,
+                          input int packets, input int len, input int gap);
+    for (int p = 0; p < packets; p++) begin
+      add_header(counted_edge(cycle + p * gap), src, dst, 14'(len));
+    end
+    flow_src[flow_count] = src;
+    flow_dst[flow_count] = dst;
+    flow_bytes[flow_count] = packets * len;
+    flow_count++;
+  endtask
+
+  function automatic logic [15:0] node_tag(input logic [31:0] src, input logic [31:0] dst, input int node,
+                                           input logic [63:0] seed0, input logic [63:0] seed1);
+    logic [63:0] key;
+    key = {src & prefix_mask(NODE_SRC_LEVEL[node]), dst & prefix_mask(NODE_DST_LEVEL[node])};
+    return {hash_index(key, seed0), hash_index(key, seed1)};
+  endfunction
+
+  // Every flow must keep one row of every node to itself, so that its estimate is exact.
+  task automatic check_flows_apart(input logic [63:0] seed0, input logic [63:0] seed1);
+    logic [15:0] tag_i;
+    logic [15:0] tag_j;
+    bit shared0;
+    bit shared1;
+    for (int i = 0; i < flow_count; i++) begin
+      for (int j = 0; j < flow_count; j++) begin
+        if (i != j && (flow_src[i][31:24] == flow_src[j][31:24] || flow_dst[i][31:24] == flow_dst[j][31:24])) begin
+          fail($sformatf("bench flows %0d and %0d share a /8", i, j));
+        end
+      end
+      for (int n = 0; n < NODES; n++) begin
+        shared0 = 1'b0;
+        shared1 = 1'b0;
+        tag_i = node_tag(flow_src[i], flow_dst[i], n, seed0, seed1);
+        for (int j = 0; j < flow_count; j++) begin
+          if (j != i) begin
+            tag_j = node_tag(flow_src[j], flow_dst[j], n, seed0, seed1);
+            shared0 = shared0 || tag_i[15:8] == tag_j[15:8];
+            shared1 = shared1 || tag_i[7:0] == tag_j[7:0];
+          end
+        end
+        if (shared0 && shared1) begin
+          fail($sformatf("bench flow %0d shares both rows of node %0d with other flows", i, n));
+        end
+      end
+    end
+  endtask
+
+  // Records of a window of disjoint flows, listed in the order they cross their thresholds.
+  // A flow at or above its /32 node's threshold is reported there with its own bytes, which
+  // discounts every ancestor to zero, and the root keeps the bytes of the other flows.
+  task automatic expect_flows(input int unsigned window, input int unsigned end_cycle, input logic [31:0] threshold,
+                              input logic [63:0] seed0, input logic [63:0] seed1);
+    logic [31:0] rest;
+    int reported;
+    int unsigned earliest;
+    check_flows_apart(seed0, seed1);
+    earliest = counted_edge(end_cycle) + DRAIN;
+    rest = 0;
+    reported = 0;
+    for (int i = 0; i < flow_count; i++) begin
+      if (flow_bytes[i] >= threshold) begin
+        expect_record(window, flow_src[i], flow_dst[i], 4, 4, flow_bytes[i], 5'h00, earliest);
+        reported++;
+        for (int s = 0; s < SLICES; s++) begin
+          inserts_expected[s] += NODES_PER_SLICE;
+        end
+      end else begin
+        rest += flow_bytes[i];
+      end
+    end
+    if (rest >= threshold) begin
+      expect_record(window, 32'd0, 32'd0, 0, 0, rest, 5'h00, earliest);
+      reported++;
+    end
+    if (reported == 0) begin
+      expect_record(window, 32'd0, 32'd0, 0, 0, 32'd0, LAST | EMPTY, earliest);
+    end else begin
+      expected_records[$].flags = LAST;
+    end
+  endtask
+
+  task automatic expect_owed(input int unsigned window, input int unsigned earliest);
+    expect_record(window, 32'd0, 32'd0, 0, 0, 32'd0, LAST | EMPTY | OVERRUN, earliest);
+  endtask
+
+  task automatic check_inserts(input string what);
+    for (int s = 0; s < SLICES; s++) begin
+      read_check(A_SLICE + 12'(32 * s), inserts_expected[s], $sformatf("%s, SLICE_%0d_INSERTS", what, s));
+    end
+  endtask
+
+  // Headers on every cycle around the counted start; HEADERS then gives the start edge.
+  task automatic start_probe(input int unsigned from_edge, input int unsigned to_edge);
+    for (int unsigned e = from_edge; e <= to_edge; e++) begin
+      add_header(e, 32'h0A00_0001, 32'h0B00_0001, 14'd1);
+    end
+  endtask
+
+  function automatic int unsigned start_from_headers(input int unsigned to_edge, input logic [31:0] headers);
+    return to_edge + 1 - headers;
+  endfunction
+
+  // CASE FILES
+  logic [31:0] case_length;
+  logic [63:0] case_seed [0:1];
+  logic [31:0] case_threshold [0:ROOT_NODE];
+  int unsigned case_windows;
+  int unsigned case_write_cycle [$];
+  logic [11:0] case_write_address [$];
+  logic [31:0] case_write_data [$];
+  int unsigned case_headers;
+  int unsigned case_last_cycle;
+  int unsigned case_records;
+  int unsigned case_overflows;
+  int unsigned header_cycle [$];
+  logic [31:0] header_src [$];
+  logic [31:0] header_dst [$];
+  logic [13:0] header_len [$];
+
+  task automatic read_stimulus(input string name);
+    int fd;
+    string word;
+    string line;
+    int row;
+    int node;
+    int unsigned cycle;
+    logic [63:0] value;
+    logic [31:0] src;
+    logic [31:0] dst;
+    logic [15:0] len;
+    logic [11:0] address;
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", name));
+      finish_run();
+    end
+    case_windows = 0;
+    case_headers = 0;
+    case_last_cycle = 0;
+    header_cycle.delete();
+    header_src.delete();
+    header_dst.delete();
+    header_len.delete();
+    case_write_cycle.delete();
+    case_write_address.delete();
+    case_write_data.delete();
+    forever begin
+      if ($fscanf(fd, "%s", word) != 1) begin
+        fail($sformatf("%s ends without E", name));
+        break;
+      end
+      if (word.substr(0, 0) == "#") begin
+        void'($fgets(line, fd));
+      end else if (word == "L") begin
+        void'($fscanf(fd, "%h", value));
+        case_length = value[31:0];
+      end else if (word == "S") begin
+        void'($fscanf(fd, "%d %h", row, value));
+        case_seed[row] = value;
+      end else if (word == "T") begin
+        void'($fscanf(fd, "%d %h", node, value));
+        case_threshold[node] = value[31:0];
+      end else if (word == "H") begin
+        void'($fscanf(fd, "%d %h %h %h", cycle, src, dst, len));
+        header_cycle.push_back(cycle);
+        header_src.push_back(src);
+        header_dst.push_back(dst);
+        header_len.push_back(len[13:0]);
+        case_headers++;
+        case_last_cycle = cycle;
+      end else if (word == "W") begin
+        void'($fscanf(fd, "%d %h %h", cycle, address, value));
+        case_write_cycle.push_back(cycle);
+        case_write_address.push_back(address);
+        case_write_data.push_back(value[31:0]);
+      end else if (word == "N") begin
+        void'($fscanf(fd, "%d", case_windows));
+      end else if (word == "E") begin
+        break;
+      end else begin
+        fail($sformatf("%s: unknown line %s", name, word));
+        break;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_expectation(input string name);
+    int fd;
+    string word;
+    string line;
+    int window;
+    logic [31:0] src;
+    logic [31:0] dst;
+    int sl;
+    int dl;
+    logic [31:0] count;
+    logic [7:0] flags;
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", name));
+      finish_run();
+    end
+    case_records = 0;
+    case_overflows = 0;
+    forever begin
+      if ($fscanf(fd, "%s", word) != 1) begin
+        fail($sformatf("%s ends without E", name));
+        break;
+      end
+      if (word.substr(0, 0) == "#") begin
+        void'($fgets(line, fd));
+      end else if (word == "R") begin
+        void'($fscanf(fd, "%d %h %h %d %d %h %h", window, src, dst, sl, dl, count, flags));
+        expect_record(window, src, dst, sl, dl, count, flags[4:0], 0);
+        case_records++;
+        if (flags[2]) begin
+          case_overflows++;
+        end
+      end else if (word == "E") begin
+        break;
+      end else begin
+        fail($sformatf("%s: unknown line %s", name, word));
+        break;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // Window boundaries of a case, with WINDOW_LENGTH writes applied as the case format states.
+  int unsigned case_window_end [0:255];
+
+  task automatic case_boundaries();
+    int unsigned length;
+    int unsigned pending;
+    int unsigned boundary;
+    int unsigned next_write;
+    length = case_length;
+    pending = case_length;
+    boundary = 0;
+    next_write = 0;
+    for (int w = 0; w < 256; w++) begin
+      boundary += length;
+      case_window_end[w] = boundary;
+      while (next_write < case_write_cycle.size() && case_write_cycle[next_write] + 64 < boundary) begin
+        if (case_write_address[next_write] == A_WINDOW_LENGTH && case_write_data[next_write] >= MIN_WINDOW) begin
+          pending = case_write_data[next_write];
+        end
+        next_write++;
+      end
+      length = pending;
+    end
+  endtask
+
+  bit case_writes_done;
+  bit case_stop;
+
+  task automatic case_writes();
+    int unsigned taken_edge;
+    case_writes_done = 1'b0;
+    for (int i = 0; i < case_write_cycle.size(); i++) begin
+      while (edge_count + 1 < counted_edge(case_write_cycle[i]) && !case_stop) begin
+        @(negedge clk);
+      end
+      if (case_stop) begin
+        break;
+      end
+      write_register(case_write_address[i], case_write_data[i], 4'hF, taken_edge);
+      if (taken_edge > counted_edge(case_write_cycle[i] + 64)) begin
+        fail($sformatf("case write %0d completed at counted cycle %0d, later than 64 cycles after %0d",
+                       i, taken_edge - start_edge, case_write_cycle[i]));
+      end
+    end
+    case_writes_done = 1'b1;
+  endtask
+
+  task automatic run_case(input string name, input bit workload);
+    int unsigned end_edge;
+    logic [31:0] headers;
+    logic [31:0] value;
+    realtime traffic_start;
+    realtime traffic_end;
+    real mpps;
+
+    $display("bench: case %s", name);
+    read_stimulus({case_folder, "/", name, ".stim"});
+    reset_both();
+    record_checking = 1'b0;
+    expected_records.delete();
+    ready_mode = workload ? READY_ALWAYS : READY_RANDOM;
+    response_mode = workload ? 0 : 1;
+    write_word(A_WINDOW_LENGTH, case_length);
+    write_word(A_SEED0_LO, case_seed[0][31:0]);
+    write_word(A_SEED0_HI, case_seed[0][63:32]);
+    write_word(A_SEED1_LO, case_seed[1][31:0]);
+    write_word(A_SEED1_HI, case_seed[1][63:32]);
+    for (int n = 0; n <= ROOT_NODE; n++) begin
+      write_word(A_THRESHOLD + 12'(4 * n), case_threshold[n]);
+    end
+    core_reset(MIN_CORE_RESET + random_below(8), random_below(2));
+    next_negedge();
+    read_expectation({case_folder, "/", name, ".expect"});
+    case_boundaries();
+    for (int i = 0; i < expected_records.size(); i++) begin
+      expected_records[i].earliest = counted_edge(case_window_end[expected_records[i].window]) + DRAIN;
+    end
+    tail_window = case_windows - 1;
+    record_checking = 1'b1;
+    for (int i = 0; i < header_cycle.size(); i++) begin
+      add_header(counted_edge(header_cycle[i]), header_src[i], header_dst[i], header_len[i]);
+    end
+
+    case_writes_done = 1'b0;
+    case_stop = 1'b0;
+    fork
+      case_writes();
+    join_none
+    goto_edge(start_edge);
+    traffic_start = $realtime;
+
+    end_edge = counted_edge(case_window_end[case_windows - 1]);
+    wait_records(end_edge + 4096, name);
+    case_stop = 1'b1;
+    while (!case_writes_done) begin
+      @(negedge clk);
+    end
+
+    // counts after the last awaited record, before the next walk can end
+    ready_mode = READY_LOW;
+    goto_edge(edge_count + 4);
+    if (edge_count + 200 < end_edge) begin
+      read_check(A_WALKS, case_windows - 1, {name, ", WALKS"});
+      read_check(A_WALK_OVERRUNS, 32'd0, {name, ", WALK_OVERRUNS"});
+      read_check(A_HEAVY_OVERFLOWS, case_overflows, {name, ", HEAVY_OVERFLOWS"});
+    end else begin
+      $display("bench: %s ends too close to its last window for the walk counts", name);
+    end
+    read_value(A_RECORDS, value, {name, ", RECORDS"});
+    if (value != records_taken) begin
+      fail($sformatf("%s: RECORDS reads %0d, %0d records were taken", name, value, records_taken));
+    end
+    record_checking = 1'b0;
+
+    if (workload) begin
+      goto_edge(counted_edge(case_last_cycle + 1));
+      traffic_end = $realtime;
+      goto_edge(edge_count + 16);
+      read_value(A_HEADERS, headers, {name, ", HEADERS"});
+      if (headers != case_headers) begin
+        fail($sformatf("%s: HEADERS reads %0d, the case has %0d headers", name, headers, case_headers));
+      end
+    end else begin
+      read_count_check(A_HEADERS, {name, ", HEADERS"});
+      drop_schedule();
+    end
+
+    if (workload) begin
+      mpps = real'(headers) / ((traffic_end - traffic_start) / 1.0e3);
+      $display("FIGURE cycles %0d", case_last_cycle + 1);
+      $display("FIGURE traffic_start_ns %0.3f", traffic_start);
+      $display("FIGURE traffic_end_ns %0.3f", traffic_end);
+      $display("FIGURE throughput_mpps %0.2f", mpps);
+    end
+  endtask
+
+  // MAIN
+  string test;
+  string cases;
+  string case_folder;
+  int seed;
+
+  initial begin
+    errors = 0;
+    monitors_on = 1'b0;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    hdr_valid = 1'b0;
+    hdr_src = 32'd0;
+    hdr_dst = 32'd0;
+    hdr_len = 14'd0;
+    rpt_ready = 1'b0;
+    s_axi_awaddr = 12'd0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'd0;
+    s_axi_wstrb = 4'd0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = 12'd0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    rst_low_run = 0;
+    reset_first_low = 0;
+    e0 = 0;
+    start_edge = 0;
+    core_resets = 0;
+    counting = 1'b0;
+    headers_counted = 0;
+    record_checking = 1'b0;
+    tail_window = 0;
+    report_window = 0;
+    records_taken = 0;
+    last_record_edge = 0;
+    ready_mode = READY_ALWAYS;
+    response_mode = 0;
+    axi_up = 0;
+    ar_count = 0;
+    r_count = 0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    flow_count = 0;
+    for (int i = 0; i < RING; i++) begin
+      headers_at[i] = 0;
+      records_at[i] = 0;
+      read_state[i] = 0;
+      write_state[i] = 0;
+    end
+    clear_expected_counts();
+    shadow_defaults();
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    cases = "";
+    void'($value$plusargs("case=%s", cases));
+    case_folder = "tests/cases";
+    void'($value$plusargs("case_dir=%s", case_folder));
+
+    // the monitors judge nothing until the first reset has reached every register
+    repeat (MIN_CORE_RESET + 4) @(negedge clk);
+    monitors_on = 1'b1;
+
+    case (test)
+      "workload": run_case("workload", 1'b1);
+      "replay": run_cases(cases);
+      "registers": test_registers();
+      "stall": test_stall();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "reset_mix": test_reset_mix();
+      default: fail({"unknown test ", test});
+    endcase
+
+    repeat (8) @(negedge clk);
+    finish_run();
+  end
+
+  task automatic run_cases(input string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        if (i > from) begin
+          run_case(list.substr(from, i - 1), 1'b0);
+        end
+        from = i + 1;
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_registers();
+  endtask
+
+  task automatic test_stall();
+  endtask
+
+  task automatic test_core_reset();
+  endtask
+
+  task automatic test_axi_reset();
+  endtask
+
+  task automatic test_reset_mix();
+  endtask
+
+endmodule

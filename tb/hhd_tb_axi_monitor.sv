@@ -1,0 +1,246 @@
+module hhd_tb_axi_monitor (
+  input  logic        probe,           // a quarter clk period ahead of each clk rising edge
+  input  logic        aclk,
+  input  logic        rst_n,
+  input  logic        aresetn,
+  input  logic        enable,
+
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  input  logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  input  logic        s_axi_wready,
+  input  logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  input  logic        s_axi_arready,
+  input  logic [31:0] s_axi_rdata,
+  input  logic [1:0]  s_axi_rresp,
+  input  logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  output int          errors
+);
+
+  localparam int RESPONSE_BOUND = 64;   // aclk cycles from request to response
+  localparam int RESET_GRACE = 5;       // clk edges before a core reset must close the port
+  localparam int SWEEP = 128;           // clk edges after a core reset in which the port stays closed
+  localparam int MIN_CORE_RESET = 16;
+
+  // CORE RESET HISTORY (clk edges)
+  int unsigned edge_number;
+  int unsigned low_run;
+  int unsigned release_edge;
+  bit          long_reset_done;
+
+  // AXI HISTORY (aclk edges)
+  bit          axi_reset_before;
+  bit          r_waiting;
+  logic [31:0] r_data_held;
+  logic [1:0]  r_resp_held;
+  bit          b_waiting;
+  logic [1:0]  b_resp_held;
+  bit          ar_waiting;
+  logic [11:0] ar_address_held;
+  bit          aw_waiting;
+  logic [11:0] aw_address_held;
+  bit          w_waiting;
+  logic [31:0] w_data_held;
+  logic [3:0]  w_strobe_held;
+
+  // OUTSTANDING REQUESTS
+  int unsigned read_open [$];
+  int unsigned write_open [$];
+  int unsigned aw_taken;
+  int unsigned w_taken;
+  int unsigned b_taken;
+  int unsigned aw_edge [$];
+  int unsigned w_edge [$];
+  bit          read_late_told;
+  bit          write_late_told;
+
+  initial begin
+    errors = 0;
+    edge_number = 0;
+    low_run = 0;
+    release_edge = 0;
+    long_reset_done = 1'b0;
+    axi_reset_before = 1'b1;
+    r_waiting = 1'b0;
+    b_waiting = 1'b0;
+    ar_waiting = 1'b0;
+    aw_waiting = 1'b0;
+    w_waiting = 1'b0;
+    aw_taken = 0;
+    w_taken = 0;
+    b_taken = 0;
+    read_late_told = 1'b0;
+    write_late_told = 1'b0;
+  end
+
+  task automatic complain(input string text);
+    errors++;
+    $display("BENCH FAIL axi monitor, clk edge %0d (%0t): %s", edge_number, $realtime, text);
+  endtask
+
+  always @(posedge probe) begin
+    edge_number++;
+    if (aclk == 1'b0) begin
+      check_aclk_edge();
+    end
+
+    // core reset as the coming edge samples it
+    if (rst_n === 1'b0) begin
+      low_run++;
+    end else begin
+      if (low_run != 0) begin
+        release_edge = edge_number;
+        long_reset_done = low_run >= MIN_CORE_RESET;
+      end
+      low_run = 0;
+    end
+  end
+
+  task automatic check_aclk_edge();
+    bit ar_fire;
+    bit r_fire;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit core_closed;
+
+    // READY AND VALID AFTER RESETS
+    if (enable && axi_reset_before) begin
+      if (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+        complain("a ready is high in the cycle after aresetn was sampled low");
+      if (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0)
+        complain("rvalid or bvalid is high in the cycle after aresetn was sampled low");
+    end
+    core_closed = low_run >= RESET_GRACE ||
+                  (long_reset_done && low_run == 0 && edge_number - release_edge <= SWEEP);
+    if (enable && core_closed && (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
+      complain("the port is ready during a core reset or the sweep after it");
+    if (enable && !axi_reset_before &&
+        $isunknown({s_axi_arready, s_axi_awready, s_axi_wready, s_axi_rvalid, s_axi_bvalid}))
+      complain("a ready or response valid is unknown");
+
+    // STABLE UNDER VALID AND NOT READY
+    if (enable && r_waiting && aresetn === 1'b1) begin
+      if (s_axi_rvalid !== 1'b1)
+        complain("rvalid fell before rready");
+      else if (s_axi_rdata !== r_data_held || s_axi_rresp !== r_resp_held)
+        complain($sformatf("R changed under rvalid: %h/%0d then %h/%0d",
+                           r_data_held, r_resp_held, s_axi_rdata, s_axi_rresp));
+    end
+    if (enable && b_waiting && aresetn === 1'b1) begin
+      if (s_axi_bvalid !== 1'b1)
+        complain("bvalid fell before bready");
+      else if (s_axi_bresp !== b_resp_held)
+        complain("bresp changed under bvalid");
+    end
+    if (enable && ar_waiting && aresetn === 1'b1 &&
+        (s_axi_arvalid !== 1'b1 || s_axi_araddr !== ar_address_held))
+      complain("the bench dropped or changed an AR before arready");
+    if (enable && aw_waiting && aresetn === 1'b1 &&
+        (s_axi_awvalid !== 1'b1 || s_axi_awaddr !== aw_address_held))
+      complain("the bench dropped or changed an AW before awready");
+    if (enable && w_waiting && aresetn === 1'b1 &&
+        (s_axi_wvalid !== 1'b1 || s_axi_wdata !== w_data_held || s_axi_wstrb !== w_strobe_held))
+      complain("the bench dropped or changed a W before wready");
+    if (enable && aresetn === 1'b0 && (s_axi_arvalid || s_axi_awvalid || s_axi_wvalid))
+      complain("the bench drives a valid during aresetn");
+    if (enable && s_axi_rvalid === 1'b1 && (s_axi_rresp === 2'b01 || s_axi_rresp === 2'b11 || $isunknown(s_axi_rresp)))
+      complain($sformatf("rresp %b is neither OKAY nor SLVERR", s_axi_rresp));
+    if (enable && s_axi_bvalid === 1'b1 && (s_axi_bresp === 2'b01 || s_axi_bresp === 2'b11 || $isunknown(s_axi_bresp)))
+      complain($sformatf("bresp %b is neither OKAY nor SLVERR", s_axi_bresp));
+
+    // HANDSHAKES AT THE COMING EDGE
+    ar_fire = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+    r_fire = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+    aw_fire = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+    w_fire = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+    b_fire = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+
+    if (aresetn !== 1'b1) begin
+      read_open.delete();
+      aw_edge.delete();
+      w_edge.delete();
+      aw_taken = 0;
+      w_taken = 0;
+      b_taken = 0;
+      read_late_told = 1'b0;
+      write_late_told = 1'b0;
+      axi_reset_before = 1'b1;
+      r_waiting = 1'b0;
+      b_waiting = 1'b0;
+      ar_waiting = 1'b0;
+      aw_waiting = 1'b0;
+      w_waiting = 1'b0;
+      return;
+    end
+    axi_reset_before = 1'b0;
+
+    // one R for each AR, in order and in time
+    if (r_fire) begin
+      if (read_open.size() == 0) begin
+        if (enable)
+          complain("R without an outstanding AR");
+      end else begin
+        void'(read_open.pop_front());
+        read_late_told = 1'b0;
+      end
+    end
+    if (ar_fire) begin
+      read_open.push_back(edge_number);
+    end
+    if (enable && read_open.size() != 0 && !read_late_told &&
+        (edge_number - read_open[0]) / 2 > RESPONSE_BOUND) begin
+      complain($sformatf("no R within %0d aclk cycles of the AR at clk edge %0d", RESPONSE_BOUND, read_open[0]));
+      read_late_told = 1'b1;
+    end
+
+    // one B for each completed AW and W
+    if (b_fire) begin
+      if (b_taken >= aw_taken || b_taken >= w_taken) begin
+        if (enable)
+          complain("B without a completed AW and W");
+      end else begin
+        b_taken++;
+        void'(aw_edge.pop_front());
+        void'(w_edge.pop_front());
+        write_late_told = 1'b0;
+      end
+    end
+    if (aw_fire) begin
+      aw_taken++;
+      aw_edge.push_back(edge_number);
+    end
+    if (w_fire) begin
+      w_taken++;
+      w_edge.push_back(edge_number);
+    end
+    if (enable && aw_edge.size() != 0 && w_edge.size() != 0 && !write_late_told &&
+        (edge_number - (aw_edge[0] > w_edge[0] ? aw_edge[0] : w_edge[0])) / 2 > RESPONSE_BOUND) begin
+      complain($sformatf("no B within %0d aclk cycles of a write", RESPONSE_BOUND));
+      write_late_told = 1'b1;
+    end
+
+    r_waiting = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
+    r_data_held = s_axi_rdata;
+    r_resp_held = s_axi_rresp;
+    b_waiting = s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
+    b_resp_held = s_axi_bresp;
+    ar_waiting = s_axi_arvalid === 1'b1 && s_axi_arready !== 1'b1;
+    ar_address_held = s_axi_araddr;
+    aw_waiting = s_axi_awvalid === 1'b1 && s_axi_awready !== 1'b1;
+    aw_address_held = s_axi_awaddr;
+    w_waiting = s_axi_wvalid === 1'b1 && s_axi_wready !== 1'b1;
+    w_data_held = s_axi_wdata;
+    w_strobe_held = s_axi_wstrb;
+  endtask
+
+endmodule
