@@ -89,7 +89,7 @@ module hhd_query_engine
   // Stage 1 has the entry from the RAM, stage 2 hashes, stage 3 drives the counter read
   // address, stage 4 has the counters, and stage 5 takes the minimum for the answer register.
   logic [5:1]            stage_valid;
-  logic                  stage_entry [1:1];
+  logic                  stage_read_entry;
   logic                  stage_bank [1:4];
   logic [1:0]            stage_node [1:4];
   logic                  stage_found [1:5];
@@ -113,7 +113,7 @@ module hhd_query_engine
   end
 
   // An entry that is not valid answers with a zero key and estimate.
-  assign key = stage_found[1] ? (stage_entry[1] ? entry_key : stage_key[1]) : 64'd0;
+  assign key = stage_found[1] ? (stage_read_entry ? entry_key : stage_key[1]) : 64'd0;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
@@ -124,7 +124,7 @@ module hhd_query_engine
   assign values = counter_values[stage_node[4]*ROWS*COUNT_BITS +: ROWS*COUNT_BITS];
 
   always_ff @(posedge clk) begin
-    stage_entry[1]      <= read_entry;
+    stage_read_entry    <= read_entry;
     stage_bank[1]       <= query_bank;
     stage_node[1]       <= local_node;
     stage_found[1]      <= estimate || entry_fill > FILL_BITS'(query_entry);
@@ -164,8 +164,8 @@ module hhd_query_engine
 
   assign counter_bank = stage_bank[3];
 
-  // The clear engines start two cycles after the command, so that the counter reads of the
-  // queries ahead of it are done before the first clear write.
+  // The clear engines take the command three cycles after this slice's query register, so
+  // the first clear write comes after the counter reads of every query ahead of it.
   assign bank_clear = stage_clear[2];
   assign clear_bank = stage_clear_bank[2];
 
