@@ -281,12 +281,17 @@ value.
 Row r hashes a key with its own 64-bit seed::
 
    x     = key ^ seed[r]
-   y     = x ^ (~rotl(x, 1) & rotl(x, 2))
+   s     = x ^ rotl(x, 19) ^ rotl(x, 46)
+   y     = s ^ (~rotl(s, 1) & rotl(s, 2))
    index = y[63:56] ^ y[55:48] ^ ... ^ y[7:0]
 
 Index bit 7 selects the half, and bits 6:0 are the word address. The chi step
 makes the index nonlinear in the key for a fixed seed. A plain XOR of key and
-seed followed by a linear fold would only permute the outputs.
+seed followed by a linear fold would only permute the outputs. The two
+rotations are 3 and 6 modulo 8, so every key bit reaches all eight index bits
+after the fold. Without them each key bit reached only three index bits, and
+keys that differ in a few low bits (hosts of one /24) collided in a row about
+eight times as often as uniform hashing would give.
 
 The bank that counts is the window parity carried with the header. Every bank
 keeps its own copy of the seeds and thresholds, loaded when the bank becomes

@@ -60,7 +60,8 @@ def rotate_left(value, amount):
 
 def hash_index(key, seed):
     mixed = key ^ seed
-    chi = mixed ^ (~rotate_left(mixed, 1) & rotate_left(mixed, 2))
+    spread = mixed ^ rotate_left(mixed, 19) ^ rotate_left(mixed, 46)
+    chi = spread ^ (~rotate_left(spread, 1) & rotate_left(spread, 2))
     folded = 0
     for byte in range(8):
         folded ^= (chi >> (8 * byte)) & 0xFF

@@ -61,18 +61,19 @@ class PackageTest(unittest.TestCase):
         # Values printed by the package function itself in the simulator.
         vectors = [
             (0x0000000000000000, 0x0000000000000000, 0x00),
-            (0x0A01010514020207, SEED0, 0x67),
-            (0x0A01010514020207, SEED1, 0xD3),
-            (0xFFFFFFFFFFFFFFFF, 0x0123456789ABCDEF, 0x00),
-            (0x0A01000014020000, SEED0, 0x7C),
+            (0x0A01010514020207, SEED0, 0x03),
+            (0x0A01010514020207, SEED1, 0x5F),
+            (0xFFFFFFFFFFFFFFFF, 0x0123456789ABCDEF, 0x18),
+            (0x0A01000014020000, SEED0, 0xA1),
         ]
         for key, seed, expected in vectors:
             self.assertEqual(hm.hash_index(key, seed), expected, "%016x %016x" % (key, seed))
 
     def test_hash_by_hand(self):
-        # Key 1 gives chi 0x5. The top bit wraps round to bits 0 and 1, and chi keeps bit 1.
-        self.assertEqual(hm.hash_index(1, 0), 0x05)
-        self.assertEqual(hm.hash_index(1 << 63, 0), 0x82)
+        # Key 1 spreads to bits 0, 19 and 46, and chi adds bits 2, 21 and 48. Bits 0 and 48
+        # meet in the fold and cancel, which leaves index bits 2, 3, 5 and 6.
+        self.assertEqual(hm.hash_index(1, 0), 0x6C)
+        self.assertEqual(hm.hash_index(1 << 63, 0), 0x36)
 
     def test_node_table_matches_package(self):
         if not os.path.exists(PACKAGE):

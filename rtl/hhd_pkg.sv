@@ -106,18 +106,21 @@ package hhd_pkg;
   endfunction
 
   // HASH
-  // Keccak's chi step makes the index nonlinear in the key for a given seed; the byte fold
-  // then spreads every key bit over the eight index bits.
+  // The rotate-XOR step sends every key bit to three places whose byte offsets differ, so the
+  // byte fold spreads it over all eight index bits. Keccak's chi step then makes the index
+  // nonlinear in the key for a given seed.
   function automatic logic [63:0] rotate_left(input logic [63:0] value, input int amount);
     return (value << amount) | (value >> (64 - amount));
   endfunction
 
   function automatic logic [INDEX_BITS-1:0] hash_index(input logic [63:0] key, input logic [63:0] seed);
     logic [63:0] mixed;
+    logic [63:0] spread;
     logic [63:0] chi;
     logic [7:0] folded;
     mixed = key ^ seed;
-    chi = mixed ^ (~rotate_left(mixed, 1) & rotate_left(mixed, 2));
+    spread = mixed ^ rotate_left(mixed, 19) ^ rotate_left(mixed, 46);
+    chi = spread ^ (~rotate_left(spread, 1) & rotate_left(spread, 2));
     folded = 8'd0;
     for (int b = 0; b < 8; b++) begin
       folded = folded ^ chi[8*b +: 8];
