@@ -46,8 +46,9 @@ itself and checked by its monitors.
      - A child's count-min noise exceeds its parent's estimate, and the
        parent's remainder wraps to about 2^32.
      - serious
-     - Signed sum of at least 40 bits, clamped to 0 to 2^32 - 1 before the
-       compare, the write-back and the record.
+     - Signed sum of at least 40 bits, clamped to 0 and to the pair's own
+       estimate (so below 2^32) before the compare, the write-back and the
+       record. The upper clamp also covers a noisy lower bound added back.
      - bench run ``directed`` (child noise above parent), and the bench check
        that no count exceeds its estimate or the root count
    * - R5

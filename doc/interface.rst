@@ -99,7 +99,7 @@ Top ports
      - out
      - 32
      - ``clk``
-     - discounted byte count, clamped to 0 to 2^32 - 1
+     - discounted byte count, clamped to 0 and to the pair's estimate
    * - ``rpt_last``
      - out
      - 1

@@ -432,9 +432,13 @@ bound back too often. With h1 at (4,2), h2 at (3,3) and h3 at (2,4) under p at
 (2,2), all sharing one flow, glb(h1, h3) lies inside h2 and is not added.
 
 The estimate of a lower bound is fetched from its node with an ESTIMATE query.
-The sum is signed and at least 40 bits wide. It is clamped to 0 to 2^32 - 1
-before the threshold compare, the write-back and the record, because a
-descendant's estimate can exceed its parent's through count-min noise.
+The sum is signed and at least 40 bits wide. It is clamped to the range from 0
+to the pair's own estimate before the threshold compare, the write-back and the
+record. The lower limit is needed because a descendant's estimate can exceed
+its parent's through count-min noise. The upper limit is needed because a lower
+bound's estimate carries its own node's noise, so adding it back can lift the
+sum above the estimate. Since the estimate is at most 2^32 - 1, the count
+always fits in 32 bits.
 
 A pair whose discounted count is at or above its node's threshold joins the
 heavy set. The set holds 16 pairs in flops with key, levels, estimate and

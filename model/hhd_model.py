@@ -336,7 +336,9 @@ class HhdModel:
                 total += bound_estimate
                 terms.append(bound_estimate)
 
-        evaluation.count = max(0, min(total, MASK32))
+        # A lower bound's estimate carries its own node's noise, so the sum is held to the
+        # pair's own estimate as well as to zero.
+        evaluation.count = max(0, min(total, estimate))
         evaluation.saturated = MASK32 in terms
         pairs = len(members) * (len(members) - 1) // 2
         cost = QUERY_CYCLES + WRITE_BACK_CYCLES + queries * QUERY_CYCLES + pairs * PAIR_CYCLES

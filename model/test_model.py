@@ -201,6 +201,25 @@ class CountingTest(unittest.TestCase):
         self.assertFalse(evaluation.heavy)
         self.assertEqual([r.line() for r in records], ["R 0 0a000001 14000001 4 4 00000410 10"])
 
+    def test_count_held_to_own_estimate(self):
+        # A noisy lower bound can lift the sum above the pair's own estimate.
+        class Counts:
+            def __init__(self, table):
+                self.table = table
+
+            def estimate(self, pair):
+                return self.table[(pair.node, pair.src, pair.dst)]
+
+        parent = hm.Pair(12, address("10.1.0.0"), address("20.2.0.0"))
+        left = hm.Evaluation(hm.Pair(3, address("10.1.1.5"), address("20.2.0.0")), 60)
+        right = hm.Evaluation(hm.Pair(5, address("10.1.0.0"), address("20.2.2.7")), 50)
+        bound = hm.lower_bound(left.pair, right.pair)
+        window = Counts({(bound.node, bound.src, bound.dst): 200})
+
+        evaluation, _ = model(thresholds_with(NEVER))._evaluate(window, parent, 100, [left, right])
+        self.assertEqual([b.node for b, _ in evaluation.bounds], [0])
+        self.assertEqual(evaluation.count, 100)
+
     def test_saturated_key_and_parent(self):
         src = address("10.1.1.5")
         dst = address("20.2.2.7")

@@ -79,7 +79,6 @@ module hhd_discount
   logic [31:0]           term;
   logic [SUM_BITS-1:0]   sum;
   logic                  reaches;
-  logic                  bound_added;
   logic                  is_root;
   logic                  retire;
   logic [HEAVY-1:0]      first_next;
@@ -317,8 +316,8 @@ module hhd_discount
     if (state == CLAMP) begin
       if (sum[SUM_BITS-1]) begin
         count <= '0;
-      end else if (sum[SUM_BITS-2:32] != '0) begin
-        count <= '1;
+      end else if (sum > SUM_BITS'(cand_estimate)) begin
+        count <= cand_estimate;
       end else begin
         count <= sum[31:0];
       end
@@ -329,19 +328,9 @@ module hhd_discount
   end
 
   // CHECKS
-  // Without an added lower bound the count can't exceed the estimate. A lower bound's estimate
-  // carries its own node's noise, so with one added the count is only held below 2^32.
-  always_ff @(posedge clk) begin
-    if (state == REDUCE) begin
-      bound_added <= 1'b0;
-    end else if (bound_answer) begin
-      bound_added <= 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (state == RETIRE && !bound_added) begin
+      if (state == RETIRE) begin
         assert (count <= cand_estimate);
       end
       assert (!(bound_answer && outstanding == '0));
