@@ -303,8 +303,12 @@ counter of owed records that saturates at 255, and a window lost beyond that
 is counted only in ``WALK_OVERRUNS``. Every window therefore ends in exactly one
 final record, unless the owed count saturated.
 
-``rpt_valid`` is low during a core reset, and the owed count is cleared by it.
-An AXI reset does not affect the stream.
+A core reset reaches the east end through the row, one register per slice, so
+the stream sees it seven cycles late. If ``rst_n`` is first sampled low on edge
+E, ``rpt_valid`` is low after edge E + 7 and stays low while the reporter's reset
+lasts, which is at least nine cycles for a reset of the minimum length. A record
+offered before edge E + 7 can still be taken. The owed count is cleared by the
+reset. An AXI reset does not affect the stream.
 
 AXI4-Lite slave
 ---------------
@@ -858,7 +862,7 @@ Resets at the ports
      - ignored
      - counted as usual
    * - ``rpt_*``
-     - ``rpt_valid`` low during the reset, no record before window 0 ends
+     - ``rpt_valid`` low from edge E + 7 (see Record stream), no record before window 0 ends
      - unaffected
    * - AXI ready outputs
      - low until the reload has ended
