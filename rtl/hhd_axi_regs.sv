@@ -6,6 +6,7 @@ module hhd_axi_regs
   input  logic        rst_n,          // core reset port
   input  logic        aclk,
   input  logic        aresetn,
+  input  logic        scan_en,
 
   // AXI4-LITE
   input  logic        s_axi_awvalid,
@@ -240,14 +241,30 @@ module hhd_axi_regs
   assign merged = (selected & ~strobe_mask) | (write_data & strobe_mask);
   assign write_error = !setting_hit || (setting_index == 5'd0 && merged < 32'(MIN_WINDOW));
 
+  // Each register has its own clock gate, open for a write to it and during reset.
   for (genvar i = 0; i < REGISTERS; i++) begin : g_setting
-    always_ff @(posedge aclk) begin
+    logic        load;
+    logic        register_clock;
+    logic [31:0] value;
+
+    assign load = axi_reset || (write_access && !write_error && setting_index == 5'(i));
+
+    hhd_clock_gate u_gate (
+      .clk       (aclk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (register_clock)
+    );
+
+    always_ff @(posedge register_clock) begin
       if (axi_reset) begin
-        settings[i] <= reset_value(i);
-      end else if (write_access && !write_error && setting_index == 5'(i)) begin
-        settings[i] <= merged;
+        value <= reset_value(i);
+      end else begin
+        value <= merged;
       end
     end
+
+    assign settings[i] = value;
   end
 
   // LOCAL READS

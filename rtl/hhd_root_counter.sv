@@ -4,6 +4,7 @@ module hhd_root_counter
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // HEADER REGISTER
   input  logic                  count_valid,
@@ -85,24 +86,45 @@ module hhd_root_counter
   logic [COUNT_BITS-1:0] threshold_pending;
   logic [COUNT_BITS-1:0] threshold_bank [2];
 
-  always_ff @(posedge clk) begin
+  logic pending_clock;
+
+  hhd_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (reset || threshold_write),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     if (reset) begin
       threshold_pending <= THRESHOLD_RESET;
-    end else if (threshold_write) begin
+    end else begin
       threshold_pending <= threshold_data;
     end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_threshold
-    always_ff @(posedge clk) begin
+    logic                  bank_clock;
+    logic [COUNT_BITS-1:0] value;
+
+    hhd_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (reset || (threshold_write && threshold_live) || (boundary && window != 1'(b))),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
       if (reset) begin
-        threshold_bank[b] <= THRESHOLD_RESET;
+        value <= THRESHOLD_RESET;
       end else if (threshold_write && threshold_live) begin
-        threshold_bank[b] <= threshold_data;
-      end else if (boundary && window != 1'(b)) begin
-        threshold_bank[b] <= threshold_pending;
+        value <= threshold_data;
+      end else begin
+        value <= threshold_pending;
       end
     end
+
+    assign threshold_bank[b] = value;
   end
 
   // ANSWER REGISTER

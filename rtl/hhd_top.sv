@@ -112,6 +112,7 @@ module hhd_top
     .rst_n           (rst_n),
     .aclk            (aclk),
     .aresetn         (aresetn),
+    .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -153,6 +154,7 @@ module hhd_top
   hhd_west u_west (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .hdr_valid         (hdr_valid),
     .hdr_src           (hdr_src),
     .hdr_dst           (hdr_dst),

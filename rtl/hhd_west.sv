@@ -4,6 +4,7 @@ module hhd_west
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // HEADER PORT
   input  logic                  hdr_valid,
@@ -141,6 +142,7 @@ module hhd_west
   hhd_window_timer u_timer (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .run          (running),
     .length_write (length_write),
     .length_live  (write_live),
@@ -205,6 +207,7 @@ module hhd_west
   hhd_root_counter u_root (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .count_valid      (hdr_out_valid),
     .count_window     (hdr_out_window),
     .count_length     (hdr_out_len),

@@ -4,6 +4,7 @@ module hhd_window_timer
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        run,            // window 0 begins with the header taken at the next edge
   input  logic        length_write,   // configuration write leaving the west end
   input  logic        length_live,
@@ -26,19 +27,38 @@ module hhd_window_timer
   // LENGTH COPIES
   // The pending copy becomes current on the edge that carries the new parity, as in every
   // slice. A write on that same edge stays pending.
-  always_ff @(posedge clk) begin
+  logic pending_clock;
+  logic current_clock;
+
+  hhd_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (reset || length_write),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clock)
+  );
+
+  hhd_clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (reset || (length_write && length_live) || boundary),
+    .scan_en   (scan_en),
+    .gated_clk (current_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     if (reset) begin
       length_pending <= WINDOW_LENGTH_RESET;
-      length_current <= WINDOW_LENGTH_RESET;
     end else begin
-      if (length_write) begin
-        length_pending <= length_data;
-      end
-      if (length_write && length_live) begin
-        length_current <= length_data;
-      end else if (boundary) begin
-        length_current <= length_pending;
-      end
+      length_pending <= length_data;
+    end
+  end
+
+  always_ff @(posedge current_clock) begin
+    if (reset) begin
+      length_current <= WINDOW_LENGTH_RESET;
+    end else if (length_write && length_live) begin
+      length_current <= length_data;
+    end else begin
+      length_current <= length_pending;
     end
   end
 
