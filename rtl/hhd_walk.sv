@@ -107,6 +107,10 @@ module hhd_walk
   logic [4:0]       slot_entry [SLOTS];
   logic [4:0]       read_delay;
   logic [4:0]       bound_delay;
+  logic [SLOTS-1:0] read_slot;          // one-hot, the answer's slot at the grant
+  logic [SLOTS-1:0] bound_slot;
+  logic             read_slot_busy;
+  logic             bound_slot_busy;
   logic             candidate_answer;
 
   // GRANTS
@@ -192,6 +196,10 @@ module hhd_walk
   assign read_request = walking && read_node != NODES_DONE && {1'b0, inflight} < {1'b0, queue_space};
   assign read_delay = answer_delay(read_node);
   assign bound_delay = answer_delay(bound_node);
+  assign read_slot = SLOTS'(1) << read_delay;
+  assign bound_slot = SLOTS'(1) << bound_delay;
+  assign read_slot_busy = |(slot_busy & read_slot);
+  assign bound_slot_busy = |(slot_busy & bound_slot);
   assign candidate_answer = slot_busy[0] && !slot_bound[0];
   assign node_end = candidate_answer && !ans_found && slot_node[0] == read_node && walking;
 
@@ -235,22 +243,19 @@ module hhd_walk
   assign grant_clear = !read_valid && clear_pending;
   assign write_grant = !read_valid && !clear_pending && issue_open && write_request;
   assign bound_grant = !read_valid && !clear_pending && issue_open && !write_request
-                     && bound_request && !slot_busy[bound_delay];
+                     && bound_request && !bound_slot_busy;
   assign grant_read = !read_valid && !clear_pending && issue_open && !write_request && !bound_grant
-                    && read_request && !slot_busy[read_delay];
+                    && read_request && !read_slot_busy;
 
   // ANSWER SLOTS
+  // Slots are selected by one-hot masks rather than by the delay as an index, so that no
+  // index can pass the end of the 22 slots. Every delay is at least 5, so a grant's slot
+  // never falls off the low end in the shift.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy <= '0;
     end else begin
-      slot_busy <= slot_busy >> 1;
-      if (bound_grant) begin
-        slot_busy[bound_delay - 1'b1] <= 1'b1;
-      end
-      if (grant_read) begin
-        slot_busy[read_delay - 1'b1] <= 1'b1;
-      end
+      slot_busy <= (slot_busy | ({SLOTS{bound_grant}} & bound_slot) | ({SLOTS{grant_read}} & read_slot)) >> 1;
     end
   end
 
@@ -259,18 +264,18 @@ module hhd_walk
       slot_bound[i] <= slot_bound[i + 1];
       slot_node[i] <= slot_node[i + 1];
       slot_entry[i] <= slot_entry[i + 1];
+      if (bound_grant && bound_slot[i + 1]) begin
+        slot_bound[i] <= 1'b1;
+      end
+      if (grant_read && read_slot[i + 1]) begin
+        slot_bound[i] <= 1'b0;
+        slot_node[i] <= read_node;
+        slot_entry[i] <= read_entry;
+      end
     end
     slot_bound[SLOTS-1] <= 1'b0;
     slot_node[SLOTS-1] <= '0;
     slot_entry[SLOTS-1] <= '0;
-    if (bound_grant) begin
-      slot_bound[bound_delay - 1'b1] <= 1'b1;
-    end
-    if (grant_read) begin
-      slot_bound[read_delay - 1'b1] <= 1'b0;
-      slot_node[read_delay - 1'b1] <= read_node;
-      slot_entry[read_delay - 1'b1] <= read_entry;
-    end
   end
 
   // QUERY REGISTER
@@ -310,8 +315,8 @@ module hhd_walk
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(bound_grant && slot_busy[bound_delay]));
-      assert (!(grant_read && slot_busy[read_delay]));
+      assert (!(bound_grant && bound_slot_busy));
+      assert (!(grant_read && read_slot_busy));
       assert (!(bound_grant && grant_read));
       assert (ans_valid == slot_busy[0]);
       assert (!(cleared && (write_grant || bound_grant || grant_read)));
