@@ -31,7 +31,7 @@
     {
       "port": "clk",
       "period_ns": 1.0416,
-      "target_ns": 1.0
+      "target_ns": 1.0416
     }
   ],
   "reset": {

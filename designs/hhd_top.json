@@ -46,12 +46,12 @@
     {
       "port": "clk",
       "period_ns": 1.0416,
-      "target_ns": 1.0
+      "target_ns": 1.0416
     },
     {
       "port": "aclk",
       "period_ns": 2.0832,
-      "target_ns": 2.0
+      "target_ns": 2.0832
     }
   ],
   "reset": {

@@ -16,6 +16,22 @@ sdc = ["constraints/hhd_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/hhd_slice.shift.sdc"]
 
+# PORT BUDGETS
+# Neighbouring slices share a period as 40% inside the sender, 20% for the channel and skew,
+# and 40% inside the receiver, so 60% of it lies outside this slice on either side.
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_pct = [2, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

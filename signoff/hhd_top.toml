@@ -16,6 +16,16 @@ sdc = ["constraints/hhd_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/hhd_top.shift.sdc"]
 
+# PORT BUDGETS
+# The specification's budgets for headers, records and AXI come from the limits. Reset and
+# scan ports take the header's share, since they enter at the west end beside it.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
