@@ -75,8 +75,11 @@ module hhd_candidate_queue
   assign {head_node, head_entry, head_src_level, head_dst_level,
           head_src, head_dst, head_estimate, head_threshold} = slot[0];
 
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, SLICES + 2)) begin
       assert (!(pop && used == '0));
       assert (!(push && !pop && used == 2'(DEPTH)));
     end

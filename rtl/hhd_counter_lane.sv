@@ -188,8 +188,11 @@ module hhd_counter_lane
     end
   end
 
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, SLICES + 2)) begin
       assert (!(update_valid && !forward_hit && read_conflict[update_bank]));
       assert (!(query_pending && read_conflict[query_bank_seen]));
       assert (!(update_valid && clear[update_bank]));

@@ -157,8 +157,11 @@ module hhd_crossing
     return found;
   endfunction
 
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, SLICES + 2)) begin
       assert (!(push && decide_region == region && table_holds(decide_tag, fill)));
       assert (!(allocate && head_region == region && table_holds(head_tag, head_entry)));
     end

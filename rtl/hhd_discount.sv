@@ -328,8 +328,11 @@ module hhd_discount
   end
 
   // CHECKS
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, SLICES + 2)) begin
       if (state == RETIRE) begin
         assert (count <= cand_estimate);
       end

@@ -67,8 +67,11 @@ module hhd_insert_queue
     end
   end
 
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, SLICES + 2)) begin
       assert (!(push && full));
       assert (!(pop && !head_valid));
       assert (!(push && valid[0] && entry[0][WIDTH-1] == push_region && entry[0][TAG_BITS-1:0] == push_tag));

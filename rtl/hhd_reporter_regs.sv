@@ -128,8 +128,11 @@ module hhd_reporter_regs
   end
 
   // CHECKS
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n && ans_rd_valid) begin
+    if (rst_n && $past(rst_n, SLICES + 2) && ans_rd_valid) begin
       assert (read_request && ans_rd_tag == cfg_tag);
     end
   end

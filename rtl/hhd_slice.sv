@@ -373,8 +373,11 @@ module hhd_slice
     ans_out_rd_data   <= read_hit ? read_data : ans_in_rd_data;
   end
 
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, SLICES + 2)) begin
       assert (!(answer_valid && ans_in_valid));
       assert (!(read_hit && ans_in_rd_valid));
     end

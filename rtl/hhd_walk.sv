@@ -313,8 +313,11 @@ module hhd_walk
   end
 
   // CHECKS
+  // The checks also need the reset register high SLICES + 2 edges earlier. After power-up the
+  // reset chain holds random values for that long, and one of them can look like a finished
+  // reset before the reset has reached this unit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, SLICES + 2)) begin
       assert (!(bound_grant && bound_slot_busy));
       assert (!(grant_read && read_slot_busy));
       assert (!(bound_grant && grant_read));

@@ -142,6 +142,7 @@ module hhd_west
   hhd_window_timer u_timer (
     .clk          (clk),
     .reset        (reset),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .run          (running),
     .length_write (length_write),
@@ -250,11 +251,13 @@ module hhd_west
   assign status = {running, hdr_out_window, reload_needed, !running};
 
   // CHECKS
+  // The checks also need the core reset port released, because the reset register starts at a
+  // random value after power-up.
   always_ff @(posedge clk) begin
-    if (!reset && hdr_out_valid) begin
+    if (!reset && rst_n && hdr_out_valid) begin
       counted_after_start: assert (counting);
     end
-    if (!reset && cfg_out_valid) begin
+    if (!reset && rst_n && cfg_out_valid) begin
       one_bus_request: assert (!take);
     end
   end

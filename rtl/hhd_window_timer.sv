@@ -4,6 +4,7 @@ module hhd_window_timer
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        rst_n,          // core reset port, for the checks only
   input  logic        scan_en,
   input  logic        run,            // window 0 begins with the header taken at the next edge
   input  logic        length_write,   // configuration write leaving the west end
@@ -80,11 +81,13 @@ module hhd_window_timer
   end
 
   // WINDOW LENGTH FLOOR
+  // The checks also need the core reset port released, because the reset register starts at a
+  // random value after power-up.
   always_ff @(posedge clk) begin
-    if (!reset && start) begin
+    if (!reset && rst_n && start) begin
       first_window_length: assert (length_current >= 32'(MIN_WINDOW));
     end
-    if (!reset && boundary) begin
+    if (!reset && rst_n && boundary) begin
       window_length: assert (length_pending >= 32'(MIN_WINDOW));
     end
   end
