@@ -15,6 +15,7 @@ CHECK_SLICE_FINAL ?= $(BUILD)/hhd_slice/final/final.v
 CHECK_TOP_FINAL ?= $(BUILD)/hhd_top/final/final.v
 CHECK_SLICE_SPEF ?= $(BUILD)/signoff/hhd_slice/parasitics
 CHECK_TOP_SPEF ?= $(BUILD)/signoff/hhd_top/parasitics
+CHECK_SDC ?= constraints
 
 .PHONY: checks scan-shift xcheck clock-report vt-share flat-timing
 
@@ -90,7 +91,7 @@ flat-timing:
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  reports=$(CHECKS)/flat_timing/$$mode/$$corner; mkdir -p $$reports; \
-	  MODE=$$mode CORNER=$$corner REPORT_DIR=$$reports SDC=constraints/hhd_top.$$mode.sdc \
+	  MODE=$$mode CORNER=$$corner REPORT_DIR=$$reports SDC=$(CHECK_SDC)/hhd_top.$$mode.sdc \
 	    TOP_NETLIST=$(CHECK_TOP_FINAL) SLICE_NETLIST=$(CHECK_SLICE_FINAL) \
 	    TOP_SPEF=$(CHECK_TOP_SPEF)/$$corner.spef SLICE_SPEF=$(CHECK_SLICE_SPEF)/$$corner.spef \
 	    $(TIMING) scripts/flat_timing.tcl > $$reports/timing.log 2>&1 || failed=1; \
@@ -107,7 +108,7 @@ clock-report-$(2):
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  reports=$(CHECKS)/$(1)/clocks/$$$$mode/$$$$corner; mkdir -p $$$$reports; rm -f $$$$reports/clock.rpt; \
-	  LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner REPORT_DIR=$$$$reports SDC=constraints/$(1).$$$$mode.sdc $(3) \
+	  LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner REPORT_DIR=$$$$reports SDC=$(CHECK_SDC)/$(1).$$$$mode.sdc $(3) \
 	    $(TIMING) scripts/clock_report.tcl > $$$$reports/clock.log 2>&1 || failed=1; \
 	  if [ -f $$$$reports/clock.rpt ]; then cat $$$$reports/clock.rpt; fi; \
 	  grep -E '^FAIL' $$$$reports/clock.log; \
