@@ -7,7 +7,6 @@ import sys
 import cell_models
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdhBDH][0-9a-fA-FxzXZ_]+|\d+|\S")
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 
 Instance = collections.namedtuple("Instance", "name master pins")
 
@@ -23,16 +22,10 @@ class Module:
     def index(self, directions):
         """Loads of every net: (instance, pin) for cell and module inputs, and assigns."""
         self.loads = collections.defaultdict(list)
-        self.drivers = {}
         for instance in self.instances:
             for pin, net in instance.pins.items():
-                if net is None:
-                    continue
-                kind = directions(instance.master, pin)
-                if kind == "input":
+                if net is not None and directions(instance.master, pin) == "input":
                     self.loads[net].append((instance, pin))
-                elif kind == "output":
-                    self.drivers[net] = (instance, pin)
         for target, source in self.assigns:
             self.loads[source].append((None, target))
 
@@ -261,6 +254,7 @@ class Tracer:
         inverted = False
         flops = []
         latches = 0
+        visited = set()
         while True:
             found = self.sinks(context, net, inverted)
             if not found:
@@ -274,15 +268,17 @@ class Tracer:
                 return item, flops, latches, inverted, None
             pin = "SI" if kind == "flop" else "D"
             inverted ^= self.inverts(item.master, pin)
+            name = self.name(found[0])
+            if name in visited:
+                return None, flops, latches, inverted, f"loops back to {name}"
+            visited.add(name)
             if kind == "flop":
-                flops.append(self.name(found[0]))
+                flops.append(name)
             else:
                 latches += 1
             net = self.output_net(item)
             if net is None:
-                return None, flops, latches, inverted, f"breaks at {self.name(found[0])}: its output is open"
-            if len(flops) > 1000000:
-                return None, flops, latches, inverted, "loops"
+                return None, flops, latches, inverted, f"breaks at {name}: its output is open"
 
     @staticmethod
     def name(found):
