@@ -43,11 +43,12 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_spef $::env(SPEF)
 set slices [get_cells -quiet u_slice_*]
+set slice_names [lsort [lmap cell $slices {get_full_name $cell}]]
 if {$level eq "hhd_top"} {
   if {[llength $slices] != 6} {
     fail "[llength $slices] slice instances, 6 expected"
   }
-  foreach slice [lmap cell $slices {get_full_name $cell}] {
+  foreach slice $slice_names {
     read_spef -path $slice $::env(SLICE_SPEF)
   }
 }
@@ -140,7 +141,7 @@ foreach clock [get_clocks *] {
 # The first cells inside each slice on its clk net stand for the slice's pin.
 if {$level eq "hhd_top"} {
   set entries {}
-  foreach slice [lmap cell $slices {get_full_name $cell}] {
+  foreach slice $slice_names {
     set loads {}
     foreach pin [get_pins -quiet -of_objects [get_nets $slice/clk] -filter "direction == input"] {
       if {![get_property $pin is_hierarchical]} {
@@ -169,7 +170,7 @@ if {$level eq "hhd_top"} {
     }
   }
   set core_west [summary "clk registers at the west end" $west]
-  set axi_west [summary "aclk registers" $axi]
+  set axi_west [summary "aclk registers of the AXI block" $axi]
   if {$core_west eq {} || $axi_west eq {}} {
     fail "no clk or no aclk registers at the west end"
   }

@@ -40,13 +40,14 @@ read_verilog $::env(TOP_NETLIST)
 link_design hhd_top
 
 set slices [get_cells -quiet u_slice_*]
+set slice_names [lsort [lmap cell $slices {get_full_name $cell}]]
 if {[llength $slices] != 6} {
   fail "[llength $slices] slice instances, 6 expected"
 }
 
 # PARASITICS
 read_spef $::env(TOP_SPEF)
-foreach slice [lmap cell $slices {get_full_name $cell}] {
+foreach slice $slice_names {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 # A driver without parasitics counts only where its net has a load. A path
