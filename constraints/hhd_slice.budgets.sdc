@@ -62,10 +62,10 @@ set_input_delay {*}$outside -max $external [get_ports slice_id*]
 set_input_delay {*}$outside -min $earliest [get_ports slice_id*]
 
 # SCAN
-# Each chain ends on a lockup latch, which launches on the falling edge. The scan
-# outputs therefore get 40% outside, since the next slice's first flop takes its
-# scan input straight from the channel.
+# Each chain ends on a lockup latch, which launches on the falling edge. The latch
+# and its wire to the edge take a fifth of the period after that edge, and the
+# rest is the channel and the next slice's first flop, so 30% lies outside.
 set_input_delay {*}$outside -max $external [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min $earliest [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.3 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min -$earliest [get_ports scan_out*]

@@ -6,4 +6,4 @@ create_clock -name clk -period $period [get_ports clk]
 # Scan shift: every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
-source [file join [file dirname [info script]] budgets.sdc]
+source [file join [file dirname [info script]] hhd_slice.budgets.sdc]

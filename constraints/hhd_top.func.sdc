@@ -17,4 +17,4 @@ if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-source [file join [file dirname [info script]] budgets.sdc]
+source [file join [file dirname [info script]] hhd_top.budgets.sdc]

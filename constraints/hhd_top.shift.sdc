@@ -8,4 +8,4 @@ create_clock -name aclk -period $axi_period [get_ports aclk]
 # Scan shift: every flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
-source [file join [file dirname [info script]] budgets.sdc]
+source [file join [file dirname [info script]] hhd_top.budgets.sdc]
