@@ -70,17 +70,31 @@ if {[llength $counters] != 16 || [llength $candidates] != 1} {
   error "expected 16 counter RAMs and one candidate RAM, found [llength $counters] and [llength $candidates]"
 }
 
+# RAM pins are 24 nm squares on M4 at the west edge of the master, between the
+# RAM's M4 supply bars. Each RAM is put with its pins on M4 tracks and its pin
+# column half-way between two M5 tracks. Where an M5 track ran over the pins, the
+# router dropped vias beside the supply bars and left spacing faults at every pin.
+# Pins on the east edge (R180, MY) and flipped pins (R180, MX) need their own phase.
+set track 0.048
+proc on_track {value phase} {
+  expr {round(($value - $phase) / $::track) * $::track + $phase}
+}
+set west_phase [expr {$track / 2}]
+set east_phase [expr {fmod(2 * $track - fmod($counter_width - 0.024, $track) + $track / 2, $track)}]
+set flip_phase [expr {$track / 2}]
+
 foreach counter $counters {
   lassign $counter name column row bank
   set x [expr {$column * $column_width + $back_gap / 2 + $bank * ($counter_width + $lane_logic)}]
+  set x [on_track $x [expr {$bank ? $west_phase : $east_phase}]]
   if {$row == 0} {
-    set y [expr {$height - $counter_height}]
+    set y [on_track [expr {$height - $counter_height - $track / 2}] $flip_phase]
     set orientation [expr {$bank ? "MX" : "R180"}]
   } else {
     set y 0.0
     set orientation [expr {$bank ? "R0" : "MY"}]
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
 # CANDIDATE RAM
@@ -88,9 +102,9 @@ foreach counter $counters {
 # towards a channel that keeps them clear of the last column's bank B. It is
 # taller than the band and blocks M1 to M4, so a strip of rows east of it keeps
 # the east bus pins and their registers on M4 at the heights of the west pins.
-set candidate_x [expr {$width - $port_strip - $candidate_width}]
-set candidate_y [expr {round(($height - $candidate_height) / 2 / $row_height) * $row_height}]
-place_macro -macro_name [lindex $candidates 0] -location [list $candidate_x $candidate_y] -orientation R0
+set candidate_x [on_track [expr {$width - $port_strip - $candidate_width}] $west_phase]
+set candidate_y [on_track [expr {($height - $candidate_height) / 2}] 0.0]
+place_macro -macro_name [lindex $candidates 0] -location [list $candidate_x $candidate_y] -orientation R0 -exact
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
