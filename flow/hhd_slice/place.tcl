@@ -1,0 +1,3 @@
+# The target density sits a little above the block's utilization so that the
+# placer leaves the lane logic between the banks as packed as the middle band.
+set placement_density 0.62
