@@ -50,7 +50,8 @@ read_spef $::env(TOP_SPEF)
 foreach slice $slice_names {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
-# A driver without parasitics counts only where its net has a load. A path
+# A driver without parasitics, or with loads outside them, counts where its net
+# has a load. Nets across a slice border join both levels' pieces, and a path
 # that misses a slice instance leaves its whole netlist bare.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set bare 0
@@ -68,7 +69,7 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 if {$bare > 0} {
-  fail "$bare loaded nets without parasitics (annotation.rpt)"
+  fail "$bare loaded nets without parasitics or with loads outside them (annotation.rpt)"
 }
 
 # CONSTRAINTS
