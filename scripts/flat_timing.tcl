@@ -61,9 +61,13 @@ while {[gets $listing line] >= 0} {
     set drivers [regexp {unannotated drivers} $line]
     continue
   }
-  set pin [get_pins -quiet [string trim $line]]
-  if {$drivers && $pin ne {} && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
-                                           -filter "direction == input"]] > 0} {
+  set name [string trim $line]
+  set driver [get_pins -quiet $name]
+  if {$driver eq {}} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$drivers && $driver ne {} && [llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] \
+                                              -filter "direction == input"]] > 0} {
     incr bare
   }
 }
