@@ -17,6 +17,10 @@ foreach vt $vts {
 foreach memory {fakeregfile_128x64 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
+# The top sees each slice as one cell, from the slice's own slow view.
+if {$top eq "hhd_top"} {
+  read_liberty $::env(SLICE_LIB_DIR)/hhd_slice_SS.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vts {
@@ -24,6 +28,9 @@ foreach vt $vts {
 }
 foreach memory {fakeregfile_128x64 fakeram_256x128} {
   read_lef $platform/lef/$memory.lef
+}
+if {$top eq "hhd_top"} {
+  read_lef $::env(SLICE_LIB_DIR)/hhd_slice.lef
 }
 
 # CELLS
@@ -46,7 +53,8 @@ if {[info exists ::env(SYNTH_BY_UNIT)]} {
 }
 
 # DESIGN
-read_rtl -top $top -library_dir $::env(RTL_DIR) {*}$sources
+set boxes [expr {$top eq "hhd_top" ? {-blackbox hhd_slice} : {}}]
+read_rtl -top $top -library_dir $::env(RTL_DIR) {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
