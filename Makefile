@@ -2,7 +2,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 BUILD := build
 RTL_DIR := rtl
-export PLATFORM_DIR RTL_DIR THREADS
+SLICE_LIB_DIR := $(BUILD)/hhd_slice/views
+export PLATFORM_DIR RTL_DIR THREADS SLICE_LIB_DIR
 
 include tools/tools.mk
 
@@ -38,6 +39,7 @@ $$($(1)_DIR)/1_synth/synth.v: $(RTL_DIR)/hhd_pkg.sv $$(wildcard $(RTL_DIR)/*.sv)
 	grep -E 'FLOW-04[012]' $$(@D)/synth.log
 
 $$($(1)_DIR)/1_synth/by_unit/cells_by_unit.rpt: $$($(1)_DIR)/1_synth/synth.v
+	mkdir -p $$(@D)
 	SYNTH_BY_UNIT=1 $$(SYNTHESIS) $(1) constraints/$(1).func.sdc $$(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/$(1).sv \
 	  > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
 
@@ -57,7 +59,7 @@ $$($(1)_DIR)/5_route/routed.odb: $$($(1)_DIR)/4_cts/cts.odb flow/route.tcl
 $$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/5_route/routed.odb flow/finish.tcl
 	$$(call $(1)_STEP,finish)
 $$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb flow/stream.py
-	$$(KLAYOUT) -zz -rd def=$$($(1)_DIR)/final/final.def -rd out=$$@ -rd level=$(1) \
+	$$(KLAYOUT) -zz -rd def_file=$$($(1)_DIR)/final/final.def -rd out=$$@ -rd level=$(1) \
 	  -rd slice_gds=$(BUILD)/hhd_slice/final/final.gds -r flow/stream.py > $$($(1)_DIR)/logs/stream.log 2>&1
 
 $(2)-synth: $$($(1)_DIR)/1_synth/synth.v
@@ -92,7 +94,7 @@ $(hhd_slice_DIR)/views/hhd_slice.lef: $(hhd_slice_DIR)/views/hhd_slice_SS.lib
 slice-views: $(SLICE_VIEWS)
 .PHONY: slice-views
 
-$(hhd_top_DIR)/2_floorplan/floorplan.odb: $(SLICE_VIEWS) $(hhd_slice_DIR)/views/hhd_slice.lef
+$(hhd_top_DIR)/1_synth/synth.v: $(SLICE_VIEWS) $(hhd_slice_DIR)/views/hhd_slice.lef
 
 # CHECKS
 # The slice through global placement, held to its constraints, macros and supplies.

@@ -37,8 +37,8 @@ puts "$swapped flops swapped for scan flops"
 # The chains are stitched in placement order, so the cells get rough places first.
 global_placement -skip_io -density 0.6
 
-source flow/$level/scan.tcl
 source flow/stitch.tcl
+source flow/$level/scan.tcl
 
 global_connect
 write_db $build/2_floorplan/scan.odb
