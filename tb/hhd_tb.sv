@@ -200,7 +200,7 @@ module hhd_tb;
 
   task automatic fail(input string text);
     errors++;
-    $display("BENCH FAIL at clk edge %0d (%0t): %s", edge_count, $realtime, text);
+    $display("BENCH FAIL at clk edge %0d (%0.1f ns): %s", edge_count, $realtime, text);
     if (errors >= 12) begin
       finish_run();
     end
@@ -314,6 +314,10 @@ module hhd_tb;
 
   task automatic add_header(input int unsigned at_edge, input logic [31:0] src, input logic [31:0] dst,
                             input logic [13:0] len);
+    if (at_edge <= edge_count + 1) begin
+      fail($sformatf("bench scheduled a header for clk edge %0d too late", at_edge));
+      return;
+    end
     if (schedule_edge.size() != 0 && schedule_edge[$] >= at_edge) begin
       fail($sformatf("header schedule out of order at clk edge %0d", at_edge));
       return;
@@ -861,6 +865,7 @@ module hhd_tb;
     rst_n = 1'b0;
     goto_edge(first + length);
     rst_n = 1'b1;
+    @(negedge clk);
   endtask
 
   // Core reset of `length` cycles whose release edge E0 has the parity `phase` (1: an aclk edge).
@@ -1068,7 +1073,9 @@ module hhd_tb;
   // Headers on every cycle around the counted start; HEADERS then gives the start edge.
   task automatic start_probe(input int unsigned from_edge, input int unsigned to_edge);
     for (int unsigned e = from_edge; e <= to_edge; e++) begin
-      add_header(e, 32'h0A00_0001, 32'h0B00_0001, 14'd1);
+      if (e > edge_count + 1) begin
+        add_header(e, 32'h0A00_0001, 32'h0B00_0001, 14'd1);
+      end
     end
   endtask
 
@@ -1387,6 +1394,8 @@ module hhd_tb;
     w_count = 0;
     b_count = 0;
     flow_count = 0;
+    burst_size = 0;
+    round_trip = 0;
     for (int i = 0; i < RING; i++) begin
       headers_at[i] = 0;
       records_at[i] = 0;
@@ -1440,19 +1449,786 @@ module hhd_tb;
   endtask
 
   // TESTS
+  // Block running on programmed values: both resets, the registers, then a core reset alone.
+  task automatic setup(input logic [31:0] length, input logic [31:0] threshold, input logic [63:0] seed0,
+                       input logic [63:0] seed1, input int phase);
+    reset_both();
+    program_config(length, threshold, seed0, seed1);
+    restart(phase);
+  endtask
+
+  function automatic int unsigned window_end(input int unsigned window);
+    return counted_edge((window + 1) * live_length) + DRAIN;
+  endfunction
+
+  // Back-to-back reads, each checked against a range or an error.
+  localparam int EXACT = 0;
+  localparam int HEADER_COUNT = 1;
+  localparam int RECORD_COUNT = 2;
+  localparam int ERROR = 3;
+
+  int          burst_kind [0:63];
+  logic [31:0] burst_low [0:63];
+  logic [31:0] burst_high [0:63];
+  int          burst_size;
+
+  task automatic burst_add(input logic [11:0] address, input int kind, input logic [31:0] low, input logic [31:0] high);
+    burst_address[burst_size] = address;
+    burst_kind[burst_size] = kind;
+    burst_low[burst_size] = low;
+    burst_high[burst_size] = high;
+    burst_size++;
+  endtask
+
+  task automatic burst_run(input string what);
+    bit lost;
+    int unsigned low;
+    int unsigned high;
+    read_burst(burst_size, lost);
+    if (lost) begin
+      fail($sformatf("%s: a read of the burst was lost", what));
+      burst_size = 0;
+      return;
+    end
+    for (int i = 0; i < burst_size; i++) begin
+      if (burst_kind[i] == ERROR) begin
+        if (burst_resp[i] !== SLVERR || burst_data[i] !== 32'd0) begin
+          fail($sformatf("%s: read %0d of %h gave %h/%b, expected 0/SLVERR", what, i, burst_address[i],
+                         burst_data[i], burst_resp[i]));
+        end
+        continue;
+      end
+      low = burst_low[i];
+      high = burst_high[i];
+      if (burst_kind[i] != EXACT) begin
+        count_bounds(burst_kind[i] == HEADER_COUNT ? A_HEADERS : A_RECORDS, burst_ar_edge[i], burst_r_edge[i], low, high);
+      end
+      if (burst_resp[i] !== OKAY || burst_data[i] < low || burst_data[i] > high) begin
+        fail($sformatf("%s: read %0d of %h gave %h/%b, expected %0d to %0d/OKAY", what, i, burst_address[i],
+                       burst_data[i], burst_resp[i], low, high));
+      end
+    end
+    burst_size = 0;
+  endtask
+
+  // Every remote register, the identity and the local counters, back to back.
+  task automatic burst_all(input logic [31:0] walks_low, input logic [31:0] walks_high, input logic [31:0] status,
+                           input string what);
+    for (int s = 0; s < SLICES; s++) begin
+      burst_add(A_SLICE + 12'(32 * s), EXACT, inserts_expected[s], inserts_expected[s]);
+      burst_add(A_SLICE + 12'(32 * s + 4), EXACT, 0, 0);
+      burst_add(A_SLICE + 12'(32 * s + 8), EXACT, 0, 0);
+    end
+    burst_add(A_WALKS, EXACT, walks_low, walks_high);
+    burst_add(A_ID, EXACT, ID_VALUE, ID_VALUE);
+    burst_add(A_WALK_OVERRUNS, EXACT, 0, 0);
+    burst_add(A_HEADERS, HEADER_COUNT, 0, 0);
+    burst_add(A_HEAVY_OVERFLOWS, EXACT, 0, 0);
+    burst_add(A_STATUS, EXACT, status, status);
+    burst_add(A_RECORDS, RECORD_COUNT, 0, 0);
+    burst_add(12'h2C0, ERROR, 0, 0);
+    burst_add(A_WINDOW_LENGTH, EXACT, shadow[REG_WINDOW_LENGTH], shadow[REG_WINDOW_LENGTH]);
+    burst_add(12'h310, ERROR, 0, 0);
+    burst_run(what);
+  endtask
+
+  // REGISTER MAP, ACCESS ORDER AND REMOTE READS
   task automatic test_registers();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [3:0] strobe;
+    logic [1:0] resp;
+    logic [31:0] read_back;
+    logic [1:0] read_resp;
+    bit lost;
+    bit read_lost;
+    int unsigned taken_edge;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    logic [11:0] unmapped [0:18];
+    logic [11:0] read_only [0:8];
+
+    unmapped = '{12'h004, 12'h00C, 12'h020, 12'h024, 12'h03C, 12'h0A4, 12'h0FC, 12'h10C, 12'h1FC, 12'h20C,
+                 12'h21C, 12'h2BC, 12'h2C0, 12'h2FC, 12'h310, 12'h3FC, 12'h400, 12'h7F0, 12'hFFC};
+    read_only = '{A_ID, A_HEADERS, A_WINDOWS, A_STATUS, A_SLICE, A_SLICE + 12'h0A8, A_WALKS, A_HEAVY_OVERFLOWS,
+                  A_RECORDS};
+
+    reset_both();
+    ready_mode = READY_RANDOM;
+    response_mode = 1;
+
+    // defaults, read as soon as the port opens
+    read_check(A_ID, ID_VALUE, "ID");
+    for (int i = 0; i < 1024; i++) begin
+      if (writable(12'(4 * i))) begin
+        read_check(12'(4 * i), shadow[i], "default");
+      end
+    end
+    wait_edge(start_edge + 16);
+    read_check(A_STATUS, 32'h8, "STATUS with the timer running in window 0");
+    read_check(A_WINDOWS, 32'd1, "WINDOWS in window 0");
+    read_check(A_HEADERS, 32'd0, "HEADERS without traffic");
+
+    // unmapped and read-only addresses
+    for (int i = 0; i < 19; i++) begin
+      read_error_check(unmapped[i], "unmapped");
+      write_register(unmapped[i], random_word(), 4'hF, taken_edge);
+    end
+    for (int i = 0; i < 9; i++) begin
+      write_register(read_only[i], random_word(), 4'hF, taken_edge);
+    end
+    read_check(A_ID, ID_VALUE, "ID after writes to read-only registers");
+    read_check(A_HEADERS, 32'd0, "HEADERS after writes to read-only registers");
+
+    // byte strobes on every RW register, and the window length's lower bound
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 1024; i++) begin
+        address = 12'(4 * i);
+        if (writable(address)) begin
+          strobe = round == 0 ? 4'hF : 4'(random_word());
+          data = random_word();
+          if (address == A_WINDOW_LENGTH && round == 0) begin
+            data = 32'h0000_2000 + (random_word() & 32'h0FFF);
+          end
+          write_register(address + 12'(random_below(4)), data, strobe, taken_edge);
+          read_check(address + 12'(random_below(4)), shadow[i], "RW register after a write");
+        end
+      end
+    end
+    write_register(A_WINDOW_LENGTH, 32'd4096, 4'hF, taken_edge);
+    write_register(A_WINDOW_LENGTH, 32'd4095, 4'hF, taken_edge);
+    write_register(A_WINDOW_LENGTH, 32'd0, 4'hF, taken_edge);
+    write_register(A_WINDOW_LENGTH, 32'h0000_00FF, 4'h1, taken_edge);
+    write_register(A_WINDOW_LENGTH, 32'h0000_0000, 4'h2, taken_edge);
+    write_register(A_WINDOW_LENGTH, 32'h0001_0000, 4'h4, taken_edge);
+    write_register(A_WINDOW_LENGTH, 32'h0000_0000, 4'h6, taken_edge);
+    write_register(A_WINDOW_LENGTH, 32'h0000_0F00, 4'h2, taken_edge);
+    read_check(A_WINDOW_LENGTH, shadow[REG_WINDOW_LENGTH], "WINDOW_LENGTH after writes below 4096");
+
+    // a write and a read that wait at once: the write goes first
+    for (int i = 0; i < 4; i++) begin
+      address = A_THRESHOLD + 12'(4 * random_below(25));
+      data = random_word();
+      old = shadow[address[11:2]];
+      fork
+        axi_write(address, data, 4'hF, 0, 0, resp, lost, taken_edge);
+        axi_read(address, read_back, read_resp, read_lost, ar_edge, r_edge);
+      join
+      if (lost || read_lost || resp !== OKAY) begin
+        fail("write and read at once: a transfer was lost or refused");
+      end else if (read_back !== data || ar_edge <= taken_edge) begin
+        fail($sformatf("write and read at once: read %h (old %h, new %h), read taken at %0d, write at %0d",
+                       read_back, old, data, ar_edge, taken_edge));
+      end
+      shadow[address[11:2]] = data;
+    end
+
+    // traffic on programmed values, reads without and with a walk, at both phases
+    for (int phase = 0; phase < 2; phase++) begin
+      program_config(32'd4096, 32'd2000, TEST_SEED0, TEST_SEED1);
+      restart(phase);
+      tail_window = 3;
+      begin_window();
+      add_flow(flow_source(1 + phase), flow_destination(1 + phase), 200, 4, 1000, 1);
+      add_flow(flow_source(3 + phase), flow_destination(3 + phase), 400, 3, 1000, 3);
+      expect_flows(0, 4096, 32'd2000, TEST_SEED0, TEST_SEED1);
+      add_flow(flow_source(7 + phase), flow_destination(7 + phase), 4096 + 1500, 3, 1000, 1);
+      add_header(counted_edge(4096 + 1600), flow_source(7 + phase), flow_destination(7 + phase), 14'd0);
+
+      goto_edge(counted_edge(1000));
+      burst_all(0, 0, 32'h8, "burst in window 0");
+
+      // THRESHOLD_0 above the next window's flow: that flow is reported one level up instead
+      goto_edge(counted_edge(2000));
+      write_word(A_THRESHOLD, 32'd3500);
+      read_check(A_THRESHOLD, 32'd3500, "THRESHOLD_0 written in window 0");
+
+      goto_edge(counted_edge(4096 + 30));
+      burst_all(0, 1, 32'hC, "burst during the walk of window 0");
+
+      expect_record(1, flow_source(7 + phase), flow_destination(7 + phase) & prefix_mask(3), 4, 3, 32'd3000, 5'h00,
+                    window_end(1));
+      expect_record(1, flow_source(7 + phase) & prefix_mask(3), flow_destination(7 + phase), 3, 4, 32'd3000, LAST,
+                    window_end(1));
+      for (int s = 0; s < SLICES; s++) begin
+        inserts_expected[s] += s == 0 ? 3 : 4;
+      end
+      goto_edge(counted_edge(4096 + 2000));
+      check_inserts("after a window with THRESHOLD_0 raised");
+      read_check(A_HEADERS, 32'd11, "HEADERS after two windows");
+      read_check(A_WINDOWS, 32'd2, "WINDOWS in window 1");
+
+      begin_window();
+      expect_flows(2, 3 * 4096, 32'd2000, TEST_SEED0, TEST_SEED1);
+      wait_records(counted_edge(4 * 4096), "registers");
+      read_check(A_WALKS, 32'd3, "WALKS after three windows");
+      read_check(A_RECORDS, records_taken, "RECORDS after three windows");
+    end
+  endtask
+
+  // R6: REPORT PORT STALLED OVER WINDOWS, AND A SHORTENED WINDOW
+  task automatic ready_at(input int unsigned cycle, input int mode);
+    goto_edge(counted_edge(cycle));
+    ready_mode = mode;
   endtask
 
   task automatic test_stall();
+    localparam int unsigned L = 4096;
+    logic [31:0] value;
+
+    setup(L, 32'd2000, SEED0_RESET, SEED1_RESET, 0);
+    ready_mode = READY_RANDOM;
+    response_mode = 1;
+    tail_window = 14;
+
+    // one flow in each of windows 0 to 10
+    for (int w = 0; w <= 10; w++) begin
+      begin_window();
+      add_flow(flow_source(10 + w), flow_destination(10 + w), w * L + 1000, 4, 1000, 1);
+      if (w == 1 || w == 5 || w == 6) begin
+        expect_owed(w, counted_edge(w == 1 ? L * 7 / 2 : L * 17 / 2));
+      end else begin
+        expect_flows(w, (w + 1) * L, 32'd2000, SEED0_RESET, SEED1_RESET);
+      end
+    end
+
+    // window 11 is 2L long and window 12 is L again, with flows at the boundaries
+    begin_window();
+    add_flow(flow_source(21), flow_destination(21), 11 * L + 1000, 4, 1000, 1);
+    add_flow(flow_source(22), flow_destination(22), 13 * L - 2, 2, 1500, 1);
+    expect_flows(11, 13 * L, 32'd2000, SEED0_RESET, SEED1_RESET);
+    begin_window();
+    add_flow(flow_source(22), flow_destination(22), 13 * L, 2, 1500, 1);
+    add_flow(flow_source(23), flow_destination(23), 14 * L - 2, 2, 1500, 1);
+    expect_flows(12, 14 * L, 32'd2000, SEED0_RESET, SEED1_RESET);
+    begin_window();
+    add_flow(flow_source(23), flow_destination(23), 14 * L, 2, 1500, 1);
+    add_flow(flow_source(21), flow_destination(21), 14 * L + 1000, 4, 1000, 1);
+    expect_flows(13, 15 * L, 32'd2000, SEED0_RESET, SEED1_RESET);
+
+    // two stalls: window 0's records are held past window 1's deadline, window 4's past 5 and 6
+    ready_at(L, READY_LOW);
+    ready_at(L * 7 / 2, READY_RANDOM);
+    goto_edge(counted_edge(4 * L + 2000));
+    read_check(A_WALK_OVERRUNS, 32'd1, "WALK_OVERRUNS after one lost window");
+    read_check(A_WALKS, 32'd3, "WALKS after one lost window");
+    ready_at(5 * L, READY_LOW);
+    ready_at(L * 17 / 2, READY_RANDOM);
+
+    goto_edge(counted_edge(10 * L + 2000));
+    write_word(A_WINDOW_LENGTH, 2 * L);
+    goto_edge(counted_edge(11 * L + 2000));
+    write_word(A_WINDOW_LENGTH, L);
+
+    wait_records(counted_edge(16 * L), "stall");
+    ready_mode = READY_LOW;
+    goto_edge(edge_count + 4);
+    read_check(A_WALK_OVERRUNS, 32'd3, "WALK_OVERRUNS");
+    read_check(A_WALKS, 32'd11, "WALKS");
+    read_check(A_HEAVY_OVERFLOWS, 32'd0, "HEAVY_OVERFLOWS");
+    read_value(A_RECORDS, value, "RECORDS");
+    if (value != records_taken) begin
+      fail($sformatf("RECORDS reads %0d, %0d records were taken", value, records_taken));
+    end
+  endtask
+
+  // R7, R8, R9: CORE RESETS AGAINST REMOTE READS, SHORT PULSES, A RESET IN MID-WINDOW
+  int unsigned round_trip;
+
+  task automatic measure_round_trip(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    axi_read(address, data, resp, lost, ar_edge, r_edge);
+    if (lost || resp !== OKAY || data !== expected) begin
+      fail($sformatf("round trip read of %h gave %h/%b, expected %h", address, data, resp, expected));
+    end
+    round_trip = r_edge - ar_edge;
+    $display("bench: remote read round trip %0d clk cycles", round_trip);
+  endtask
+
+  // A flow that every node inserts, and a check of the start of counting.
+  task automatic after_restart_traffic();
+    begin_window();
+    start_probe(e0 + START - 6, e0 + START + 3);
+    add_flow(flow_source(1), flow_destination(1), 60, 3, 1000, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      inserts_expected[s] = 4;
+    end
+  endtask
+
+  task automatic cut_read_by_core_reset(input int unsigned offset, input int length, input bit in_spec);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    int unsigned first;
+    int unsigned id;
+    logic [31:0] next_data;
+    logic [1:0] next_resp;
+    bit next_lost;
+    int unsigned next_ar;
+    int unsigned next_r;
+
+    record_checking = 1'b0;
+    expected_records.delete();
+    id = ar_count;
+    fork
+      axi_read(A_SLICE + 12'(32 * 5), data, resp, lost, ar_edge, r_edge);
+      begin
+        while (ar_count == id) begin
+          @(negedge clk);
+        end
+        first = read_ar_edge[id % RING] + offset;
+        core_reset_at(first, length);
+      end
+    join
+    if (lost) begin
+      fail($sformatf("read cut by a core reset %0d cycles after its AR was lost", offset));
+    end else if (r_edge < first) begin
+      if (resp !== OKAY || data !== 32'd4) begin
+        fail($sformatf("read answered before the reset gave %h/%b", data, resp));
+      end
+    end else if (!(resp === SLVERR && data === 32'd0) && !(resp === OKAY && data === 32'd4)) begin
+      fail($sformatf("read cut by a core reset %0d cycles after its AR gave %h/%b", offset, data, resp));
+    end else if (in_spec && resp !== SLVERR && first + 8 <= ar_edge + round_trip) begin
+      fail($sformatf("read cut by a core reset %0d cycles after its AR was answered %h/OKAY", offset, data));
+    end else if (resp === SLVERR && r_edge > first + 12) begin
+      fail($sformatf("SLVERR for a cut read came %0d cycles after the reset", r_edge - first));
+    end
+
+    // the next read waits for the port and must not take the old answer
+    if (in_spec) begin
+      take_live();
+      clear_expected_counts();
+      record_checking = 1'b1;
+      after_restart_traffic();
+    end
+    axi_read(A_SLICE + 12'(32 * 5), next_data, next_resp, next_lost, next_ar, next_r);
+    if (!in_spec) begin
+      if (next_lost || !(next_resp === OKAY && (next_data === 32'd0 || next_data === 32'd4))) begin
+        fail($sformatf("read after a short core reset gave %h/%b", next_data, next_resp));
+      end
+      return;
+    end
+    if (next_lost || next_resp !== OKAY || next_data !== 32'd0) begin
+      fail($sformatf("first read after a core reset gave %h/%b, expected 0/OKAY", next_data, next_resp));
+    end
+    if (next_ar > start_edge + 8) begin
+      fail($sformatf("first read after a core reset was taken %0d cycles after E0", next_ar - e0));
+    end
   endtask
 
   task automatic test_core_reset();
+    localparam int unsigned L = 4096;
+    logic [63:0] seed0;
+    logic [63:0] seed1;
+    logic [31:0] k1_src;
+    logic [31:0] k1_dst;
+    logic [31:0] k2_src;
+    logic [31:0] k2_dst;
+    logic [31:0] probe_src;
+    logic [31:0] probe_dst;
+
+    setup(L, 32'd2000, SEED0_RESET, SEED1_RESET, 0);
+    ready_mode = READY_RANDOM;
+    response_mode = 0;
+    tail_window = 1;
+    after_restart_traffic();
+    goto_edge(counted_edge(100));
+    read_check(A_HEADERS, 32'd7, "HEADERS from E0 + 256 on");
+    measure_round_trip(A_SLICE + 12'(32 * 5), 32'd4);
+
+    // a core reset of minimum length in each cycle of a remote read
+    for (int unsigned k = 1; k <= round_trip + 2; k++) begin
+      cut_read_by_core_reset(k, MIN_CORE_RESET, 1'b1);
+      goto_edge(counted_edge(100));
+      check_inserts($sformatf("after a core reset %0d cycles into a read", k));
+      read_check(A_HEADERS, 32'd7, "HEADERS from E0 + 256 on");
+    end
+
+    // one- and two-cycle pulses on each phase, outside the specification: one answer per read,
+    // then a reset of minimum length brings the block back
+    for (int length = 1; length <= 2; length++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        cut_read_by_core_reset(round_trip / 2 + phase, length, 1'b0);
+        read_check(A_ID, ID_VALUE, "ID after a short core reset");
+        core_reset(MIN_CORE_RESET, phase);
+        take_live();
+        clear_expected_counts();
+        record_checking = 1'b1;
+        after_restart_traffic();
+        goto_edge(counted_edge(100));
+        check_inserts("after a short core reset and a full one");
+        read_check(A_HEADERS, 32'd7, "HEADERS after a short core reset and a full one");
+      end
+    end
+
+    // R9: new values programmed, then a core reset in mid-window during traffic
+    add_flow(flow_source(2), flow_destination(2), 1000, 4, 1000, 1);
+    expect_flows(0, L, 32'd2000, SEED0_RESET, SEED1_RESET);
+    for (int c = 1; c < 200; c++) begin
+      add_header(counted_edge(L + 2400 + 2 * c), flow_source(3), flow_destination(3), 14'(c));
+    end
+    wait_records(counted_edge(L + 2000), "R9 window before the reset");
+    seed0 = TEST_SEED0;
+    seed1 = TEST_SEED1;
+    program_config(32'd5000, 32'd2500, seed0, seed1);
+    goto_edge(counted_edge(L + 2500));
+    record_checking = 1'b0;
+    core_reset(MIN_CORE_RESET, 1);
+    drop_schedule();
+    take_live();
+    clear_expected_counts();
+    record_checking = 1'b1;
+    tail_window = 3;
+
+    // K1 and K2 share both counters of node 0 under the new seeds only, so window 0 reports
+    // their sum under K1's key, and the probe flow shows where window 0 ends.
+    k1_src = 32'h0A01_0203;
+    k1_dst = 32'h1402_0304;
+    k2_src = 32'h5BA9_60A7;
+    k2_dst = 32'h6CDC_FB31;
+    probe_src = flow_source(6);
+    probe_dst = flow_destination(6);
+    if (node_tag(k1_src, k1_dst, 0, seed0, seed1) != node_tag(k2_src, k2_dst, 0, seed0, seed1) ||
+        node_tag(k1_src, k1_dst, 0, SEED0_RESET, SEED1_RESET) == node_tag(k2_src, k2_dst, 0, SEED0_RESET, SEED1_RESET)) begin
+      fail("bench keys K1 and K2 do not meet at node 0 as intended");
+    end
+    for (int n = 1; n < NODES; n++) begin
+      if (node_tag(k1_src, k1_dst, n, seed0, seed1) == node_tag(k2_src, k2_dst, n, seed0, seed1)) begin
+        fail($sformatf("bench keys K1 and K2 meet at node %0d", n));
+      end
+    end
+    begin_window();
+    add_flow(probe_src, probe_dst, 0, 0, 0, 1);
+    add_flow(k1_src, k1_dst, 0, 0, 0, 1);
+    check_flows_apart(seed0, seed1);
+    begin_window();
+    add_flow(probe_src, probe_dst, 0, 0, 0, 1);
+    add_flow(k2_src, k2_dst, 0, 0, 0, 1);
+    check_flows_apart(seed0, seed1);
+
+    begin_window();
+    add_flow(k1_src, k1_dst, 100, 3, 1000, 1);
+    add_flow(k2_src, k2_dst, 300, 3, 500, 1);
+    add_flow(probe_src, probe_dst, 4998, 4, 1500, 1);
+    expect_record(0, k1_src, k1_dst, 4, 4, 32'd4500, 5'h00, counted_edge(5000) + DRAIN);
+    expect_record(0, probe_src, probe_dst, 4, 4, 32'd3000, LAST, counted_edge(5000) + DRAIN);
+    expect_record(1, probe_src, probe_dst, 4, 4, 32'd3000, LAST, counted_edge(10000) + DRAIN);
+    expect_record(2, 32'd0, 32'd0, 0, 0, 32'd0, LAST | EMPTY, counted_edge(15000) + DRAIN);
+    for (int s = 0; s < SLICES; s++) begin
+      inserts_expected[s] = 12;
+    end
+    goto_edge(counted_edge(7500));
+    read_check(A_STATUS, 32'hC, "STATUS in window 1 of 5000 cycles");
+    read_check(A_WINDOWS, 32'd2, "WINDOWS in window 1 of 5000 cycles");
+    goto_edge(counted_edge(12500));
+    read_check(A_STATUS, 32'h8, "STATUS in window 2 of 5000 cycles");
+    check_inserts("after the first windows on new values");
+    wait_records(counted_edge(20000), "R9");
+    read_check(A_WALKS, 32'd3, "WALKS after R9");
   endtask
 
+  // R7, SECOND REVIEW CASES 1 AND 3: AXI RESETS
   task automatic test_axi_reset();
+    localparam int unsigned L = 4096;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    int unsigned id;
+    int unsigned first;
+    int unsigned release_edge;
+    int unsigned taken_edge;
+    int unsigned headers;
+    int unsigned started;
+    int offsets [0:6];
+    logic [31:0] inserts;
+
+    setup(L, 32'd2000, SEED0_RESET, SEED1_RESET, 1);
+    ready_mode = READY_RANDOM;
+    response_mode = 1;
+    tail_window = 1;
+    after_restart_traffic();
+    for (int c = 64; c < 4000; c += 64) begin
+      add_header(counted_edge(c), flow_source(9), flow_destination(9), 14'd1);
+    end
+    goto_edge(counted_edge(100));
+    measure_round_trip(A_SLICE + 12'(32 * 5), 32'd4);
+
+    // a short AXI reset in each aclk cycle of a remote read; the next read must not take its answer
+    for (int j = 1; j <= round_trip / 2 + 1; j++) begin
+      id = ar_count;
+      fork
+        axi_read(A_SLICE + 12'(32 * 5), data, resp, lost, ar_edge, r_edge);
+        begin
+          while (ar_count == id) begin
+            @(negedge clk);
+          end
+          first = read_ar_edge[id % RING] + 2 * j;
+          axi_reset_at(first, MIN_AXI_RESET);
+        end
+      join
+      if (!lost && (r_edge >= first || resp !== OKAY || data !== 32'd4)) begin
+        fail($sformatf("read cut by an AXI reset %0d aclk cycles after its AR gave %h/%b at %0d", j, data, resp, r_edge));
+      end
+      release_edge = first + 2 * MIN_AXI_RESET;
+      if (j % 2 == 0) begin
+        axi_read(A_SLICE + 12'(32 * 5 + 4), data, resp, lost, ar_edge, r_edge);
+        if (lost || resp !== OKAY || data !== 32'd0) begin
+          fail($sformatf("first read after an AXI reset gave %h/%b, expected 0/OKAY", data, resp));
+        end
+      end else begin
+        axi_read(12'h2C0, data, resp, lost, ar_edge, r_edge);
+        if (lost || resp !== SLVERR || data !== 32'd0) begin
+          fail($sformatf("first read after an AXI reset gave %h/%b, expected 0/SLVERR", data, resp));
+        end
+      end
+      if (ar_edge > release_edge + 80) begin
+        fail($sformatf("first read after an AXI reset taken %0d cycles after its release", ar_edge - release_edge));
+      end
+      if (j % 4 == 1) begin
+        read_check(A_WINDOW_LENGTH, WINDOW_LENGTH_RESET, "WINDOW_LENGTH after an AXI reset");
+      end
+    end
+    goto_edge(counted_edge(4000));
+    check_inserts("core counters across AXI resets");
+    read_count_check(A_HEADERS, "HEADERS across AXI resets");
+
+    // AXI reset alone in mid-traffic: window 0 keeps its values, window 1 runs on the defaults
+    // except for a window length written in the first cycle the port allows
+    program_config(L, 32'd2000, SEED0_RESET, SEED1_RESET);
+    restart(0);
+    tail_window = 2;
+    begin_window();
+    add_flow(flow_source(3), flow_destination(3), 500, 4, 1000, 1);
+    add_flow(flow_source(4), flow_destination(4), 1900, 210, 10, 1);
+    expect_flows(0, L, 32'd2000, SEED0_RESET, SEED1_RESET);
+    begin_window();
+    add_flow(flow_source(5), flow_destination(5), L + 500, 8, 16000, 1);
+    expect_flows(1, 2 * L, THRESHOLD_RESET, SEED0_RESET, SEED1_RESET);
+    goto_edge(counted_edge(2001) | 1);
+    axi_reset_at(edge_count + 1, MIN_AXI_RESET);
+    release_edge = edge_count + 1;
+    write_register(A_WINDOW_LENGTH, L, 4'hF, taken_edge);
+    if (taken_edge > release_edge + 80) begin
+      fail($sformatf("first write after an AXI reset taken %0d cycles after its release", taken_edge - release_edge));
+    end
+    read_check(A_THRESHOLD, THRESHOLD_RESET, "THRESHOLD_0 after an AXI reset");
+    read_check(A_SEED1_HI, SEED1_RESET[63:32], "SEED1_HI after an AXI reset");
+    wait_records(counted_edge(3 * L), "AXI reset in mid-traffic");
+    check_inserts("AXI reset in mid-traffic");
+
+    // Second review case 1: an AXI reset about the end of the sweep and the reload. The reload's
+    // 30 writes end about 200 cycles after E0, so a reset up to E0 + 180 falls inside it and the
+    // block must start on the defaults, and one after the timer start leaves window 0 as programmed.
+    offsets = '{140, 180, 196, 204, 214, 236, 262};
+    for (int i = 0; i < 7; i++) begin
+      program_config(L, 32'd2000, SEED0_RESET, SEED1_RESET);
+      record_checking = 1'b0;
+      expected_records.delete();
+      core_reset(MIN_CORE_RESET, i % 2);
+      counting = 1'b0;
+      start_probe(e0 + 240, e0 + 560);
+      for (int p = 0; p < 3; p++) begin
+        add_header(e0 + 600 + p, flow_source(1), flow_destination(1), 14'd1000);
+      end
+      first = e0 + offsets[i];
+      axi_reset_at(first | 1, MIN_AXI_RESET);
+      read_check(A_ID, ID_VALUE, "ID after an AXI reset about the end of the reload");
+      wait_edge(e0 + 700);
+      read_value(A_HEADERS, data, "HEADERS after an AXI reset about the end of the reload");
+      started = e0 + 561 - (data - 3);
+      read_value(A_SLICE, inserts, "SLICE_0_INSERTS after an AXI reset about the end of the reload");
+      read_check(A_STATUS, 32'h8, "STATUS after an AXI reset about the end of the reload");
+      read_check(A_THRESHOLD, THRESHOLD_RESET, "THRESHOLD_0 after an AXI reset about the end of the reload");
+      $display("bench: AXI reset at E0 + %0d: counting from E0 + %0d, %0d inserts", offsets[i], started - e0, inserts);
+      if (started < e0 + START || started > e0 + 560) begin
+        fail($sformatf("AXI reset at E0 + %0d: counting starts at E0 + %0d", offsets[i], started - e0));
+      end
+      if (offsets[i] <= 180 && inserts != 0) begin
+        fail($sformatf("AXI reset at E0 + %0d, inside the reload: the programmed thresholds are live", offsets[i]));
+      end
+      if (offsets[i] > START && (inserts != 4 || started != e0 + START)) begin
+        fail($sformatf("AXI reset at E0 + %0d, after the timer start: %0d inserts, counting from E0 + %0d",
+                       offsets[i], inserts, started - e0));
+      end
+      if (inserts != 0 && inserts != 4) begin
+        fail($sformatf("AXI reset at E0 + %0d: %0d inserts", offsets[i], inserts));
+      end
+      if (inserts == 4 && started != e0 + START) begin
+        fail($sformatf("AXI reset at E0 + %0d: programmed values live, but counting from E0 + %0d",
+                       offsets[i], started - e0));
+      end
+    end
   endtask
 
+  // RESETS AT MINIMUM LENGTH AGAINST TRANSFERS, ALONE AND TOGETHER
   task automatic test_reset_mix();
-  endtask
+    localparam int unsigned L = 4096;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned taken_edge;
+    int unsigned offer_edge;
+    int unsigned latency;
+    int unsigned first;
+    int unsigned axi_first;
+    int unsigned axi_last;
+    int unsigned release_edge;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] live;
+    int unsigned started;
+    int unsigned ar_edge;
+    int unsigned r_edge;
+    int unsigned probe_scheduled;
 
+    setup(L, 32'd2000, SEED0_RESET, SEED1_RESET, 0);
+    ready_mode = READY_RANDOM;
+    response_mode = 0;
+    tail_window = 1;
+    after_restart_traffic();
+    goto_edge(counted_edge(100));
+
+    // write latency from the first offer to the handshake
+    axi_slot_up();
+    offer_edge = edge_count + 1;
+    axi_write(A_THRESHOLD + 12'h4, 32'd2000, 4'hF, 0, 0, resp, lost, taken_edge);
+    latency = taken_edge - offer_edge;
+
+    // a core reset in each cycle about a write to THRESHOLD_0
+    for (int k = -4; k <= 6; k++) begin
+      value = k % 2 == 0 ? 32'd4000 : 32'd2500;
+      previous = shadow[REG_THRESHOLD];
+      axi_slot_up();
+      offer_edge = edge_count + 1;
+      record_checking = 1'b0;
+      expected_records.delete();
+      fork
+        write_register(A_THRESHOLD, value, 4'hF, taken_edge);
+        core_reset_at(offer_edge + latency + k, MIN_CORE_RESET);
+      join
+      live = taken_edge < e0 ? value : previous;
+      take_live();
+      live_threshold[0] = live;
+      clear_expected_counts();
+      record_checking = 1'b1;
+      after_restart_traffic();
+      inserts_expected[0] = live <= 3000 ? 4 : 3;
+      goto_edge(counted_edge(100));
+      check_inserts($sformatf("core reset %0d cycles from a write's handshake", k));
+      read_check(A_THRESHOLD, value, "THRESHOLD_0 after a core reset about its write");
+    end
+
+    // an AXI reset in each aclk cycle about a write to THRESHOLD_1
+    for (int j = -2; j <= 2; j++) begin
+      axi_slot_up();
+      offer_edge = edge_count + 1;
+      first = offer_edge + latency + 2 * j;
+      if (int'(latency) + 2 * j < 0) begin
+        first = offer_edge;
+      end
+      fork
+        axi_write(A_THRESHOLD + 12'h4, 32'd1234, 4'hF, 0, 0, resp, lost, taken_edge);
+        axi_reset_at(first, MIN_AXI_RESET);
+      join
+      release_edge = first + 2 * MIN_AXI_RESET;
+      if (!lost && resp !== OKAY) begin
+        fail("write answered about an AXI reset was refused");
+      end
+      value = !lost && taken_edge >= release_edge ? 32'd1234 : THRESHOLD_RESET;
+      shadow[REG_THRESHOLD + 1] = value;
+      axi_read(A_THRESHOLD + 12'h4, data, resp, lost, ar_edge, r_edge);
+      if (lost || resp !== OKAY || data !== value) begin
+        fail($sformatf("THRESHOLD_1 after an AXI reset %0d cycles from its write reads %h/%b, expected %h",
+                       j, data, resp, value));
+      end
+      if (ar_edge > release_edge + 80) begin
+        fail("first read after an AXI reset taken late");
+      end
+    end
+
+    // both resets at minimum length, overlapping at random, from random traffic
+    for (int round = 0; round < 4; round++) begin
+      program_config(L, 32'd2000, SEED0_RESET, SEED1_RESET);
+      restart(round % 2);
+      tail_window = 1;
+      begin_window();
+      add_flow(flow_source(4), flow_destination(4), 100, 4, 1000, 1);
+      expect_flows(0, L, 32'd2000, SEED0_RESET, SEED1_RESET);
+      wait_records(counted_edge(2 * L), "traffic before both resets");
+      for (int c = 0; c < 600; c++) begin
+        add_header(counted_edge(L + 1000 + c), flow_source(5 + round % 3), flow_destination(5), 14'(random_word()));
+      end
+      goto_edge(counted_edge(L + 1000 + random_below(400)));
+      record_checking = 1'b0;
+      first = edge_count + 2;
+      axi_first = (first + 2 * random_below(24) - 24) | 1;
+      if (axi_first < edge_count + 2) begin
+        axi_first = (edge_count + 3) | 1;
+      end
+      axi_last = axi_first + 2 * MIN_AXI_RESET - 2;
+      fork
+        begin
+          core_reset_at(first, MIN_CORE_RESET);
+          probe_scheduled = edge_count;
+          drop_schedule();
+          counting = 1'b0;
+          start_probe(e0 + 240, e0 + 560);
+          for (int p = 0; p < 3; p++) begin
+            add_header(e0 + 600 + p, flow_source(1), flow_destination(1), 14'd1000);
+          end
+        end
+        axi_reset_at(axi_first, MIN_AXI_RESET);
+        axi_read(A_ID, data, resp, lost, ar_edge, r_edge);
+      join
+      if (!lost && (resp !== OKAY || data !== ID_VALUE)) begin
+        fail($sformatf("ID read in flight at both resets gave %h/%b", data, resp));
+      end
+      read_check(A_ID, ID_VALUE, "first read after both resets");
+      goto_edge(e0 + 700);
+      read_value(A_HEADERS, data, "HEADERS after both resets");
+      started = e0 + 561 - (data - 3);
+      if (probe_scheduled + 1 > e0 + START - 6) begin
+        fail("bench: both resets: the start probe was scheduled too late");
+      end else if (axi_last + 10 <= e0 ? started != e0 + START : (started < e0 + START || started > e0 + 560)) begin
+        fail($sformatf("both resets (AXI reset %0d cycles from the core reset): counting from E0 + %0d",
+                       int'(axi_first) - int'(first), started - e0));
+      end
+      read_check(A_SLICE, 32'd0, "SLICE_0_INSERTS on the defaults after both resets");
+      read_check(A_WINDOW_LENGTH, WINDOW_LENGTH_RESET, "WINDOW_LENGTH after both resets");
+    end
+
+    // core reset while records wait for the port, and during a walk
+    for (int round = 0; round < 2; round++) begin
+      program_config(L, 32'd2000, SEED0_RESET, SEED1_RESET);
+      restart(round);
+      tail_window = 1;
+      begin_window();
+      for (int f = 0; f < 5; f++) begin
+        add_flow(flow_source(11 + f), flow_destination(11 + f), 100 + 50 * f, 3, 1000, 1);
+      end
+      ready_at(L, READY_LOW);
+      goto_edge(counted_edge(round == 0 ? L + 1200 : L + DRAIN + 20));
+      record_checking = 1'b0;
+      core_reset(MIN_CORE_RESET, round);
+      ready_mode = READY_RANDOM;
+      take_live();
+      clear_expected_counts();
+      record_checking = 1'b1;
+      tail_window = 1;
+      begin_window();
+      add_flow(flow_source(17), flow_destination(17), 300, 3, 1000, 1);
+      expect_flows(0, L, 32'd2000, SEED0_RESET, SEED1_RESET);
+      wait_records(counted_edge(2 * L), "after a core reset during a report");
+      read_check(A_RECORDS, 32'd1, "RECORDS after a core reset during a report");
+    end
+  endtask
 endmodule

@@ -26,7 +26,8 @@ module hhd_tb_axi_monitor (
   output int          errors
 );
 
-  localparam int RESPONSE_BOUND = 64;   // aclk cycles from request to response
+  localparam int RESPONSE_BOUND = 32;   // aclk cycles with the master ready, from request to response
+  localparam int DEFAULTS_SENT = 28;    // aclk cycles after aresetn in which the port stays closed
   localparam int RESET_GRACE = 5;       // clk edges before a core reset must close the port
   localparam int SWEEP = 128;           // clk edges after a core reset in which the port stays closed
   localparam int MIN_CORE_RESET = 16;
@@ -62,6 +63,9 @@ module hhd_tb_axi_monitor (
   int unsigned w_edge [$];
   bit          read_late_told;
   bit          write_late_told;
+  int unsigned read_age;
+  int unsigned write_age;
+  int unsigned axi_up;
 
   initial begin
     errors = 0;
@@ -80,11 +84,14 @@ module hhd_tb_axi_monitor (
     b_taken = 0;
     read_late_told = 1'b0;
     write_late_told = 1'b0;
+    read_age = 0;
+    write_age = 0;
+    axi_up = 0;
   end
 
   task automatic complain(input string text);
     errors++;
-    $display("BENCH FAIL axi monitor, clk edge %0d (%0t): %s", edge_number, $realtime, text);
+    $display("BENCH FAIL axi monitor, clk edge %0d (%0.1f ns): %s", edge_number, $realtime, text);
   endtask
 
   always @(posedge probe) begin
@@ -112,6 +119,7 @@ module hhd_tb_axi_monitor (
     bit w_fire;
     bit b_fire;
     bit core_closed;
+    int unsigned writes_before;
 
     // READY AND VALID AFTER RESETS
     if (enable && axi_reset_before) begin
@@ -124,6 +132,9 @@ module hhd_tb_axi_monitor (
                   (long_reset_done && low_run == 0 && edge_number - release_edge <= SWEEP);
     if (enable && core_closed && (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
       complain("the port is ready during a core reset or the sweep after it");
+    if (enable && axi_up >= 1 && axi_up <= DEFAULTS_SENT &&
+        (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
+      complain($sformatf("the port is ready %0d aclk cycles after aresetn, while the defaults are sent", axi_up));
     if (enable && !axi_reset_before &&
         $isunknown({s_axi_arready, s_axi_awready, s_axi_wready, s_axi_rvalid, s_axi_bvalid}))
       complain("a ready or response valid is unknown");
@@ -174,6 +185,9 @@ module hhd_tb_axi_monitor (
       b_taken = 0;
       read_late_told = 1'b0;
       write_late_told = 1'b0;
+      read_age = 0;
+      write_age = 0;
+      axi_up = 0;
       axi_reset_before = 1'b1;
       r_waiting = 1'b0;
       b_waiting = 1'b0;
@@ -183,6 +197,7 @@ module hhd_tb_axi_monitor (
       return;
     end
     axi_reset_before = 1'b0;
+    axi_up++;
 
     // one R for each AR, in order and in time
     if (r_fire) begin
@@ -192,15 +207,19 @@ module hhd_tb_axi_monitor (
       end else begin
         void'(read_open.pop_front());
         read_late_told = 1'b0;
+        read_age = 0;
       end
     end
-    if (ar_fire) begin
-      read_open.push_back(edge_number);
+    if (read_open.size() != 0 && s_axi_rready === 1'b1) begin
+      read_age++;
     end
-    if (enable && read_open.size() != 0 && !read_late_told &&
-        (edge_number - read_open[0]) / 2 > RESPONSE_BOUND) begin
+    if (enable && read_open.size() != 0 && !read_late_told && read_age > RESPONSE_BOUND) begin
       complain($sformatf("no R within %0d aclk cycles of the AR at clk edge %0d", RESPONSE_BOUND, read_open[0]));
       read_late_told = 1'b1;
+    end
+
+    if (ar_fire) begin
+      read_open.push_back(edge_number);
     end
 
     // one B for each completed AW and W
@@ -213,6 +232,7 @@ module hhd_tb_axi_monitor (
         void'(aw_edge.pop_front());
         void'(w_edge.pop_front());
         write_late_told = 1'b0;
+        write_age = 0;
       end
     end
     if (aw_fire) begin
@@ -223,11 +243,22 @@ module hhd_tb_axi_monitor (
       w_taken++;
       w_edge.push_back(edge_number);
     end
-    if (enable && aw_edge.size() != 0 && w_edge.size() != 0 && !write_late_told &&
-        (edge_number - (aw_edge[0] > w_edge[0] ? aw_edge[0] : w_edge[0])) / 2 > RESPONSE_BOUND) begin
+    if (aw_edge.size() != 0 && w_edge.size() != 0 && s_axi_bready === 1'b1) begin
+      write_age++;
+    end
+    if (enable && aw_edge.size() != 0 && w_edge.size() != 0 && !write_late_told && write_age > RESPONSE_BOUND) begin
       complain($sformatf("no B within %0d aclk cycles of a write", RESPONSE_BOUND));
       write_late_told = 1'b1;
     end
+
+    // one transfer at a time
+    writes_before = aw_taken - (aw_fire ? 1 : 0);
+    if (w_taken - (w_fire ? 1 : 0) < writes_before) begin
+      writes_before = w_taken - (w_fire ? 1 : 0);
+    end
+    if (enable && (ar_fire || aw_fire || w_fire) &&
+        (read_open.size() > (ar_fire ? 1 : 0) || writes_before > b_taken))
+      complain("a transfer was accepted before the previous one's response");
 
     r_waiting = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
     r_data_held = s_axi_rdata;
