@@ -11,5 +11,5 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 EQUIVALENCE = eqcheck
 
 # PICTURES AND STREAM-OUT
-IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 KLAYOUT = klayout
