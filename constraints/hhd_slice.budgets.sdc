@@ -73,6 +73,6 @@ set_output_delay {*}$outside -min -$earliest [get_ports scan_out*]
 # Where the flow leaves scan_en free, it changes only with the clock at the shift
 # period, so its setup is relaxed to ten cycles. Hold is still checked.
 if {[info exists ::scan_free] && $::scan_free} {
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 9 -from [get_ports scan_en]
 }
