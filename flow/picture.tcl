@@ -1,4 +1,4 @@
-# Usage: openroad -exit flow/picture.tcl with DEF and IMAGE in the environment
+# Usage: openroad -gui flow/picture.tcl with LEVEL, DEF and IMAGE in the environment
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -12,9 +12,11 @@ if {$::env(LEVEL) eq "hhd_top"} {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
+# Cells and macros without the supply straps, which would hide them.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}] $::env(IMAGE)
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / 1000.0} }]
+save_image -area $area -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}] [file normalize $::env(IMAGE)]
+exit

@@ -210,6 +210,9 @@ proc next_on_chain {net {port ""}} {
       if {$pin eq "D" && [string match DLL* $master]} {
         return [list latch $inst]
       }
+      if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        return [list block [$inst findITerm [string map {scan_in scan_out} $pin]]]
+      }
       if {[regexp {^(BUF|INV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -222,6 +225,7 @@ proc next_on_chain {net {port ""}} {
   return {}
 }
 set chained 0
+set blocks 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -232,8 +236,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
       incr length
       set net [[$inst findITerm QN] getNet]
     } elseif {$kind eq "latch"} {
-      set ended [expr {[lindex [next_on_chain [[$inst findITerm Q] getNet] "scan_out\[$chain\]"] 0] eq "port"}]
-      break
+      set net [[$inst findITerm Q] getNet]
+      if {[lindex [next_on_chain $net "scan_out\[$chain\]"] 0] eq "port"} {
+        set ended 1
+        break
+      }
+    } elseif {$kind eq "block"} {
+      incr blocks
+      set net [$inst getNet]
     } else {
       break
     }
@@ -243,9 +253,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   incr chained $length
 }
-puts "$chained of $flops scan flops on 8 chains"
+puts "$chained of $flops scan flops on 8 chains, through $blocks slice passes"
 if {$chained != $flops} {
   fail "[expr {$flops - $chained}] scan flops are on no chain"
+}
+if {$level eq "hhd_top" && $blocks != 48} {
+  fail "chains pass $blocks slices, not 8 times 6"
 }
 
 if {[llength $failures]} {

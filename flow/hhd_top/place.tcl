@@ -1,0 +1,1 @@
+set placement_density 0.60
