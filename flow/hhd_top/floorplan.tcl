@@ -6,42 +6,58 @@ set slice_master [$db findMaster hhd_slice]
 set slice_width [expr {[$slice_master getWidth] / 1000.0}]
 set slice_height [expr {[$slice_master getHeight] / 1000.0}]
 
-# OUTLINE
-# The height is fixed by the blocks above and below. The six slices sit in one
-# row against the north edge, 8 um apart, and the strip left under them carries
-# the clock trunk, scan_en and the slice_id ties. The west end holds the header
-# registers, the window timer and the AXI block, the east end the reporter; each
-# is sized from its share of the top's own cells at the target utilization.
-set height [expr {541 * $row_height}]
-set channel 8.0
-set utilization 0.50
-set growth 1.20
-set own_area 0.0
-set east_flops 0.0
-set all_flops 0.0
+# END REGIONS
+# The west end holds the header registers, window timer, root counter and AXI
+# block, the east end the reporter. Each is sized from its share of the top's own
+# cells: registers by name, the rest in proportion to the registers. Every flop
+# grows to its scan twin, and repair, taps and the clock tree add a tenth.
+set utilization 0.55
+set growth 1.10
+set scan_growth [expr {(1.350 - 1.080) * 0.270}] ;# SDFHx1 over DFFHQNx1
+set logic_area 0.0
+dict set flops west 0.0
+dict set flops east 0.0
+dict set flop_count west 0
+dict set flop_count east 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  set own_area [expr {$own_area + $area}]
-  if {[$master isSequential]} {
-    set all_flops [expr {$all_flops + $area}]
-    if {[string match u_reporter* [string map {\\ {}} [$inst getName]]]} {
-      set east_flops [expr {$east_flops + $area}]
-    }
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set side [expr {[string match u_reporter* [string map {\\ {}} [$inst getName]]] ? "east" : "west"}]
+    dict set flops $side [expr {[dict get $flops $side] + $area}]
+    dict incr flop_count $side
+  } else {
+    set logic_area [expr {$logic_area + $area}]
   }
 }
-set east_share [expr {$all_flops > 0 ? $east_flops / $all_flops : 0.5}]
-proc end_width {area} {
-  set width [expr {$area * $::growth / $::utilization / $::height}]
-  expr {ceil($width / $::site_width) * $::site_width}
+set flop_area [expr {[dict get $flops west] + [dict get $flops east]}]
+set height [expr {541 * $row_height}]
+
+# A keep-out beside each slice leaves the router room to reach its bus pins.
+set pin_keepout 1.08
+proc end_width {side} {
+  set share [expr {[dict get $::flops $side] / $::flop_area}]
+  set area [expr {[dict get $::flops $side] + $share * $::logic_area + [dict get $::flop_count $side] * $::scan_growth}]
+  set width [expr {$area * $::growth / $::utilization / $::height + $::pin_keepout}]
+  puts [format "%s end: %.0f um2 of cells after the scan swap, %.2f um wide" $side $area $width]
+  expr {ceil($width / 0.108) * 0.108}
 }
-set west_width [end_width [expr {$own_area * (1 - $east_share)}]]
-set east_width [end_width [expr {$own_area * $east_share}]]
+set west_width [end_width west]
+set east_width [end_width east]
+
+# OUTLINE
+# The height is fixed by the blocks above and below. The slices stand in one row
+# against the north edge, and the strip left under them carries the clock trunk,
+# scan_en and the slice_id ties. Slice corners sit on a 0.108 um grid, which holds
+# their M3 clock pin on an M3 track and is a whole number of sites, and slice_y is
+# a multiple of the M4 pitch, so the bus pins are on the top's M4 tracks.
+set channel 8.100
+set slice_y [expr {floor(($height - $slice_height) / 0.048) * 0.048}]
 set width [expr {$west_width + 6 * $slice_width + 5 * $channel + $east_width}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-puts [format "outline %.3f x %.3f um (%.1f:1): own cells %.0f um2, west end %.1f um, east end %.1f um" \
-  $width $height [expr {$width / $height}] $own_area $west_width $east_width]
+set width [expr {ceil($width / 0.108) * 0.108}]
+puts [format "outline %.3f x %.3f um (%.2f:1), slices at y = %.3f, strip %.2f um" \
+  $width $height [expr {$width / $height}] $slice_y $slice_y]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -49,10 +65,8 @@ source $platform/openRoad/make_tracks.tcl
 # SLICES
 # All six have one orientation, so each slice's east bus pins face the next
 # slice's west pins across the channel at the same heights.
-set slice_y [expr {$height - $slice_height}]
 for {set index 0} {$index < 6} {incr index} {
   set x [expr {$west_width + $index * ($slice_width + $channel)}]
-  set x [expr {round($x / 0.048) * 0.048}]
   set slice [$block findInst u_slice_$index]
   if {$slice eq "NULL"} {
     error "no slice u_slice_$index"
@@ -63,7 +77,85 @@ for {set index 0} {$index < 6} {incr index} {
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.54 -halo_width_y 0.27
+  -halo_width_x $pin_keepout -halo_width_y 0.27
+
+# The channels carry only the straight bus wires between slices. Their rows go,
+# with their taps, so that no rail vias stand on the M4 tracks of those wires.
+set channels {}
+for {set index 0} {$index < 5} {incr index} {
+  set west_edge [[[$block findInst u_slice_$index] getBBox] xMax]
+  set east_edge [[[$block findInst u_slice_[expr {$index + 1}]] getBBox] xMin]
+  lappend channels [list $west_edge $east_edge]
+}
+set strip_top [expr {round($slice_y * 1000)}]
+proc in_channel {box} {
+  if {[$box yMax] <= $::strip_top} { return 0 }
+  foreach channel $::channels {
+    if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 1]} { return 1 }
+  }
+  return 0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [in_channel [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+set removed 0
+foreach row [$block getRows] {
+  if {[in_channel [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "$removed row segments removed from the channels"
+foreach channel $channels {
+  create_blockage -region [list [expr {[lindex $channel 0] / 1000.0}] $slice_y [expr {[lindex $channel 1] / 1000.0}] $height]
+}
+
+# STRIP
+# Logic of the ends stays out of the strip under a soft blockage, which leaves
+# it to the clock trunk, the scan_en buffers, repair and the ties.
+create_blockage -region [list $west_width 0 [expr {$width - $east_width}] $slice_y] -soft
+
+# SLICE POSITION TIES
+# Each slice gets its own tie cells, placed by its south pins, in place of the
+# two that synthesis shares across the die.
+set tie_masters [dict create 0 [$db findMaster TIELOx1_ASAP7_75t_R] 1 [$db findMaster TIEHIx1_ASAP7_75t_R]]
+set tie_pins [dict create 0 L 1 H]
+set shared {}
+for {set index 0} {$index < 6} {incr index} {
+  set slice [$block findInst u_slice_$index]
+  foreach value {0 1} {
+    set net ""
+    for {set bit 0} {$bit < 3} {incr bit} {
+      if {(($index >> $bit) & 1) != $value} continue
+      set iterm [$slice findITerm "slice_id\[$bit\]"]
+      set old [$iterm getNet]
+      if {$old ne "NULL" && $old ni $shared} {
+        lappend shared $old
+      }
+      if {$net eq ""} {
+        set tie [odb::dbInst_create $block [dict get $tie_masters $value] "slice_${index}_tie_$value"]
+        set net [odb::dbNet_create $block "slice_${index}_id_$value"]
+        [$tie findITerm [dict get $tie_pins $value]] connect $net
+      }
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+foreach net $shared {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
 
 # PINS
 source flow/hhd_top/pins.tcl

@@ -1,15 +1,7 @@
-proc place_column {ports layer edge first pitch} {
-  set position $first
-  foreach port $ports {
-    switch $edge {
-      west { place_pin -pin_name $port -layer $layer -location [list 0 $position] -force_to_die_boundary }
-      east { place_pin -pin_name $port -layer $layer -location [list $::width $position] -force_to_die_boundary }
-      north { place_pin -pin_name $port -layer $layer -location [list $position $::height] -force_to_die_boundary }
-      south { place_pin -pin_name $port -layer $layer -location [list $position 0] -force_to_die_boundary }
-    }
-    set position [expr {$position + $pitch}]
-  }
-}
+source flow/hhd_top/straps.tcl
+set slice_0 [$block findInst u_slice_0]
+set slice_5 [$block findInst u_slice_5]
+
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -19,24 +11,71 @@ proc ports {patterns} {
       }
     }
   }
-  lsort -dictionary $names
+  lsort -dictionary -unique $names
+}
+
+# Height of a slice pin in the die.
+proc slice_pin_y {slice pin} {
+  set mterm [$::slice_master findMTerm $pin]
+  if {$mterm eq "NULL"} {
+    error "the slice has no pin $pin"
+  }
+  set box [$mterm getBBox]
+  expr {([lindex [$slice getLocation] 1] + ([$box yMin] + [$box yMax]) / 2) / 1000.0}
+}
+
+# Next position at or after x on a vertical layer that keeps 0.1 um from the M5
+# straps and the rail vias under them.
+proc clear_of_straps {x} {
+  set offset [dict get $::m5_straps offset]
+  set pitch [dict get $::m5_straps pitch]
+  set low [expr {$offset - 0.1}]
+  set high [expr {$offset + 2 * [dict get $::m5_straps width] + [dict get $::m5_straps spacing] + 0.1}]
+  set phase [expr {fmod($x, $pitch)}]
+  if {$phase >= $low && $phase <= $high} {
+    set x [expr {$x - $phase + $high}]
+  }
+  expr {ceil(($x - 0.012) / 0.048) * 0.048 + 0.012}
 }
 
 # HEADER, WEST
-# The header enters beside slice 0's header pins, which sit at the top of the
-# slice's middle band.
-set west_ports [ports {hdr_valid hdr_src* hdr_dst* hdr_len* rst_n scan_in*}]
-set pitch 0.144
-place_column $west_ports M4 west [expr {$slice_y + 40.0}] $pitch
+# Each header port sits at the height of the slice 0 pin that its input register
+# drives, so the bit crosses the west end on one M4 track. The reset and the
+# scan inputs follow the same rule.
+foreach port [ports {hdr_valid hdr_src* hdr_dst* hdr_len* rst_n scan_in*}] {
+  set pin [string map {hdr_ hdr_in_ rst_n rst_in_n} $port]
+  place_pin -pin_name $port -layer M4 -location [list 0 [slice_pin_y $slice_0 $pin]] -force_to_die_boundary
+}
+
+# scan_en feeds every slice from the strip, so it enters at the strip's height.
+place_pin -pin_name scan_en -layer M4 -location [list 0 [expr {$slice_y / 2}]] -force_to_die_boundary
 
 # REPORT, EAST
-set east_ports [ports {rpt_* scan_out*}]
-place_column $east_ports M4 east [expr {$slice_y + 40.0}] $pitch
+# The scan outputs face slice 5's scan outputs. The record stream is centred on
+# the slices' bus band at six M4 tracks a pin.
+foreach port [ports {scan_out*}] {
+  place_pin -pin_name $port -layer M4 -location [list $width [slice_pin_y $slice_5 $port]] -force_to_die_boundary
+}
+set report_ports [ports {rpt_*}]
+set pitch 0.288
+set middle [expr {([slice_pin_y $slice_5 qry_in_valid] + [slice_pin_y $slice_5 hdr_out_dst\[31\]]) / 2}]
+set y [expr {$middle + ([llength $report_ports] - 1) * $pitch / 2}]
+foreach port $report_ports {
+  place_pin -pin_name $port -layer M4 -location [list $width $y] -force_to_die_boundary
+  set y [expr {$y - $pitch}]
+}
 
 # AXI4-LITE, NORTH AT THE WEST END
-set axi_ports [ports {aclk aresetn s_axi_*}]
-set axi_pitch [expr {max(0.096, floor(($west_width - 1.0) / [llength $axi_ports] / 0.048) * 0.048)}]
-place_column $axi_ports M3 north 0.5 $axi_pitch
+# Two M5 tracks a pin, clear of the straps, from the die corner east.
+set axi_ports [concat aclk aresetn [ports {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]]
+set x [clear_of_straps 0.4]
+foreach port $axi_ports {
+  place_pin -pin_name $port -layer M5 -location [list $x $height] -force_to_die_boundary
+  set x [clear_of_straps [expr {$x + 0.096}]]
+}
+if {$x > $west_width - $pin_keepout} {
+  error [format "the AXI pins need %.2f um of the north edge, more than the west end" $x]
+}
 
-# CLOCK AND SCAN ENABLE, SOUTH CENTRE
-place_column {clk scan_en} M3 south [expr {$width / 2}] 0.960
+# CORE CLOCK, SOUTH CENTRE
+place_pin -pin_name clk -layer M5 -location [list [clear_of_straps [expr {$width / 2}]] 0] -force_to_die_boundary

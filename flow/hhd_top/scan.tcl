@@ -1,8 +1,11 @@
 # CHAINS THROUGH THE ROW
 # Chain i takes a band of the west end's flops from scan_in[i] to slice 0, runs
 # through the six slices as the RTL wires them, and takes a band of the east end's
-# flops from slice 5 to scan_out[i], where a lockup latch ends it.
-set middle [expr {[[$block getDieArea] xCenter]}]
+# flops from slice 5 to scan_out[i], where a lockup latch ends it. In the west end
+# the aclk flops come first and a lockup latch on aclk hands over to the clk
+# flops, so the chain enters slice 0 from a flop of its own clock.
+set middle [[$block getDieArea] xCenter]
+set core_clock [[$block findBTerm clk] getNet]
 set west_flops {}
 set east_flops {}
 foreach entry $scan_flops {
@@ -14,12 +17,33 @@ foreach entry $scan_flops {
 }
 set first [$block findInst u_slice_0]
 set last [$block findInst u_slice_5]
+
 set chain 0
 foreach west [bands $west_flops 8] east [bands $east_flops 8] {
-  set in [stitch_chain "scan_${chain}_west" $west [port_net "scan_in\[$chain\]"] \
-    [$first findITerm "scan_in\[$chain\]"] none 6.0]
-  set out [stitch_chain "scan_${chain}_east" $east [[$last findITerm "scan_out\[$chain\]"] getNet] \
-    [$block findBTerm "scan_out\[$chain\]"] latch 6.0]
-  puts "chain $chain: $in west flops, six slices, $out east flops"
+  set axi_flops {}
+  set core_flops {}
+  foreach entry $west {
+    set root [clock_root [lindex $entry 0]]
+    if {$root eq $core_clock} {
+      lappend core_flops $entry
+    } else {
+      lappend axi_flops $entry
+      set axi_clock $root
+    }
+  }
+
+  set start [port_net "scan_in\[$chain\]"]
+  if {[llength $axi_flops]} {
+    set latch [odb::dbInst_create $block $latch_master "scan_${chain}_lockup_aclk"]
+    [$latch findITerm CLK] connect $axi_clock
+    stitch_chain "scan_${chain}_axi" $axi_flops $start [$latch findITerm D] none 6.0
+    set start [odb::dbNet_create $block "scan_${chain}_lockup_aclk_q"]
+    [$latch findITerm Q] connect $start
+  }
+  stitch_chain "scan_${chain}_west" $core_flops $start [$first findITerm "scan_in\[$chain\]"] none 6.0
+  stitch_chain "scan_${chain}_east" $east [[$last findITerm "scan_out\[$chain\]"] getNet] \
+    [$block findBTerm "scan_out\[$chain\]"] latch 6.0
+  puts "chain $chain: [llength $axi_flops] aclk and [llength $core_flops] clk flops in the west end, six slices,\
+    [llength $east] flops in the east end"
   incr chain
 }
