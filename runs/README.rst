@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow at the A0 period (1041.6 ps), from a clean build
+folder unless noted. Setup is the worst slack at SS and hold the worst at FF,
+both with 5% OCV, 10% on the memories, 30 and 8 ps of uncertainty, scan flops and
+clock gates in. Before the clock tree, clocks are ideal and wires estimated from
+placement; after routing, parasitics are extracted. Every figure rests on the
+memories' typical-only views and is an estimate. Area is cells, taps and macros.
+
+=============================  =========  ===========  =========  ==========  ===========  ========  =========  ===================================
+Run                            Level      Stage        WNS (ps)   TNS (ps)    Hold (ps)    Overflow  DRC        Area (um2)
+=============================  =========  ===========  =========  ==========  ===========  ========  =========  ===================================
+first synthesis                slice      synthesis    +5 (est.)                                                10,218, 31,058 cells
+trial route, RTL before commit slice      detail route                                                2,150      :doc:`slice-ram-pin-access`
+first layout                   slice      placement    +24.81     0           -0.26                             11,138 (52%), 33,108 cells
+first layout                   slice      clock tree   +9.75      0           +5.55                             11,213 (52%)
+first layout                   slice      detail route                                     0         0
+first layout                   slice      final        +12.13     0           +10.12                  0          11,256 (52%), 34,143 cells
+first synthesis                top        synthesis    -184 (est.)                                              16,840 own cells
+first layout                   top        placement    +36.44     0           -10.58                            1039.7 x 146.07 um
+first layout                   top        clock tree   +2.59      0           +5.51                             2,788 hold buffers
+first layout                   top        global route                                     180% peak            failed, :doc:`top-first-layout`
+=============================  =========  ===========  =========  ==========  ===========  ========  =========  ===================================
+
+The slice is 158.65 x 136.08 um. Its routed database meets setup at SS (+12.13 ps)
+and hold at FF (+10.12 ps) in ``func``, and hold (+10.12 ps) in ``shift``, by the
+flow's own extraction; that is not a sign-off run. It uses no SLVT: 2,759 LVT and
+31,384 RVT cells. Hold repair added about 1,100 buffers (3% of its cells).
+
+The placed slice's netlist was proved equal to the RTL with ``scan_en`` held low
+(``make ci-eqcheck``).
+
+Records
+-------
+
+- :doc:`slice-first-synthesis`: cells by level and unit, and the outline they set.
+- :doc:`slice-ram-pin-access`: router faults at the RAM pins and the track phase
+  that cured them.
+- :doc:`scan-enable-budget`: the scan enable in the flow's timing.
+- :doc:`top-first-layout`: the top's clock skew and its failed global route.
+- :doc:`floorplan-check-failure`: the placement checks on bad inputs.
+
+``slice_placed.png`` shows the placed slice without its supply straps.
