@@ -12,6 +12,11 @@ source flow/$level/cts.tcl
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_slew $clock_slew -max_skew $clock_skew
 set_propagated_clock [all_clocks]
 
+# A level whose clocks must arrive together matches its trees here, before repair.
+if {[file exists flow/$level/trees.tcl]} {
+  source flow/$level/trees.tcl
+}
+
 # The port budgets count from the registers' mean clock arrival, which exists only
 # now, so the constraints are read again.
 set ::clock_tree_built 1
