@@ -78,4 +78,9 @@ if {$x > $west_width - $pin_keepout} {
 }
 
 # CORE CLOCK, SOUTH CENTRE
-place_pin -pin_name clk -layer M5 -location [list [clear_of_straps [expr {$width / 2}]] 0] -force_to_die_boundary
+# The pin stands half-way between the outer slices' clock pins, so the trunk
+# reaches both halves of the row over equal lengths.
+set first_clock [[$slice_0 findITerm clk] getBBox]
+set last_clock [[$slice_5 findITerm clk] getBBox]
+set clock_x [expr {([$first_clock xMin] + [$last_clock xMax]) / 2000.0}]
+place_pin -pin_name clk -layer M5 -location [list [clear_of_straps $clock_x] 0] -force_to_die_boundary
