@@ -7,6 +7,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_slew 75
 set clock_skew 20
 
+# The router takes the long trunk wires to M6 and M7 with double spacing. With
+# the M5 estimate the tree read 150 ps later at the ends than the extracted first
+# routed top, which put the aclk delay 118 ps late. This estimate came within
+# 10 ps of the extracted arrivals at the ends and at the slice pins.
+set_wire_rc -clock -resistance 0.0125 -capacitance 0.110
+
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
