@@ -51,9 +51,11 @@ set east_width [end_width east]
 # against the north edge, and the strip left under them carries the clock trunk,
 # scan_en and the slice_id ties. Slice corners sit on a 0.108 um grid, which holds
 # their M3 clock pin on an M3 track and is a whole number of sites, and slice_y is
-# a multiple of the M4 pitch, so the bus pins are on the top's M4 tracks.
+# a multiple of the M4 pitch, so the bus pins are on the top's M4 tracks. The
+# slices' supply straps end 23 nm past their outline, so the row stands one M4
+# pitch clear of the north edge.
 set channel 8.100
-set slice_y [expr {floor(($height - $slice_height) / 0.048) * 0.048}]
+set slice_y [expr {floor(($height - $slice_height - 0.023) / 0.048) * 0.048}]
 set width [expr {$west_width + 6 * $slice_width + 5 * $channel + $east_width}]
 set width [expr {ceil($width / 0.108) * 0.108}]
 puts [format "outline %.3f x %.3f um (%.2f:1), slices at y = %.3f, strip %.2f um" \
