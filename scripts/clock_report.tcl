@@ -42,7 +42,7 @@ if {$level eq "hhd_top"} {
 read_verilog $::env(NETLIST)
 link_design $level
 read_spef $::env(SPEF)
-set slices [get_cells -quiet u_slice_*]
+set slices [get_cells -quiet u_slice_* -filter "ref_name == hhd_slice"]
 set slice_names [lsort [lmap cell $slices {get_full_name $cell}]]
 if {$level eq "hhd_top"} {
   if {[llength $slices] != 6} {
@@ -108,7 +108,7 @@ puts $out [format "%-34s %6s %9s %9s %9s %9s" sinks count earliest mean latest s
 # memories' clock pins are found from their cells.
 proc own {pin} {
   global level
-  return [expr {$level ne "hhd_top" || ![string match u_slice_* [get_full_name $pin]]}]
+  return [expr {$level ne "hhd_top" || ![string match {u_slice_[0-9]/*} [get_full_name $pin]]}]
 }
 
 set sinks {}

@@ -39,7 +39,7 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design hhd_top
 
-set slices [get_cells -quiet u_slice_*]
+set slices [get_cells -quiet u_slice_* -filter "ref_name == hhd_slice"]
 set slice_names [lsort [lmap cell $slices {get_full_name $cell}]]
 if {[llength $slices] != 6} {
   fail "[llength $slices] slice instances, 6 expected"
