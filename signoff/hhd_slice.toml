@@ -48,6 +48,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*"]
+reason = "each scan chain leaves the slice through a lockup latch, so the next slice's first flop takes the bit half a cycle later"
+
 # POWER
 [power]
 workload = "test=workload"
+# Liberty gives an active counter RAM 3.2 mW and an idle one 2.2 mW on the workload, and the
+# candidate RAM 0.14 mW. The specification's power figures are 4 mW active, 1 mW idle and
+# 3 mW for the candidate RAM, so each is raised to at least its figure.
+macro_mw.fakeregfile_128x64 = 0.8
+macro_mw.fakeram_256x128 = 2.86
