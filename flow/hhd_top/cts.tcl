@@ -13,6 +13,12 @@ set clock_skew 20
 # 10 ps of the extracted arrivals at the ends and at the slice pins.
 set_wire_rc -clock -resistance 0.0125 -capacitance 0.110
 
+# Hold repair takes the kit's delay cells, which the general bar on weak cells
+# leaves out. With buffers alone it put two to three thousand cells at the top.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
 set setup_margin 10
-set hold_margin 5
+# Hold is closed here, where the clock estimate follows extraction. The margin
+# covers what routing changes, since the route step pads only gross misses.
+set hold_margin 10
 set hold_buffer_percent 10
