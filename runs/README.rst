@@ -21,6 +21,17 @@ first synthesis                top        synthesis    -184 (est.)              
 first layout                   top        placement    +36.44     0           -10.58                            1039.7 x 146.07 um
 first layout                   top        clock tree   +2.59      0           +5.51                             2,788 hold buffers
 first layout                   top        global route                                     180% peak            failed, :doc:`top-first-layout`
+slice as a timing view         top        synthesis    -80 est.                                                 2,902 own, 16,905 own cells
+own floorplan                  top        placement    +111.81    0           -11.08                            1040.5 x 146.07 um, :doc:`top-floorplan`
+own floorplan                  top        clock tree                                                            hold repair stopped (RSZ-0060)
+aclk delay                     top        clock tree   +74.59     0           +7.53                             1,775 hold buffers
+aclk delay                     top        final        +30.65     0           -20.56 SS    0         30         :doc:`top-clock-tree`
+clock wire estimate            top        final        +51.47     0           +8.41        0         30
+abstract cut back              top        final        +75.00     0           +8.11        0         0          :doc:`top-slice-edge-pins`
+all ports buffered             top        final        +24.13     0           +6.84        0         0          4,408 hold cells
+delay cells, hold at tree      top        placement    +89.63     0           +0.47                             3,511 own, 18,542 own cells
+delay cells, hold at tree      top        clock tree   +58.27     0           +10.02                            1,266 hold cells
+delay cells, hold at tree      top        final        +55.11     0           +7.35        0         0          3,677 own, 20,334 own cells
 =============================  =========  ===========  =========  ==========  ===========  ========  =========  ===================================
 
 The slice is 158.65 x 136.08 um. Its routed database meets setup at SS (+12.13 ps)
@@ -31,6 +42,13 @@ flow's own extraction; that is not a sign-off run. It uses no SLVT: 2,759 LVT an
 The placed slice's netlist was proved equal to the RTL with ``scan_en`` held low
 (``make ci-eqcheck``).
 
+The top is 1040.47 x 146.07 um. Its own cells (``own`` in the table, without the
+slices, taps and fill) meet setup at SS (+55.11 ps) and hold at SS (+31.44 ps) and
+FF (+7.35 ps) in ``func`` and ``shift`` on the routed database, by the flow's own
+extraction against the slices' timing views; that is not a sign-off run. The
+router leaves no violation, and the GDS holds the slice's layout in each of its
+six places.
+
 Records
 -------
 
@@ -38,7 +56,14 @@ Records
 - :doc:`slice-ram-pin-access`: router faults at the RAM pins and the track phase
   that cured them.
 - :doc:`scan-enable-budget`: the scan enable in the flow's timing.
+- :doc:`top-floorplan`: end widths from the top's own cells, the strip and the
+  channels kept free of logic, and the pin plan.
+- :doc:`top-clock-tree`: the trunk to the slices, the aclk delay, the clock wire
+  estimate and where hold is closed.
+- :doc:`top-slice-edge-pins`: router shorts at the slices' south pins and the
+  abstract's blockages.
 - :doc:`top-first-layout`: the top's clock skew and its failed global route.
 - :doc:`floorplan-check-failure`: the placement checks on bad inputs.
 
-``slice_placed.png`` shows the placed slice without its supply straps.
+``slice_placed.png`` shows the placed slice without its supply straps, and
+``top_placed.png`` the placed top with its six slices.
