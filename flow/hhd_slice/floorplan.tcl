@@ -113,8 +113,10 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS AND TAPS
+# Rows stop about a micron short of each RAM, so that the router has room beside
+# the pin columns to step down onto the RAM pins.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.54 -halo_width_y 0.27
+  -halo_width_x 1.08 -halo_width_y 0.27
 
 # PINS
 source flow/hhd_slice/pins.tcl
