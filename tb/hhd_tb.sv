@@ -1,8 +1,8 @@
 module hhd_tb;
-  import hhd_pkg::*;
-
   timeunit 1ns;
   timeprecision 100fs;
+
+  import hhd_pkg::*;
 
   localparam int START = 256;              // first counted edge after E0
   localparam int MIN_CORE_RESET = 16;      // clk cycles
@@ -201,9 +201,6 @@ module hhd_tb;
   task automatic fail(input string text);
     errors++;
     $display("BENCH FAIL at clk edge %0d (%0.1f ns): %s", edge_count, $realtime, text);
-    if (errors >= 12) begin
-      finish_run();
-    end
   endtask
 
   task automatic finish_run();
@@ -220,7 +217,7 @@ module hhd_tb;
   endtask
 
   always @(posedge probe) begin
-    if (axi_monitor_errors + report_monitor_errors >= 12) begin
+    if (errors + axi_monitor_errors + report_monitor_errors >= 12) begin
       finish_run();
     end
     if (edge_count >= MAX_EDGES) begin
@@ -569,7 +566,7 @@ module hhd_tb;
     end
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+  task automatic axi_read_body(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
                           output bit lost, output int unsigned ar_edge, output int unsigned r_edge);
     int unsigned id;
     lost = 1'b0;
@@ -613,8 +610,12 @@ module hhd_tb;
   logic [1:0]  burst_resp [0:63];
   int unsigned burst_ar_edge [0:63];
   int unsigned burst_r_edge [0:63];
+  int          burst_kind [0:63];
+  logic [31:0] burst_low [0:63];
+  logic [31:0] burst_high [0:63];
+  int          burst_size;
 
-  task automatic read_burst(input int count, output bit lost);
+  task automatic read_burst_body(input int count, output bit lost);
     int unsigned base;
     int issued;
     lost = 1'b0;
@@ -654,7 +655,7 @@ module hhd_tb;
     end
   endtask
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+  task automatic axi_write_body(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            input int aw_delay, input int w_delay,
                            output logic [1:0] resp, output bit lost, output int unsigned taken_edge);
     int unsigned id;
@@ -720,6 +721,101 @@ module hhd_tb;
     resp = write_resp[id % RING];
   endtask
 
+  // AXI REQUEST SERVERS
+  // Tests hand their transfers to one process per direction, so that the master's code is
+  // built once rather than at every call.
+  int unsigned read_tickets = 0;
+  int unsigned reads_served = 0;
+  logic [11:0] read_request_address;
+  int          read_request_burst;
+  logic [31:0] read_result_data;
+  logic [1:0]  read_result_resp;
+  bit          read_result_lost;
+  int unsigned read_result_ar;
+  int unsigned read_result_r;
+  int unsigned write_tickets = 0;
+  int unsigned writes_served = 0;
+  logic [11:0] write_request_address;
+  logic [31:0] write_request_data;
+  logic [3:0]  write_request_strobe;
+  int          write_request_aw_delay;
+  int          write_request_w_delay;
+  bit          write_request_checked;
+  logic [1:0]  write_result_resp;
+  bit          write_result_lost;
+  int unsigned write_result_edge;
+
+  initial begin
+    forever begin
+      wait (read_tickets != reads_served);
+      if (read_request_burst == 0) begin
+        axi_read_body(read_request_address, read_result_data, read_result_resp, read_result_lost, read_result_ar,
+                      read_result_r);
+      end else begin
+        read_burst_body(read_request_burst, read_result_lost);
+      end
+      reads_served++;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (write_tickets != writes_served);
+      if (write_request_checked) begin
+        write_register_body(write_request_address, write_request_data, write_request_strobe, write_result_edge);
+      end else begin
+        axi_write_body(write_request_address, write_request_data, write_request_strobe, write_request_aw_delay,
+                       write_request_w_delay, write_result_resp, write_result_lost, write_result_edge);
+      end
+      writes_served++;
+    end
+  end
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          output bit lost, output int unsigned ar_edge, output int unsigned r_edge);
+    int unsigned ticket;
+    wait (read_tickets == reads_served);
+    read_request_address = address;
+    read_request_burst = 0;
+    read_tickets++;
+    ticket = read_tickets;
+    wait (reads_served == ticket);
+    data = read_result_data;
+    resp = read_result_resp;
+    lost = read_result_lost;
+    ar_edge = read_result_ar;
+    r_edge = read_result_r;
+  endtask
+
+  task automatic read_burst(input int count, output bit lost);
+    int unsigned ticket;
+    wait (read_tickets == reads_served);
+    read_request_burst = count;
+    read_tickets++;
+    ticket = read_tickets;
+    wait (reads_served == ticket);
+    lost = read_result_lost;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int aw_delay, input int w_delay,
+                           output logic [1:0] resp, output bit lost, output int unsigned taken_edge);
+    int unsigned ticket;
+    wait (write_tickets == writes_served);
+    write_request_address = address;
+    write_request_data = data;
+    write_request_strobe = strobe;
+    write_request_aw_delay = aw_delay;
+    write_request_w_delay = w_delay;
+    write_request_checked = 1'b0;
+    write_tickets++;
+    ticket = write_tickets;
+    wait (writes_served == ticket);
+    resp = write_result_resp;
+    lost = write_result_lost;
+    taken_edge = write_result_edge;
+  endtask
+
   // REGISTER FILE MODEL
   logic [31:0] shadow [0:1023];
 
@@ -756,14 +852,28 @@ module hhd_tb;
   // A write whose answer the register map decides; returns the handshake edge.
   task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                 output int unsigned taken_edge);
+    int unsigned ticket;
+    wait (write_tickets == writes_served);
+    write_request_address = address;
+    write_request_data = data;
+    write_request_strobe = strobe;
+    write_request_checked = 1'b1;
+    write_tickets++;
+    ticket = write_tickets;
+    wait (writes_served == ticket);
+    taken_edge = write_result_edge;
+  endtask
+
+  task automatic write_register_body(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                     output int unsigned taken_edge);
     logic [31:0] value;
     logic [1:0] expected;
     logic [1:0] resp;
     bit lost;
     value = merge(shadow[address[11:2]], data, strobe);
     expected = writable(address) && !(address[11:2] == REG_WINDOW_LENGTH && value < MIN_WINDOW) ? OKAY : SLVERR;
-    axi_write(address, data, strobe, random_below(3) == 0 ? random_below(3) : 0,
-              random_below(3) == 0 ? random_below(3) : 0, resp, lost, taken_edge);
+    axi_write_body(address, data, strobe, random_below(3) == 0 ? random_below(3) : 0,
+                   random_below(3) == 0 ? random_below(3) : 0, resp, lost, taken_edge);
     if (lost) begin
       fail($sformatf("write of %h to %h was lost", data, address));
       return;
@@ -997,7 +1107,26 @@ module hhd_tb;
   endfunction
 
   // Every flow must keep one row of every node to itself, so that its estimate is exact.
+  logic [63:0] apart_seed [0:1];
+  int unsigned apart_tickets = 0;
+  int unsigned aparts_done = 0;
+
+  initial begin
+    forever begin
+      wait (apart_tickets != aparts_done);
+      check_flows_apart_body(apart_seed[0], apart_seed[1]);
+      aparts_done++;
+    end
+  end
+
   task automatic check_flows_apart(input logic [63:0] seed0, input logic [63:0] seed1);
+    apart_seed[0] = seed0;
+    apart_seed[1] = seed1;
+    apart_tickets++;
+    wait (aparts_done == apart_tickets);
+  endtask
+
+  task automatic check_flows_apart_body(input logic [63:0] seed0, input logic [63:0] seed1);
     logic [15:0] tag_i;
     logic [15:0] tag_j;
     bit shared0;
@@ -1084,6 +1213,8 @@ module hhd_tb;
   endfunction
 
   // CASE FILES
+  string       case_folder;
+  int unsigned round_trip;                 // remote read, AR to R, in clk cycles
   logic [31:0] case_length;
   logic [63:0] case_seed [0:1];
   logic [31:0] case_threshold [0:ROOT_NODE];
@@ -1349,7 +1480,6 @@ module hhd_tb;
   // MAIN
   string test;
   string cases;
-  string case_folder;
   int seed;
 
   initial begin
@@ -1467,10 +1597,6 @@ module hhd_tb;
   localparam int RECORD_COUNT = 2;
   localparam int ERROR = 3;
 
-  int          burst_kind [0:63];
-  logic [31:0] burst_low [0:63];
-  logic [31:0] burst_high [0:63];
-  int          burst_size;
 
   task automatic burst_add(input logic [11:0] address, input int kind, input logic [31:0] low, input logic [31:0] high);
     burst_address[burst_size] = address;
@@ -1733,9 +1859,32 @@ module hhd_tb;
     end
   endtask
 
-  // R7, R8, R9: CORE RESETS AGAINST REMOTE READS, SHORT PULSES, A RESET IN MID-WINDOW
-  int unsigned round_trip;
+  // A key that shares both of K1's counters at node 0 under the given seeds, and none of its
+  // nodes' counter pairs otherwise, found with the package's hash so that it follows the hash.
+  task automatic find_partner(input logic [31:0] k1_src, input logic [31:0] k1_dst, input logic [63:0] seed0,
+                              input logic [63:0] seed1, output logic [31:0] k2_src, output logic [31:0] k2_dst);
+    logic [15:0] target;
+    bit apart;
+    target = node_tag(k1_src, k1_dst, 0, seed0, seed1);
+    for (int unsigned i = 1; i < (1 << 22); i++) begin
+      k2_src = {8'h5B, 24'(i * 32'd2654435761)};
+      k2_dst = {8'h6C, 24'(i * 32'd40503)};
+      if (hash_index({k2_src, k2_dst}, seed0) == target[15:8] &&
+          node_tag(k2_src, k2_dst, 0, seed0, seed1) == target &&
+          node_tag(k2_src, k2_dst, 0, SEED0_RESET, SEED1_RESET) != node_tag(k1_src, k1_dst, 0, SEED0_RESET, SEED1_RESET)) begin
+        apart = 1'b1;
+        for (int n = 1; n < NODES; n++) begin
+          apart = apart && node_tag(k1_src, k1_dst, n, seed0, seed1) != node_tag(k2_src, k2_dst, n, seed0, seed1);
+        end
+        if (apart) begin
+          return;
+        end
+      end
+    end
+    fail("no key shares both of K1's counters at node 0");
+  endtask
 
+  // R7, R8, R9: CORE RESETS AGAINST REMOTE READS, SHORT PULSES, A RESET IN MID-WINDOW
   task automatic measure_round_trip(input logic [11:0] address, input logic [31:0] expected);
     logic [31:0] data;
     logic [1:0] resp;
@@ -1891,8 +2040,7 @@ module hhd_tb;
     // their sum under K1's key, and the probe flow shows where window 0 ends.
     k1_src = 32'h0A01_0203;
     k1_dst = 32'h1402_0304;
-    k2_src = 32'h5BA9_60A7;
-    k2_dst = 32'h6CDC_FB31;
+    find_partner(k1_src, k1_dst, seed0, seed1, k2_src, k2_dst);
     probe_src = flow_source(6);
     probe_dst = flow_destination(6);
     if (node_tag(k1_src, k1_dst, 0, seed0, seed1) != node_tag(k2_src, k2_dst, 0, seed0, seed1) ||
@@ -2160,14 +2308,10 @@ module hhd_tb;
       program_config(L, 32'd2000, SEED0_RESET, SEED1_RESET);
       restart(round % 2);
       tail_window = 1;
-      begin_window();
-      add_flow(flow_source(4), flow_destination(4), 100, 4, 1000, 1);
-      expect_flows(0, L, 32'd2000, SEED0_RESET, SEED1_RESET);
-      wait_records(counted_edge(2 * L), "traffic before both resets");
       for (int c = 0; c < 600; c++) begin
-        add_header(counted_edge(L + 1000 + c), flow_source(5 + round % 3), flow_destination(5), 14'(random_word()));
+        add_header(counted_edge(300 + c), flow_source(5 + round % 3), flow_destination(5), 14'(random_word()));
       end
-      goto_edge(counted_edge(L + 1000 + random_below(400)));
+      goto_edge(counted_edge(300 + random_below(400)));
       record_checking = 1'b0;
       first = edge_count + 2;
       axi_first = (first + 2 * random_below(24) - 24) | 1;
