@@ -38,7 +38,7 @@ module hhd_tb_report_monitor
 
   task automatic complain(input string text);
     errors++;
-    $display("BENCH FAIL report monitor, clk edge %0d (%0t): %s", edge_number, $realtime, text);
+    $display("BENCH FAIL report monitor, clk edge %0d (%0.1f ns): %s", edge_number, $realtime, text);
   endtask
 
   always @(posedge probe) begin
