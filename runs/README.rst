@@ -17,6 +17,10 @@ first layout                   slice      placement    +24.81     0           -0
 first layout                   slice      clock tree   +9.75      0           +5.55                             11,213 (52%)
 first layout                   slice      detail route                                     0         0
 first layout                   slice      final        +12.13     0           +10.12                  0          11,256 (52%), 34,143 cells
+port buffers                   slice      detail route                                               14         :doc:`slice-port-buffers`
+port buffers, 1.08 um halo     slice      placement    +49.45     0           -0.94                             11,175 (52%), 33,570 cells
+port buffers, 1.08 um halo     slice      clock tree   +30.27     0           +5.66                             11,231 (52%)
+port buffers, 1.08 um halo     slice      final        +25.68     0           +9.88       0            0          11,320 (52%), 34,326 cells
 first synthesis                top        synthesis    -184 (est.)                                              16,840 own cells
 first layout                   top        placement    +36.44     0           -10.58                            1039.7 x 146.07 um
 first layout                   top        clock tree   +2.59      0           +5.51                             2,788 hold buffers
@@ -34,10 +38,18 @@ delay cells, hold at tree      top        clock tree   +58.27     0           +1
 delay cells, hold at tree      top        final        +55.11     0           +7.35        0         0          3,677 own, 20,334 own cells
 =============================  =========  ===========  =========  ==========  ===========  ========  =========  ===================================
 
-The slice is 158.65 x 136.08 um. Its routed database meets setup at SS (+12.13 ps)
-and hold at FF (+10.12 ps) in ``func``, and hold (+10.12 ps) in ``shift``, by the
-flow's own extraction; that is not a sign-off run. It uses no SLVT: 2,759 LVT and
-31,384 RVT cells. Hold repair added about 1,100 buffers (3% of its cells).
+The slice is 158.65 x 136.08 um. Its last routed database meets setup at SS
+(+25.68 ps) and hold at FF (+9.88 ps) in ``func`` by the flow's own extraction. At
+placement, with ideal clocks, setup is +49.45 ps at SS and +138.09 ps at FF, and
+hold -0.94 ps at FF before repair. It uses no SLVT: 1,347 LVT and 32,979 RVT cells.
+Hold repair added 534 buffers (1.6% of its cells).
+
+A sign-off run of the first layout (routed at +12.13 ps) read +16.9 ps of setup,
++9.6 ps of hold, 52.1 ps of clock slew at TT, 0.64% of IR drop, no router
+violations and DRC and LVS clean. It failed on 106 ports without a buffer, which
+the flow now adds, on the eight lockup latches, which its configuration must
+allow, and on checks outside the layout. The last layout has not been through
+sign-off.
 
 The placed slice's netlist was proved equal to the RTL with ``scan_en`` held low
 (``make ci-eqcheck``).
@@ -63,6 +75,7 @@ Records
 - :doc:`top-slice-edge-pins`: router shorts at the slices' south pins and the
   abstract's blockages.
 - :doc:`top-first-layout`: the top's clock skew and its failed global route.
+- :doc:`slice-port-buffers`: port buffers and the rows' distance from the RAMs.
 - :doc:`floorplan-check-failure`: the placement checks on bad inputs.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
