@@ -16,8 +16,8 @@ hhd_top    16,840  6,109      3,000 of its own             six slices as cells
 Total      203,188            about 64,300                 six slices and the top
 =========  ======  =========  ===========================  ==========================
 
-The slice placed at 33,108 cells and routed at 34,143 (taps and fill not
-counted), so the block as placed is about 215,000 cells. The requirements
+The slice placed at 33,570 cells and routed at 34,326 (taps and fill not
+counted), so the block as placed is about 218,000 cells. The requirements
 estimate 137,000 cells with ``ROWS`` = 2, so the block is about 1.5 times the
 estimate at the planned row count.
 
