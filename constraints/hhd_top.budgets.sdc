@@ -48,11 +48,10 @@ set_output_delay {*}$axi_outside -max [expr {0.45 * $axi_period}] $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # SCAN
-# Each chain ends on a lockup latch, which launches on the falling edge, so the
-# scan outputs keep 30% of the period outside.
+# The scan ports take the header's share, like every port without one of its own.
 set_input_delay {*}$core_outside -max [expr {0.4 * $period}] [get_ports {scan_in* scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core_outside -max [expr {0.3 * $period}] [get_ports scan_out*]
+set_output_delay {*}$core_outside -max [expr {0.4 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Where the flow leaves scan_en free, it changes only with the clock at the shift

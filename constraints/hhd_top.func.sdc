@@ -18,3 +18,10 @@ if {![info exists ::scan_free] || !$::scan_free} {
 }
 
 source [file join [file dirname [info script]] hhd_top.budgets.sdc]
+
+# SCAN OUTPUTS
+# Each chain ends on a lockup latch that launches on the falling edge, which
+# leaves a tenth of the functional period inside the block. The tester samples
+# scan_out only in shift mode, where the period is 10 ns, so its setup is not
+# checked in functional timing. Hold still is.
+set_false_path -setup -to [get_ports scan_out*]
