@@ -9,11 +9,6 @@ set_wire_rc -clock -layer M5
 source flow/$level/place.tcl
 
 # PORT BUFFERS
-# Every input that switches enters through a buffer of its own, so the driver outside
-# sees one known load and no port meets logic directly.
-buffer_ports -inputs
-
-# PORT BUFFERS
 # Every port that switches meets a buffer of its own, so that the level's timing
 # at its pins does not hang on the logic behind them.
 buffer_ports -inputs -outputs
