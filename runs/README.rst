@@ -36,6 +36,10 @@ all ports buffered             top        final        +24.13     0           +6
 delay cells, hold at tree      top        placement    +89.63     0           +0.47                             3,511 own, 18,542 own cells
 delay cells, hold at tree      top        clock tree   +58.27     0           +10.02                            1,266 hold cells
 delay cells, hold at tree      top        final        +55.11     0           +7.35        0         0          3,677 own, 20,334 own cells
+slice with port buffers        top        synthesis    0 est.                                                   16,826 own cells
+slice with port buffers        top        placement    +86.58     0           +0.82                             3,498 own, 18,495 own cells
+slice with port buffers        top        clock tree   +78.22     0           +10.03                            1,506 hold cells
+slice with port buffers        top        final        +72.68     0           +4.85        0         0          3,703 own, 20,608 own cells
 =============================  =========  ===========  =========  ==========  ===========  ========  =========  ===================================
 
 The slice is 158.65 x 136.08 um. Its last routed database meets setup at SS
@@ -55,9 +59,12 @@ The placed slice's netlist was proved equal to the RTL with ``scan_en`` held low
 (``make ci-eqcheck``).
 
 The top is 1040.47 x 146.07 um. Its own cells (``own`` in the table, without the
-slices, taps and fill) meet setup at SS (+55.11 ps) and hold at SS (+31.44 ps) and
-FF (+7.35 ps) in ``func`` and ``shift`` on the routed database, by the flow's own
+slices, taps and fill) meet setup at SS (+72.68 ps) and hold at SS (+24.60 ps) and
+FF (+4.85 ps) in ``func`` and ``shift`` on the routed database, by the flow's own
 extraction against the slices' timing views; that is not a sign-off run. The
+inputs ``hdr_in_len[7]`` and ``hdr_in_len[2]`` of slices 1 to 5 exceed the
+slice's own slew limit at SS by up to 17.6 ps: those pins load the driving slice
+with 21 fF, and the top adds 0.9 fF of wire. The
 router leaves no violation, and the GDS holds the slice's layout in each of its
 six places.
 

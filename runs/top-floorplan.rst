@@ -62,6 +62,18 @@ on M5 at the south edge, half-way between the clock pins of slices 0 and 5
 (x = 513.3 um, 7 um west of the die's middle). ``scan_en`` enters the west edge
 at the strip's height.
 
+Supply
+------
+
+The ends and the strip have M1 and M2 rails tied to M5 and M6 straps at a
+5.4 um pitch, as in the slice. M7 straps, 0.544 um wide with a pair every
+10.8 um, cross the whole die, land on the slices' M6 supply pins through V6
+arrays at a 0.078 um cut pitch, and are the block's supply pins. The chip's grid
+comes down from M8 onto these straps, so the block is fed along its M7 pins and
+the drop above M7 belongs to the chip. Static IR has not been analysed at the top
+yet: the slices' timing views carry no power, and the figure waits for the
+sign-off power run.
+
 Result
 ------
 
