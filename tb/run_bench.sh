@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# Usage: tb/run_bench.sh [verilator|four-state|both] [RUN-NUMBER...]
 set -u
 cd "$(dirname "$0")/.."
 
 which=${1:-both}
 shift $(( $# > 0 ? 1 : 0 ))
+case "$which" in
+  verilator|four-state|both) ;;
+  *) echo "usage: tb/run_bench.sh [verilator|four-state|both] [run number...]"; exit 2 ;;
+esac
 design=${DESIGN:-designs/hhd_top.json}
 out=build/bench
 mkdir -p "$out"
