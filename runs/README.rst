@@ -52,8 +52,9 @@ A sign-off run of the first layout (routed at +12.13 ps) read +16.9 ps of setup,
 +9.6 ps of hold, 52.1 ps of clock slew at TT, 0.64% of IR drop, no router
 violations and DRC and LVS clean. It failed on 106 ports without a buffer, which
 the flow now adds, on the eight lockup latches, which its configuration must
-allow, and on checks outside the layout. The last layout has not been through
-sign-off.
+allow, and on checks outside the layout. On the last layout a sign-off run of the
+slack, electrical and clock checks alone passed, with +33.1 ps of setup and
++9.2 ps of hold; its other checks were not run again.
 
 The placed slice's netlist was proved equal to the RTL with ``scan_en`` held low
 (``make ci-eqcheck``).
