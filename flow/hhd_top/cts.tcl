@@ -19,6 +19,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 
 set setup_margin 10
 # Hold is closed here, where the clock estimate follows extraction. The margin
-# covers what routing changes, since the route step pads only gross misses.
-set hold_margin 10
+# covers what routing changes, since the route step pads only gross misses, and
+# the 5 ps by which sign-off read hold at FF below the flow's own extraction.
+set hold_margin 15
 set hold_buffer_percent 10
