@@ -40,6 +40,9 @@ slice with port buffers        top        synthesis    0 est.                   
 slice with port buffers        top        placement    +86.58     0           +0.82                             3,498 own, 18,495 own cells
 slice with port buffers        top        clock tree   +78.22     0           +10.03                            1,506 hold cells
 slice with port buffers        top        final        +72.68     0           +4.85        0         0          3,703 own, 20,608 own cells
+hold margin 15 ps at tree      top        clock tree   +78.22     0           +15.00                            2,159 hold cells
+hold margin 15 ps at tree      top        final        +72.49     0           +10.74       0         0          3,748 own, 21,293 own cells
+same, sign-off timing          top        final        +79.67     0           +10.96                            slack PASS, electrical FAIL
 =============================  =========  ===========  =========  ==========  ===========  ========  =========  ===================================
 
 The slice is 158.65 x 136.08 um. Its last routed database meets setup at SS
@@ -60,12 +63,15 @@ The placed slice's netlist was proved equal to the RTL with ``scan_en`` held low
 (``make ci-eqcheck``).
 
 The top is 1040.47 x 146.07 um. Its own cells (``own`` in the table, without the
-slices, taps and fill) meet setup at SS (+72.68 ps) and hold at SS (+24.60 ps) and
-FF (+4.85 ps) in ``func`` and ``shift`` on the routed database, by the flow's own
-extraction against the slices' timing views; that is not a sign-off run. The
+slices, taps and fill) meet setup at SS (+72.49 ps) and hold at SS (+23.68 ps) and
+FF (+10.74 ps) in ``func`` and ``shift`` on the routed database, by the flow's
+own extraction against the slices' timing views. Sign-off's timing alone
+(``--only slack,electrical``) passed slack with setup +79.67 ps and hold
++10.96 ps, timed through the slices' Liberty views, not flat. The
 inputs ``hdr_in_len[7]`` and ``hdr_in_len[2]`` of slices 1 to 5 exceed the
-slice's own slew limit at SS by up to 17.6 ps: those pins load the driving slice
-with 21 fF, and the top adds 0.9 fF of wire. The
+slice's own slew limit at SS by up to 17.6 ps, which fails sign-off's electrical
+check: those pins load the driving slice with 21 fF, and the top adds 0.9 fF of
+wire. The
 router leaves no violation, and the GDS holds the slice's layout in each of its
 six places.
 

@@ -89,10 +89,17 @@ all ports buffered                  +98.30    +36.9/7.1 +24.13      +31.48/+6.84
 delay cells, hold closed at tree    +89.63    +58.3/10  +55.11      +31.44/+7.35 0
 ==================================  ========  ========  ==========  ===========  =====
 
-In the last run ``shift`` met setup by 1,846.78 ps and hold by 31.44 ps (SS) and
+A later run on the slice with buffered ports met hold by 4.85 ps at FF in the
+flow, and sign-off's own timing read -0.71 ps on the path from the ``aclk``
+lockup latch of chain 0 to the first ``clk`` register after it. In functional
+mode ``aclk`` falls on a ``clk`` edge, so that path is a same-edge hold check.
+Keeping 15 ps at the tree instead of 10 ps took the hold cells from 1,525 to
+2,210, and sign-off timing then passed (setup +79.67 ps, hold +10.96 ps).
+
+In the run with the 10 ps margin ``shift`` met setup by 1,846.78 ps and hold by 31.44 ps (SS) and
 7.35 ps (FF). The top kept 20,334 cells of its own (1,331 hold cells, 564 clock
 buffers, the 10-stage ``aclk`` delay, 306 port buffers and 16 lockup latches).
 
-Not checked here: sign-off timing on its own extraction, clock-pin slew at TT
-against the 60 ps limit, and flat timing through the slices. The RAM and slice
+Clock-pin slew at TT was at most 46 ps against the limit of 60 ps. Not checked
+here: flat timing through the slices. The RAM and slice
 views are typical-only or derived from them, so every figure is an estimate.
