@@ -109,3 +109,60 @@ clean:
 	rm -rf $(BUILD)/hhd_slice $(BUILD)/hhd_top
 
 # SIGN-OFF AND CI TARGETS
+
+# B0: TIMING ECO AT 1.0 GHZ
+# Each level's ECO starts from its routed A0 database and writes B0 beside it in
+# eco/. The top is timed against the B0 slice's views and streamed with its GDS.
+B0_PERIOD := 1000
+ECO_SLICE_DIR := $(hhd_slice_DIR)/eco
+ECO_TOP_DIR := $(hhd_top_DIR)/eco
+
+# $(1): level, $(2): short name
+define level_eco
+$(1)_ECO_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) A0_DB=$$($(1)_DIR)/final/final.odb ECO_DIR=$$($(1)_DIR)/eco \
+  CLOCK_PERIOD=$(B0_PERIOD) FLOW_VT="L R SL" SDC=constraints/$(1).func.sdc SLICE_LIB_DIR=$(ECO_SLICE_DIR)/views
+
+$$($(1)_DIR)/eco/final/final.odb: $$($(1)_DIR)/final/final.odb flow/eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
+	mkdir -p $$($(1)_DIR)/eco/logs
+	$$($(1)_ECO_ENV) $$(LAYOUT) flow/eco.tcl > $$($(1)_DIR)/eco/logs/eco.log 2>&1 \
+	  || (tail -30 $$($(1)_DIR)/eco/logs/eco.log; false)
+	cat $$($(1)_DIR)/eco/rounds.txt
+$$($(1)_DIR)/eco/final/final.gds: $$($(1)_DIR)/eco/final/final.odb flow/stream.py
+	$$(KLAYOUT) -zz -rd def_file=$$($(1)_DIR)/eco/final/final.def -rd out=$$@ -rd level=$(1) \
+	  -rd slice_gds=$(ECO_SLICE_DIR)/final/final.gds -r flow/stream.py > $$($(1)_DIR)/eco/logs/stream.log 2>&1
+
+$(2)-eco-equivalence: $$($(1)_DIR)/eco/final/final.odb
+	tools/equivalence.sh $(1) $$($(1)_DIR)/eco/final/final.v $$($(1)_DIR)/1_synth/stages $$($(1)_DIR)/eco/equivalence
+.PHONY: $(2)-eco-equivalence
+endef
+
+$(eval $(call level_eco,hhd_slice,slice))
+$(eval $(call level_eco,hhd_top,top))
+
+# B0 slice views, one session for each corner as for A0
+ECO_SLICE_VIEWS := $(foreach corner,SS TT FF,$(ECO_SLICE_DIR)/views/hhd_slice_$(corner).lib)
+$(ECO_SLICE_DIR)/views/hhd_slice_%.lib: $(ECO_SLICE_DIR)/final/final.odb flow/views.tcl
+	mkdir -p $(@D)
+	$(hhd_slice_ENV) BUILD_DIR=$(ECO_SLICE_DIR) CLOCK_PERIOD=$(B0_PERIOD) NO_PORT_DRIVERS=1 \
+	  CORNERS="$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) $*" \
+	  $(LAYOUT) flow/views.tcl > $(ECO_SLICE_DIR)/logs/views_$*.log 2>&1 || (tail -30 $(ECO_SLICE_DIR)/logs/views_$*.log; false)
+$(ECO_TOP_DIR)/final/final.odb: $(ECO_SLICE_VIEWS)
+$(ECO_TOP_DIR)/final/final.gds: $(ECO_SLICE_DIR)/final/final.gds
+
+slice-eco: $(ECO_SLICE_DIR)/final/final.gds $(ECO_SLICE_VIEWS)
+top-eco: $(ECO_TOP_DIR)/final/final.gds
+
+# B0 checks: flat timing of the B0 netlists at the B0 clock, and the Vt share
+flat-timing-b0: slice-eco top-eco
+	CLOCK_PERIOD=$(B0_PERIOD) $(MAKE) flat-timing CHECKS=$(BUILD)/checks/b0 \
+	  CHECK_SLICE_FINAL=$(ECO_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(ECO_TOP_DIR)/final/final.v \
+	  CHECK_SLICE_SPEF=$(ECO_SLICE_DIR)/parasitics CHECK_TOP_SPEF=$(ECO_TOP_DIR)/parasitics
+vt-share-b0: slice-eco top-eco
+	$(MAKE) vt-share CHECK_SLICE_FINAL=$(ECO_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(ECO_TOP_DIR)/final/final.v
+
+signoff-b0: slice-eco top-eco
+	signoff run signoff/hhd_slice_b0.toml
+	signoff run signoff/hhd_top_b0.toml
+	$(MAKE) flat-timing-b0 vt-share-b0 slice-eco-equivalence
+
+.PHONY: slice-eco top-eco flat-timing-b0 vt-share-b0 signoff-b0

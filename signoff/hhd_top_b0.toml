@@ -1,0 +1,63 @@
+include = "signoff/hhd_top.limits.toml"
+name = "hhd_top-b0"
+design = "designs/hhd_top_b0.json"
+patience = 3
+
+[files]
+synth = "build/hhd_top/1_synth/synth.v"
+def = "build/hhd_top/eco/final/final.def"
+gds = "build/hhd_top/eco/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hhd_top.func.sdc"]
+vars = { CLOCK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hhd_top.shift.sdc"]
+
+# PORT BUDGETS
+# The specification's budgets for headers, records and AXI come from the limits. Reset and
+# scan ports take the header's share, since they enter at the west end beside it.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "hhd_slice"
+lef = "build/hhd_slice/eco/views/hhd_slice.lef"
+gds = "build/hhd_slice/eco/final/final.gds"
+lib = { slow = "build/hhd_slice/eco/views/hhd_slice_SS.lib", typical = "build/hhd_slice/eco/views/hhd_slice_TT.lib", fast = "build/hhd_slice/eco/views/hhd_slice_FF.lib" }
+report = "build/signoff/hhd_slice-b0/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# ECO
+# B0 is the A0 layout after timing rounds of threshold swaps, sizing and data-path
+# buffers, so only those may differ from the A0 database.
+[frozen]
+start = "build/hhd_top/final/final.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "logic"]
