@@ -1791,6 +1791,22 @@ module hhd_tb;
       read_check(A_WALKS, 32'd3, "WALKS after three windows");
       read_check(A_RECORDS, records_taken, "RECORDS after three windows");
     end
+
+    // Thresholds just above or just below one flow's bytes, at random per node, so that a write
+    // that reaches the wrong node changes which nodes insert the flow.
+    for (int n = 0; n <= ROOT_NODE; n++) begin
+      write_word(A_THRESHOLD + 12'(4 * n), random_below(2) == 0 ? 32'd2500 : 32'd3500);
+    end
+    restart(1);
+    record_checking = 1'b0;
+    add_flow(flow_source(9), flow_destination(9), 100, 3, 1000, 1);
+    for (int n = 0; n < NODES; n++) begin
+      if (live_threshold[n] <= 32'd3000) begin
+        inserts_expected[n / NODES_PER_SLICE]++;
+      end
+    end
+    goto_edge(counted_edge(300));
+    check_inserts("thresholds differing by node");
   endtask
 
   // R6: REPORT PORT STALLED OVER WINDOWS, AND A SHORTENED WINDOW
