@@ -13,3 +13,7 @@ EQUIVALENCE = eqcheck
 # PICTURES AND STREAM-OUT
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 KLAYOUT = klayout
+
+# FOUR-STATE BENCH
+# tb/run_bench.sh runs the testbench in the four-state simulator with this line.
+FOUR_STATE_BENCH = poppy sim --threads 4 --seed 1 --top hhd_tb -f tb/bench.f
