@@ -79,7 +79,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=replay +case=lattice +seed=11",
+      "+test=replay +case=directed +seed=12",
+      "+test=replay +case=seeds +seed=13",
+      "+test=replay +case=window_change +seed=14",
+      "+test=replay +case=saturate +seed=15",
+      "+test=registers +seed=21",
+      "+test=stall +seed=22",
+      "+test=core_reset +seed=23",
+      "+test=axi_reset +seed=24",
+      "+test=reset_mix +seed=25"
     ]
   },
   "macros": [
