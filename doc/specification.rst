@@ -701,9 +701,10 @@ policer sit above and below the block. Headers enter at the west edge and
 records leave at the east edge, so the long dimension is mostly wire, and
 every east-west bus is registered in each slice.
 
-The figures below are estimates from the macro sizes and the cell estimate.
-They are replaced by those of the first synthesis and placement, and the
-outline is fixed at RTL freeze.
+The figures below were first estimated from the macro sizes and the cell
+estimate. The outline in use, fixed at RTL freeze, is given under Outline at RTL
+freeze at the end of this section. The estimates stay here because the plan's
+reasoning behind them still holds.
 
 Slice
 ~~~~~
@@ -800,6 +801,70 @@ Top pins are on these sides:
 * South edge, centre: ``clk``.
 
 Slices route on M1 to M6 and the top up to M7.
+
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 370104a. From here an RTL change needs a reason
+from a report, a review or a failing test. The first synthesis and layouts gave
+the outline below (run records in ``runs/``, first synthesis and top floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Plan
+     - In use
+   * - slice (width x height)
+     - 134 x 136 um
+     - 158.652 x 136.080 um
+   * - slice utilization (cells, taps and macros)
+     - 52%
+     - 52.1%
+   * - west end width
+     - 16 um
+     - 14.256 um
+   * - channels between slices
+     - 8 um (at most 12)
+     - 8.1 um
+   * - east end width
+     - 36 um
+     - 33.804 um
+   * - south strip height
+     - about 6 um
+     - 9.936 um
+   * - die (width x height)
+     - 900 x 146 um
+     - 1040.472 x 146.070 um
+   * - die area
+     - 131,400 um2
+     - 151,982 um2
+   * - aspect ratio
+     - about 6:1
+     - 7.12:1
+
+The slice is wider than planned because it holds about 31,000 cells at its first
+synthesis instead of 20,000. The crossing logic with its membership tags
+(10,654 cells in four nodes) and the counter lanes (9,778 cells in eight) are 70%
+of it, and every register that must keep its polarity costs an inverter, because
+the kit's scan flop has only an inverted output. The six slices alone are
+951.9 um long, 6.5 times the fixed height, so the 6:1 outline cannot be met at
+this slice width. It stays an open item.
+
+Size and row count
+~~~~~~~~~~~~~~~~~~
+
+The block is counted as placed. The slice placed at 33,570 cells and routed at
+34,326 (taps and fill aside), and the top's own logic routed at about 21,300, so
+the block is about 227,000 cells against the estimate of 137,000. ``ROWS`` could
+be 1 to 3. One row would remove four lanes and half of every tag per slice (an
+estimated 7,000 cells), which still leaves the block near 185,000 cells. It
+would also halve the macro count to 54 and leave a single count-min row, whose
+estimate is no longer a minimum over independent hashes. We keep two rows,
+because the cell count is an estimate and the count-min function and the
+specified 102 macros are not, and we report the size as an open item.
 
 Clocking
 --------
@@ -985,18 +1050,19 @@ rounds on the routed A0 database after netlist freeze. The rules are:
 Vt swaps keep the footprint and move nothing, so they come first. The ID
 register keeps its value, because B0 changes no logic.
 
-The figures below are replaced by those of the first placement.
+The allowance follows from the routed A0 cell counts (taps and fill aside),
+which replace the plan's estimates of 20,000 and 16,600.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Level
-     - Instances (estimate)
+     - Instances (routed A0)
      - 4% allowance
    * - ``hhd_slice``
-     - 20,000
-     - 800
+     - 34,326
+     - 1,373
    * - ``hhd_top`` own logic
-     - 16,600
-     - 664
+     - 21,293
+     - 851
