@@ -7,8 +7,8 @@ was fixed. R1 to R14 come from the first review and S1 to S5 from the second.
 
 Bench runs are named after their test cases. ``directed``, ``lattice``,
 ``seeds``, ``saturate``, ``window_change`` and ``workload`` run against the
-reference model. ``stall``, ``resets`` and ``axi`` are driven by the testbench
-itself and checked by its monitors.
+reference model. ``registers``, ``stall``, ``core_reset``, ``axi_reset`` and ``reset_mix`` are
+driven by the testbench itself and checked by its monitors.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +73,9 @@ itself and checked by its monitors.
      - serious
      - Read tags, stale answers dropped, and SLVERR at once for a read
        outstanding when a core reset starts.
-     - bench run ``resets`` (each reset in every cycle of a read's round
-       trip, then a read in the first cycle allowed), AXI protocol monitor
+     - bench runs ``core_reset`` (``rst_n`` in every cycle of a read's round
+       trip, then a read in the first cycle allowed) and ``axi_reset``
+       (``aresetn`` likewise), AXI protocol monitor
    * - R8
      - A request held for one ``aclk`` cycle is taken on two ``clk`` edges,
        and a one-cycle event on the ``clk`` side is missed.
@@ -82,8 +83,9 @@ itself and checked by its monitors.
      - A phase bit for the shared edges, strobes acted on only there, core
        events held until an ``aclk`` edge takes them, and a minimum ``rst_n``
        length.
-     - bench run ``axi`` (back-to-back remote reads on both phases, with and
-       without a walk), ``resets`` at the minimum length on both phases, and
+     - bench run ``registers`` (back-to-back remote reads on both phases, with
+       and without a walk), ``core_reset`` at the minimum length and in one-
+       and two-cycle pulses on both phases, and
        the one-request-per-transfer assertion
    * - R9
      - After a core reset the re-sent registers wait for a boundary, so the
@@ -139,24 +141,24 @@ itself and checked by its monitors.
      - A core-side "reload needed" level, set by the core reset and cleared
        when the last live write is issued. The AXI block restarts the whole
        reload whenever it leaves reset with the level set.
-     - bench run ``resets`` (``aresetn`` at its minimum in each ``aclk``
-       cycle from the sweep's end to the reload's last write)
+     - bench run ``axi_reset`` (``aresetn`` at each ``aclk`` cycle from the
+       sweep's end to after the timer start)
    * - S2
      - Headers arriving between the sweep and the reload were counted before
        the seeds and thresholds were loaded.
      - serious
      - Headers are discarded at the west input until the window timer
        starts, and that cycle is the first counted (START = 256).
-     - bench run ``resets`` (headers from the end of the reset on, none
-       counted before the start)
+     - bench run ``core_reset`` (headers from the end of the reset on,
+       HEADERS exact, counting from E0 + 256)
    * - S3
      - After a short AXI reset a register read could return the previous
        read's data, because ``aresetn`` reset the tag counter.
      - serious
      - Tags are cleared by the core reset only, which also flushes the row,
        and ``aresetn`` has a minimum length of 2 ``aclk`` cycles.
-     - bench run ``resets`` (``aresetn`` in each cycle of a remote read, then
-       a read of another register)
+     - bench run ``axi_reset`` (a two-cycle ``aresetn`` in each ``aclk``
+       cycle of a remote read, then a read of another register)
    * - S4
      - Back-to-back packets of one key created several candidate entries,
        because membership was checked only against stored tags.
@@ -193,3 +195,33 @@ architecture, and the specification follows them.
   the testbench and the reference model agree on the first counted header.
 * The AXI port stays closed while the defaults are sent after an AXI reset, so
   that a later write is never overtaken by a default.
+
+Two later changes to the function were reviewed in the same way, by cases
+worked through the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The hash sent each key bit to only three index bits, so 256 keys from a
+       few /24 prefixes collided in a row 3.2% of the time against 0.39% for a
+       uniform hash, which weakens count-min on structured traffic.
+     - serious
+     - A rotate-XOR step by 19 and 46 bits ahead of the chi step, so every key
+       bit reaches all eight index bits (0.38% on the same keys).
+     - model self-test of the hash against the package's values, and every
+       replayed case
+   * - L2
+     - A lower bound's estimate carries its own node's noise. With h1 and h2
+       at 60 and 50 under p at 100 and their lower bound read at 200, the
+       count was 190, above p's own estimate.
+     - serious
+     - The count is clamped to 0 and to the pair's own estimate.
+     - model self-test ``test_count_held_to_own_estimate`` and the reporter's
+       assertion that no count exceeds its estimate
