@@ -7,8 +7,18 @@ export PLATFORM_DIR RTL_DIR THREADS SLICE_LIB_DIR
 
 include tools/tools.mk
 
-.PHONY: all slice top ci-flow check-floorplan ci-eqcheck clean
+.PHONY: all slice top ci-flow check-floorplan ci-eqcheck clean FORCE
 .DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage depends on stamps of its scripts and sources rather than on the files, so
+# a fresh checkout with an old build folder redoes only what really changed.
+STAMPS := $(BUILD)/stamps
+STAMP := scripts/stamp.sh
+FORCE:
+
+# The RTL files of a level, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 all: slice top
 
@@ -23,6 +33,17 @@ all: slice top
 #   final        final.odb, final.def, final.gds
 #   views        LEF and Liberty of the slice for the top
 
+# Scripts behind each later stage, besides the level's own settings
+# (LEVEL stands for the level's settings folder)
+STAGE_FILES_floorplan = flow/floorplan.tcl flow/LEVEL/floorplan.tcl flow/LEVEL/pins.tcl
+STAGE_FILES_power = flow/power.tcl flow/LEVEL/power.tcl flow/LEVEL/straps.tcl
+STAGE_FILES_scan = flow/scan.tcl flow/stitch.tcl flow/LEVEL/scan.tcl
+STAGE_FILES_place = flow/place.tcl flow/LEVEL/place.tcl
+STAGE_FILES_cts = flow/cts.tcl flow/LEVEL/cts.tcl flow/LEVEL/trees.tcl
+STAGE_FILES_route = flow/route.tcl flow/LEVEL/route.tcl
+STAGE_FILES_finish = flow/finish.tcl
+STAGE_FILES_stream = flow/stream.py
+
 # $(1): level, $(2): short name for the targets
 define level_flow
 $(1)_DIR := $(BUILD)/$(1)
@@ -32,7 +53,12 @@ $(1)_SDC := constraints/$(1).func.sdc constraints/$(1).budgets.sdc
 $(1)_STEP = mkdir -p $$($(1)_DIR)/logs && $$($(1)_ENV) $$(LAYOUT) flow/$$(1).tcl > $$($(1)_DIR)/logs/$$(1).log 2>&1 \
   || (tail -30 $$($(1)_DIR)/logs/$$(1).log; false)
 
-$$($(1)_DIR)/1_synth/synth.v: $(RTL_DIR)/hhd_pkg.sv $$(wildcard $(RTL_DIR)/*.sv) $$($(1)_SDC) tools/synth.tcl
+$(STAMPS)/$(1)_synth: FORCE
+	@$(STAMP) $$@ $$(call design_files,$(1)) $$($(1)_SDC) tools/synth.tcl
+$(STAMPS)/$(1)_%: FORCE
+	@$(STAMP) $$@ $$(wildcard $$(subst LEVEL,$(1),$$(STAGE_FILES_$$*))) flow/libraries.tcl $$($(1)_SDC)
+
+$$($(1)_DIR)/1_synth/synth.v: $(STAMPS)/$(1)_synth
 	mkdir -p $$(@D)
 	$$(SYNTHESIS) $(1) constraints/$(1).func.sdc $$(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/$(1).sv > $$(@D)/synth.log 2>&1 \
 	  || (tail -20 $$(@D)/synth.log; false)
@@ -44,21 +70,21 @@ $$($(1)_DIR)/1_synth/by_unit/cells_by_unit.rpt: $$($(1)_DIR)/1_synth/synth.v
 	  > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
 
 $(1)_FLOW := flow/libraries.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC)
-$$($(1)_DIR)/2_floorplan/floorplan.odb: $$($(1)_DIR)/1_synth/synth.v flow/floorplan.tcl $$($(1)_FLOW)
+$$($(1)_DIR)/2_floorplan/floorplan.odb: $$($(1)_DIR)/1_synth/synth.v $(STAMPS)/$(1)_floorplan
 	$$(call $(1)_STEP,floorplan)
-$$($(1)_DIR)/2_floorplan/power.odb: $$($(1)_DIR)/2_floorplan/floorplan.odb flow/power.tcl
+$$($(1)_DIR)/2_floorplan/power.odb: $$($(1)_DIR)/2_floorplan/floorplan.odb $(STAMPS)/$(1)_power
 	$$(call $(1)_STEP,power)
-$$($(1)_DIR)/2_floorplan/scan.odb: $$($(1)_DIR)/2_floorplan/power.odb flow/scan.tcl flow/stitch.tcl
+$$($(1)_DIR)/2_floorplan/scan.odb: $$($(1)_DIR)/2_floorplan/power.odb $(STAMPS)/$(1)_scan
 	$$(call $(1)_STEP,scan)
-$$($(1)_DIR)/3_place/placed.odb: $$($(1)_DIR)/2_floorplan/scan.odb flow/place.tcl
+$$($(1)_DIR)/3_place/placed.odb: $$($(1)_DIR)/2_floorplan/scan.odb $(STAMPS)/$(1)_place
 	$$(call $(1)_STEP,place)
-$$($(1)_DIR)/4_cts/cts.odb: $$($(1)_DIR)/3_place/placed.odb flow/cts.tcl
+$$($(1)_DIR)/4_cts/cts.odb: $$($(1)_DIR)/3_place/placed.odb $(STAMPS)/$(1)_cts
 	$$(call $(1)_STEP,cts)
-$$($(1)_DIR)/5_route/routed.odb: $$($(1)_DIR)/4_cts/cts.odb flow/route.tcl
+$$($(1)_DIR)/5_route/routed.odb: $$($(1)_DIR)/4_cts/cts.odb $(STAMPS)/$(1)_route
 	$$(call $(1)_STEP,route)
-$$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/5_route/routed.odb flow/finish.tcl
+$$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/5_route/routed.odb $(STAMPS)/$(1)_finish
 	$$(call $(1)_STEP,finish)
-$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb flow/stream.py
+$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(STAMPS)/$(1)_stream
 	$$(KLAYOUT) -zz -rd def_file=$$($(1)_DIR)/final/final.def -rd out=$$@ -rd level=$(1) \
 	  -rd slice_gds=$(BUILD)/hhd_slice/final/final.gds -r flow/stream.py > $$($(1)_DIR)/logs/stream.log 2>&1
 
@@ -86,7 +112,9 @@ top: top-final
 # SLICE VIEWS FOR THE TOP
 # One session for each corner, from the constraints without port drivers.
 SLICE_VIEWS := $(foreach corner,SS TT FF,$(hhd_slice_DIR)/views/hhd_slice_$(corner).lib)
-$(hhd_slice_DIR)/views/hhd_slice_%.lib: $(hhd_slice_DIR)/final/final.odb flow/views.tcl
+$(STAMPS)/slice_views: FORCE
+	@$(STAMP) $@ flow/views.tcl flow/libraries.tcl $(hhd_slice_SDC)
+$(hhd_slice_DIR)/views/hhd_slice_%.lib: $(hhd_slice_DIR)/final/final.odb $(STAMPS)/slice_views
 	mkdir -p $(@D)
 	$(hhd_slice_ENV) NO_PORT_DRIVERS=1 CORNERS="$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) $*" \
 	  $(LAYOUT) flow/views.tcl > $(hhd_slice_DIR)/logs/views_$*.log 2>&1 || (tail -30 $(hhd_slice_DIR)/logs/views_$*.log; false)
@@ -109,6 +137,29 @@ clean:
 	rm -rf $(BUILD)/hhd_slice $(BUILD)/hhd_top
 
 # SIGN-OFF AND CI TARGETS
+include tools/simulation.mk
+include mk/checks.mk
+
+.PHONY: ci signoff signoff-slice signoff-top cases model-test
+
+# CI: function checks, the slice through global placement, equivalence, early sign-off
+ci:
+	scripts/ci.sh
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# Whole sign-off of every level, one run at a time, then the own checks
+signoff-slice: slice-final slice-views
+	signoff run signoff/hhd_slice.toml
+
+signoff-top: top-final
+	signoff run signoff/hhd_top.toml
+
+signoff: signoff-slice signoff-top checks
 
 # B0: TIMING ECO AT 1.0 GHZ
 # Each level's ECO starts from its routed A0 database and writes B0 beside it in
