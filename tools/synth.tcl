@@ -17,8 +17,11 @@ foreach vt $vts {
 foreach memory {fakeregfile_128x64 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
-# The top sees each slice as one cell, from the slice's own slow view.
-if {$top eq "hhd_top"} {
+# The top sees each slice as one cell, from the slice's own slow view. With
+# SLICE_AS_BOX set (CI, before any slice layout exists) the slice is a box with
+# its RTL's ports and no arcs.
+set slice_views [expr {$top eq "hhd_top" && ![info exists ::env(SLICE_AS_BOX)]}]
+if {$slice_views} {
   read_liberty $::env(SLICE_LIB_DIR)/hhd_slice_SS.lib
 }
 
@@ -29,7 +32,7 @@ foreach vt $vts {
 foreach memory {fakeregfile_128x64 fakeram_256x128} {
   read_lef $platform/lef/$memory.lef
 }
-if {$top eq "hhd_top"} {
+if {$slice_views} {
   read_lef $::env(SLICE_LIB_DIR)/hhd_slice.lef
 }
 
