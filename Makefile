@@ -217,3 +217,12 @@ signoff-b0: slice-eco top-eco
 	$(MAKE) flat-timing-b0 vt-share-b0 slice-eco-equivalence
 
 .PHONY: slice-eco top-eco flat-timing-b0 vt-share-b0 signoff-b0
+
+# The top's netlist for CI's early check, with the slice as a box before any slice layout.
+CI_TOP_SYNTH := $(BUILD)/ci/hhd_top_synth
+$(CI_TOP_SYNTH)/synth.v: $(STAMPS)/hhd_top_synth
+	mkdir -p $(@D)
+	SLICE_AS_BOX=1 $(SYNTHESIS) hhd_top constraints/hhd_top.func.sdc $(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/hhd_top.sv \
+	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+ci-top-synth: $(CI_TOP_SYNTH)/synth.v
+.PHONY: ci-top-synth

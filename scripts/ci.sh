@@ -46,11 +46,12 @@ signoff_step() {
 }
 
 # MODEL
-step model_selftest python3 model/test_model.py
+step model_selftest make model-test
 
 # FUNCTION
-signoff_step top_function run signoff/hhd_top.toml --only "${CI_TOP_CHECKS:-lock,design,bench}" --out build/ci/signoff_top_function
-signoff_step slice_function run signoff/hhd_slice.toml --only lock,design --out build/ci/signoff_slice_function
+# The bench runs through the top; each level draws its own mutants.
+signoff_step top_function run signoff/hhd_top.toml -j "${CI_CORES:-12}" --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_top_function
+signoff_step slice_function run signoff/hhd_slice.toml -j "${CI_CORES:-12}" --only "${CI_SLICE_CHECKS:-lock,design,mutants}" --out build/ci/signoff_slice_function
 
 # SLICE FLOW THROUGH GLOBAL PLACEMENT
 step slice_flow make ci-flow
@@ -59,7 +60,8 @@ step slice_equivalence make ci-eqcheck
 
 # CONSTRAINTS BEFORE ROUTING
 signoff_step slice_early run signoff/hhd_slice.toml --early "${CI_SLICE_EARLY:-build/hhd_slice/3_place/placed.def}" --out build/ci/signoff_slice_early
-signoff_step top_early run signoff/hhd_top.toml --early "${CI_TOP_EARLY:-build/hhd_top/1_synth/synth.v}" --out build/ci/signoff_top_early
+step top_synth make ci-top-synth
+signoff_step top_early run signoff/hhd_top.toml --early "${CI_TOP_EARLY:-build/ci/hhd_top_synth/synth.v}" --out build/ci/signoff_top_early
 
 echo
 if [ "$failed" -ne 0 ]; then
