@@ -168,17 +168,19 @@ B0_PERIOD := 1000
 ECO_SLICE_DIR := $(hhd_slice_DIR)/eco
 ECO_TOP_DIR := $(hhd_top_DIR)/eco
 
+STAGE_FILES_eco = flow/eco.tcl flow/LEVEL/eco.tcl flow/LEVEL/route.tcl
+
 # $(1): level, $(2): short name
 define level_eco
 $(1)_ECO_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) A0_DB=$$($(1)_DIR)/final/final.odb ECO_DIR=$$($(1)_DIR)/eco \
   CLOCK_PERIOD=$(B0_PERIOD) FLOW_VT="L R SL" SDC=constraints/$(1).func.sdc SLICE_LIB_DIR=$(ECO_SLICE_DIR)/views
 
-$$($(1)_DIR)/eco/final/final.odb: $$($(1)_DIR)/final/final.odb flow/eco.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl
+$$($(1)_DIR)/eco/final/final.odb: $$($(1)_DIR)/final/final.odb $(STAMPS)/$(1)_eco
 	mkdir -p $$($(1)_DIR)/eco/logs
 	$$($(1)_ECO_ENV) $$(LAYOUT) flow/eco.tcl > $$($(1)_DIR)/eco/logs/eco.log 2>&1 \
 	  || (tail -30 $$($(1)_DIR)/eco/logs/eco.log; false)
 	cat $$($(1)_DIR)/eco/rounds.txt
-$$($(1)_DIR)/eco/final/final.gds: $$($(1)_DIR)/eco/final/final.odb flow/stream.py
+$$($(1)_DIR)/eco/final/final.gds: $$($(1)_DIR)/eco/final/final.odb $(STAMPS)/$(1)_stream
 	$$(KLAYOUT) -zz -rd def_file=$$($(1)_DIR)/eco/final/final.def -rd out=$$@ -rd level=$(1) \
 	  -rd slice_gds=$(ECO_SLICE_DIR)/final/final.gds -r flow/stream.py > $$($(1)_DIR)/eco/logs/stream.log 2>&1
 
@@ -192,7 +194,7 @@ $(eval $(call level_eco,hhd_top,top))
 
 # B0 slice views, one session for each corner as for A0
 ECO_SLICE_VIEWS := $(foreach corner,SS TT FF,$(ECO_SLICE_DIR)/views/hhd_slice_$(corner).lib)
-$(ECO_SLICE_DIR)/views/hhd_slice_%.lib: $(ECO_SLICE_DIR)/final/final.odb flow/views.tcl
+$(ECO_SLICE_DIR)/views/hhd_slice_%.lib: $(ECO_SLICE_DIR)/final/final.odb $(STAMPS)/slice_views
 	mkdir -p $(@D)
 	$(hhd_slice_ENV) BUILD_DIR=$(ECO_SLICE_DIR) CLOCK_PERIOD=$(B0_PERIOD) NO_PORT_DRIVERS=1 \
 	  CORNERS="$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) $*" \
