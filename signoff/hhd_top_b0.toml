@@ -58,8 +58,9 @@ workload = "test=workload"
 # ECO
 # B0 is the A0 layout after timing rounds of threshold swaps, sizing and data-path
 # buffers, so only those may differ from the A0 database. The top meets the B0 clock
-# as routed in A0, and a B0 layout equal to A0 byte for byte cannot be compared with
-# itself, so the A0 netlist is the start.
+# as routed in A0, so its B0 layout equals the A0 final layout byte for byte, which
+# the check refuses to compare with itself. The start is therefore the A0 routed
+# layout, which differs from the final one only by its fill.
 [frozen]
-start = "build/hhd_top/final/final.v"
-keep = ["clock_tree", "ports", "logic"]
+start = "build/hhd_top/5_route/routed.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "logic"]
