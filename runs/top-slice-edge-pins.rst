@@ -32,4 +32,12 @@ The slice row also moved one M4 pitch below the north edge, since with the row
 flush the straps stood 17 nm outside the die. The straps that stand past the
 slice's outline are a fault of the slice's grid and are still there. They are
 covered by the abstract but not checked against the top's shapes in the merged
-GDS, which no DRC run has read yet.
+GDS.
+
+Sign-off's routing check then passed on the routed top (5 of 5 items: the
+router's checker afresh, opens, shorts and wires inside the die). Its DRC of the
+merged GDS was stopped after 50 minutes, with 308 of its 315 windows done and no
+verdict. Those windows hold markers of rules outside the stock list, both inside
+the slices and in the top's own rows (GCUT.AUX.1 477, M4.W.5 130, M4.S.2 76,
+M2.A.1 28, ACTIVE.AUX.1 14, V1.M2.EN.2 13, M5.W.5 6, M3.A.1 2), before sign-off's
+own filtering of window edges. DRC is therefore unchecked.
