@@ -79,6 +79,7 @@ Records
 -------
 
 - :doc:`slice-first-synthesis`: cells by level and unit, and the outline they set.
+- :doc:`slice-signoff-a0`: the first whole sign-off of the slice that passes.
 - :doc:`slice-ram-pin-access`: router faults at the RAM pins and the track phase
   that cured them.
 - :doc:`scan-enable-budget`: the scan enable in the flow's timing.
