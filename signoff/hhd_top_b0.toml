@@ -51,6 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*"]
+reason = "each scan chain crosses into and out of the slices and between the ends through lockup latches, so the next flop takes the bit half a cycle later"
+
 # POWER
 [power]
 workload = "test=workload"
