@@ -41,7 +41,11 @@ foreach west [bands $west_flops 8] east [bands $east_flops 8] {
     [$latch findITerm Q] connect $start
   }
   stitch_chain "scan_${chain}_west" $core_flops $start [$first findITerm "scan_in\[$chain\]"] none 6.0
-  stitch_chain "scan_${chain}_east" $east [[$last findITerm "scan_out\[$chain\]"] getNet] \
+  # The row's scan output comes from synthesis on a net named after the port. The
+  # port leaves that net below, so the net is renamed to keep one name for one net.
+  set row_out [[$last findITerm "scan_out\[$chain\]"] getNet]
+  $row_out rename "scan_${chain}_row_out"
+  stitch_chain "scan_${chain}_east" $east $row_out \
     [$block findBTerm "scan_out\[$chain\]"] latch 6.0
   puts "chain $chain: [llength $axi_flops] aclk and [llength $core_flops] clk flops in the west end, six slices,\
     [llength $east] flops in the east end"
