@@ -1068,10 +1068,12 @@ module hhd_tb;
   logic [31:0] flow_bytes [0:15];
   int          flow_count;
   int unsigned inserts_expected [0:SLICES-1];
+  int unsigned full_drops_expected [0:SLICES-1];
 
   task automatic clear_expected_counts();
     for (int s = 0; s < SLICES; s++) begin
       inserts_expected[s] = 0;
+      full_drops_expected[s] = 0;
     end
   endtask
 
@@ -1196,6 +1198,15 @@ module hhd_tb;
   task automatic check_inserts(input string what);
     for (int s = 0; s < SLICES; s++) begin
       read_check(A_SLICE + 12'(32 * s), inserts_expected[s], $sformatf("%s, SLICE_%0d_INSERTS", what, s));
+    end
+  endtask
+
+  // All three counters of every slice, with no insert lost in a queue.
+  task automatic check_slice_counts(input string what);
+    for (int s = 0; s < SLICES; s++) begin
+      read_check(A_SLICE + 12'(32 * s), inserts_expected[s], $sformatf("%s, SLICE_%0d_INSERTS", what, s));
+      read_check(A_SLICE + 12'(32 * s + 4), full_drops_expected[s], $sformatf("%s, SLICE_%0d_DROP_FULL", what, s));
+      read_check(A_SLICE + 12'(32 * s + 8), 32'd0, $sformatf("%s, SLICE_%0d_DROP_QUEUE", what, s));
     end
   endtask
 
@@ -1807,6 +1818,182 @@ module hhd_tb;
     end
     goto_edge(counted_edge(300));
     check_inserts("thresholds differing by node");
+
+    exact_counts();
+    fill_tables();
+    cross_bank_forward(12, 1);
+  endtask
+
+  // EXACT COUNTS IN BOTH BANKS
+  // Thresholds sit at a flow's bytes or one above, so a node inserts the flow only when both
+  // rows counted every byte. The second header takes the forward and the third reads the RAM.
+  // Each slice's last node has the other value of its slice, so that a threshold write that
+  // reaches a neighbouring node also changes an insert.
+  task automatic exact_counts();
+    logic [31:0] value;
+    int unsigned cycle;
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n <= ROOT_NODE; n++) begin
+        value = (n % NODES_PER_SLICE == NODES_PER_SLICE - 1) == (round == 1) ? 32'd3000 : 32'd3001;
+        write_word(A_THRESHOLD + 12'(4 * n), value);
+      end
+      restart(round);
+      record_checking = 1'b0;
+      for (int w = 0; w < 2; w++) begin
+        cycle = w * live_length + 100;
+        add_header(counted_edge(cycle), flow_source(24 + 2 * round + w), flow_destination(24 + 2 * round + w), 14'd1000);
+        add_header(counted_edge(cycle + 1), flow_source(24 + 2 * round + w), flow_destination(24 + 2 * round + w), 14'd1000);
+        add_header(counted_edge(cycle + 5), flow_source(24 + 2 * round + w), flow_destination(24 + 2 * round + w), 14'd1000);
+        for (int n = 0; n < NODES; n++) begin
+          if (live_threshold[n] == 32'd3000) begin
+            inserts_expected[n / NODES_PER_SLICE]++;
+          end
+        end
+        goto_edge(counted_edge(cycle + 300));
+        check_slice_counts($sformatf("thresholds at the flow's bytes, round %0d, bank %0d", round, w));
+      end
+    end
+  endtask
+
+  // FORWARD ACROSS A WINDOW BOUNDARY
+  // Key A ends window 0 one cycle before key B starts window 1, and both use one counter of the
+  // tested row. Key C shares B's counter in the other row and lifts it, so that the tested row
+  // decides B's estimate, and B reaches the threshold only if its add took A's bytes.
+  function automatic logic [31:0] probe_source(input int i);
+    return {8'(i), 8'(i >> 8), 8'(7 * i), 8'(13 * i + 1)};
+  endfunction
+
+  function automatic logic [31:0] probe_destination(input int i);
+    return {8'(3 * i + 1), 8'((i >> 8) ^ 'h5A), 8'(11 * i), 8'(17 * i + 2)};
+  endfunction
+
+  task automatic cross_bank_forward(input int node, input int row);
+    logic [15:0] tag_a;
+    logic [15:0] tag_b;
+    logic [15:0] tag_c;
+    logic [7:0] row_a;
+    logic [7:0] row_b;
+    logic [7:0] row_c;
+    logic [7:0] other_a;
+    logic [7:0] other_b;
+    logic [7:0] other_c;
+    int b;
+    int c;
+
+    for (int n = 0; n <= ROOT_NODE; n++) begin
+      write_word(A_THRESHOLD + 12'(4 * n), n == node ? 32'd4000 : 32'hFFFF_FFFF);
+    end
+    restart(1);
+    record_checking = 1'b0;
+
+    tag_a = node_tag(probe_source(1), probe_destination(1), node, live_seed[0], live_seed[1]);
+    row_a = row == 0 ? tag_a[15:8] : tag_a[7:0];
+    other_a = row == 0 ? tag_a[7:0] : tag_a[15:8];
+    b = 2;
+    forever begin
+      tag_b = node_tag(probe_source(b), probe_destination(b), node, live_seed[0], live_seed[1]);
+      row_b = row == 0 ? tag_b[15:8] : tag_b[7:0];
+      other_b = row == 0 ? tag_b[7:0] : tag_b[15:8];
+      if (row_b == row_a && other_b != other_a) begin
+        break;
+      end
+      b++;
+    end
+    c = b + 1;
+    forever begin
+      tag_c = node_tag(probe_source(c), probe_destination(c), node, live_seed[0], live_seed[1]);
+      row_c = row == 0 ? tag_c[15:8] : tag_c[7:0];
+      other_c = row == 0 ? tag_c[7:0] : tag_c[15:8];
+      if (other_c == other_b && row_c != row_b) begin
+        break;
+      end
+      c++;
+    end
+
+    for (int p = 0; p < 5; p++) begin
+      add_header(counted_edge(live_length - 33 + 8 * p), probe_source(1), probe_destination(1), 14'd1000);
+    end
+    add_header(counted_edge(live_length), probe_source(b), probe_destination(b), 14'd100);
+    for (int p = 0; p < 6; p++) begin
+      add_header(counted_edge(live_length + 20 + 8 * p), probe_source(c), probe_destination(c), 14'd1000);
+    end
+    add_header(counted_edge(live_length + 200), probe_source(b), probe_destination(b), 14'd100);
+    inserts_expected[node / NODES_PER_SLICE] = 2;
+    goto_edge(counted_edge(live_length + 400));
+    check_slice_counts($sformatf("keys one cycle apart across a boundary at node %0d, row %0d", node, row));
+  endtask
+
+  // CANDIDATE TABLE FILLED AT EVERY NODE
+  // One more key than a region holds, then every key again once its entry is written, so each
+  // entry's tag must match its own key and no other. The next window takes the same keys on
+  // consecutive cycles, where the queues overflow and every candidate must still be counted.
+  localparam int FILL_KEYS = ENTRIES + 1;
+
+  logic [31:0] fill_src [0:FILL_KEYS-1];
+  logic [31:0] fill_dst [0:FILL_KEYS-1];
+  logic [15:0] fill_tag [0:FILL_KEYS-1][0:NODES-1];
+
+  // Keys with a tag of their own at every node, so that none shares another's entry.
+  task automatic pick_fill_keys();
+    int id;
+    bit apart;
+    id = 0;
+    for (int k = 0; k < FILL_KEYS; k++) begin
+      do begin
+        fill_src[k] = flow_source(id);
+        fill_dst[k] = flow_destination(id);
+        id++;
+        apart = 1'b1;
+        for (int n = 0; n < NODES; n++) begin
+          fill_tag[k][n] = node_tag(fill_src[k], fill_dst[k], n, live_seed[0], live_seed[1]);
+          for (int j = 0; j < k; j++) begin
+            apart = apart && fill_tag[j][n] != fill_tag[k][n];
+          end
+        end
+      end while (!apart);
+    end
+  endtask
+
+  task automatic fill_tables();
+    logic [31:0] inserts;
+    logic [31:0] full_drops;
+    logic [31:0] queue_drops;
+    int unsigned cycle;
+
+    for (int n = 0; n <= ROOT_NODE; n++) begin
+      write_word(A_THRESHOLD + 12'(4 * n), 32'd1000);
+    end
+    restart(0);
+    record_checking = 1'b0;
+    pick_fill_keys();
+    cycle = 100;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < FILL_KEYS; k++) begin
+        add_header(counted_edge(cycle), fill_src[k], fill_dst[k], pass == 0 ? 14'd1000 : 14'd1);
+        cycle += 8;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      inserts_expected[s] = NODES_PER_SLICE * ENTRIES;
+      full_drops_expected[s] = NODES_PER_SLICE * 2 * (FILL_KEYS - ENTRIES);
+    end
+    goto_edge(counted_edge(cycle + 100));
+    check_slice_counts("regions filled and every key sent again");
+
+    for (int k = 0; k < FILL_KEYS; k++) begin
+      add_header(counted_edge(live_length + 100 + k), fill_src[k], fill_dst[k], 14'd1000);
+    end
+    goto_edge(counted_edge(live_length + 1000));
+    for (int s = 0; s < SLICES; s++) begin
+      read_value(A_SLICE + 12'(32 * s), inserts, "keys on consecutive cycles, INSERTS");
+      read_value(A_SLICE + 12'(32 * s + 4), full_drops, "keys on consecutive cycles, DROP_FULL");
+      read_value(A_SLICE + 12'(32 * s + 8), queue_drops, "keys on consecutive cycles, DROP_QUEUE");
+      if (inserts - inserts_expected[s] + full_drops - full_drops_expected[s] + queue_drops !=
+          NODES_PER_SLICE * FILL_KEYS || inserts - inserts_expected[s] < NODES_PER_SLICE) begin
+        fail($sformatf("slice %0d after %0d keys on consecutive cycles: %0d more inserts, %0d more full drops, %0d queue drops",
+                       s, FILL_KEYS, inserts - inserts_expected[s], full_drops - full_drops_expected[s], queue_drops));
+      end
+    end
   endtask
 
   // R6: REPORT PORT STALLED OVER WINDOWS, AND A SHORTENED WINDOW
@@ -1863,7 +2050,14 @@ module hhd_tb;
     goto_edge(counted_edge(11 * L + 2000));
     write_word(A_WINDOW_LENGTH, L);
 
-    wait_records(counted_edge(16 * L), "stall");
+    // Window 14 is longer than 32,768 cycles, and the walk of window 13 waits in it for window
+    // 12's records for longer than a short window would allow, so its deadline must count on.
+    ready_at(14 * L, READY_LOW);
+    goto_edge(counted_edge(14 * L + 2000));
+    write_word(A_WINDOW_LENGTH, 9 * L);
+    ready_at(15 * L + 6000, READY_RANDOM);
+
+    wait_records(counted_edge(17 * L), "stall");
     ready_mode = READY_LOW;
     goto_edge(edge_count + 4);
     read_check(A_WALK_OVERRUNS, 32'd3, "WALK_OVERRUNS");
