@@ -3,6 +3,10 @@ name = "hhd_top-b0"
 design = "designs/hhd_top_b0.json"
 patience = 3
 
+# aclk is divided from clk's source, and its rising edges fall on every other rising edge
+# of clk, so transfers between them are timed as synchronous paths.
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/hhd_top/1_synth/synth.v"
 def = "build/hhd_top/eco/final/final.def"
@@ -47,9 +51,20 @@ report = "build/signoff/hhd_slice-b0/report.json"
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
+
+# AXI4-LITE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word is ignored as the interface specifies"
 
 # LOCKUP LATCHES
 [[allow]]
