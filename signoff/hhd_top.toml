@@ -48,7 +48,7 @@ lib = { slow = "build/hhd_slice/views/hhd_slice_SS.lib", typical = "build/hhd_sl
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
 
