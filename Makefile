@@ -228,3 +228,8 @@ $(CI_TOP_SYNTH)/synth.v: $(STAMPS)/hhd_top_synth
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 ci-top-synth: $(CI_TOP_SYNTH)/synth.v
 .PHONY: ci-top-synth
+
+# A small picture of a level's final GDS for the README
+%-gds-picture:
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd gds=$(BUILD)/$*/final/final.gds -rd out=$(BUILD)/$*/final/final.png \
+	  -rd width=1400 -r flow/picture_gds.py

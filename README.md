@@ -10,7 +10,7 @@ hardened partition, `hhd_slice`, each holding 16 counter register files and one
 candidate RAM (102 macros). Revision A0 closes at 960 MHz; revision B0 is a timing
 ECO on the routed A0 database at 1.0 GHz.
 
-![Routed top level](runs/top_placed.png)
+![Routed top level, six slices between the west and east ends](runs/top_routed.png)
 
 The specification, the interface and the integration notes are in `doc/`. The tools
 that the flow names, their versions and which step each runs are in `tools/`.
