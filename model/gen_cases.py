@@ -291,7 +291,7 @@ def lattice():
 
 def directed():
     length = 0x1000
-    windows = 8
+    windows = 9
     thresholds = [NEVER] * (hm.ROOT + 1)
     thresholds[0] = 1000
     thresholds[1] = 1000
@@ -367,9 +367,25 @@ def directed():
         case.header(start + 300 + 8 * position, src, dst, 1100)
 
     # NOTHING HEAVY
-    for window in (6, 7):
-        for position in range(20):
-            case.header(window * length + 100 + 50 * position, address("10.9.9.%d" % position), address("20.9.9.9"), 40)
+    start = 6 * length
+    for position in range(20):
+        case.header(start + 100 + 50 * position, address("10.9.9.%d" % position), address("20.9.9.9"), 40)
+
+    # LOWER BOUND BEHIND UNRELATED MEMBERS
+    # Nine unrelated flows take heavy set entries 0 to 8, so the two members that discount (2,2)
+    # sit in entries 9 and 10. Their lower bound is the /32 pair, whose destination alone carries
+    # more bytes, so a lookup at the wrong node or of the wrong entries changes the count.
+    for position, node in enumerate((3, 5, 12)):
+        case.write(start + 2000 + 40 * position, threshold_address(node), (600, 600, 400)[position])
+    start = 7 * length
+    flows = []
+    for position in range(9):
+        unrelated = ("%d.1.1.1" % (30 + position), "%d.1.1.1" % (50 + position), 600)
+        flows += [unrelated, unrelated]
+    flows += [("11.5.1.1", "21.6.1.1", 300), ("11.5.1.1", "21.6.2.2", 300),
+              ("11.5.2.2", "21.6.1.1", 300), ("11.5.3.3", "21.6.3.3", 400)]
+    for position, (src, dst, size) in enumerate(flows):
+        case.header(start + 200 + 50 * position, address(src), address(dst), size)
     return case, [window * length for window in range(windows)]
 
 
