@@ -59,13 +59,13 @@ Rounds
 Slack is the flow's own extraction in ``func`` with scan enable free, setup at
 SS and hold at FF, in ps. Round 0 is the A0 database timed at 1000 ps.
 
-=======  =========  ======  ===========  =====  ====  =======  =====  ========  =====  ===========
-Level    Round      Moves   Setup WNS    TNS    Hold  Swapped  Added  Resized   Moved  SLVT share
-=======  =========  ======  ===========  =====  ====  =======  =====  ========  =====  ===========
-slice    0 (A0)             +1.2         0      +9.9  0        0      0         0      0%
-slice    1          swaps   +20.4        0      +9.9  40       0      0         0      0.04%
-top      0 (A0)             +30.9        0      +10.7 0        0      0         0      0%
-=======  =========  ======  ===========  =====  ====  =======  =====  ========  =====  ===========
+=======  =========  ======  =========  =====  =====  =======  =====  =======  =====  ==========
+Level    Round      Moves   Setup WNS  TNS    Hold   Swapped  Added  Resized  Moved  SLVT share
+=======  =========  ======  =========  =====  =====  =======  =====  =======  =====  ==========
+slice    0 (A0)             +1.2       0      +9.9   0        0      0        0      0%
+slice    1          swaps   +20.4      0      +9.9   40       0      0        0      0.04%
+top      0 (A0)             +30.9      0      +10.7  0        0      0        0      0%
+=======  =========  ======  =========  =====  =====  =======  =====  =======  =====  ==========
 
 The slice's limit is 1,373 cells added or moved (4% of 34,326 logic cells) and
 the top's 851 (4% of its 21,293 own cells and six slice instances). The slice's

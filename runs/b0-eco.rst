@@ -42,29 +42,76 @@ routed. Its GDS holds the B0 slice in all six places.
 Results
 -------
 
-==========================================  ===========  ===========
-Figure                                      A0 (at B0)   B0
-==========================================  ===========  ===========
-slice setup at SS, flow extraction (ps)     +1.2         +20.4
-slice hold at FF, flow extraction (ps)      +9.9         +9.9
-slice setup at SS, sign-off (ps)                         +24.8
-slice hold at FF, sign-off (ps)                          +9.2
-slice cells swapped, added, moved           0, 0, 0      40, 0, 0
-slice SLVT cells                            0            14 (0.04%)
-top setup at SS, flow extraction (ps)       +30.9        +30.9
-top hold at FF, flow extraction (ps)        +10.7        +10.7
-flat setup at SS, ``func`` (ps)                          +20.5
-flat hold at FF, ``func`` and ``shift`` (ps)             +6.4
-==========================================  ===========  ===========
+================================================  ===========  ===========
+Figure                                            A0 (at B0)   B0
+================================================  ===========  ===========
+slice setup at SS, flow extraction (ps)           +1.2         +20.4
+slice hold at FF, flow extraction (ps)            +9.9         +9.9
+slice setup at SS, sign-off (ps)                               +24.8
+slice hold at FF, sign-off (ps)                                +9.2
+slice cells swapped, added, moved                 0, 0, 0      40, 0, 0
+slice SLVT cells                                  0            14 (0.04%)
+top setup at SS, flow extraction (ps)             +30.9        +30.9
+top hold at FF, flow extraction (ps)              +10.7        +10.7
+flat setup at SS, ``func`` (ps)                                +20.5
+flat hold at FF, ``func`` and ``shift`` (ps)                   +6.4
+================================================  ===========  ===========
 
-The B0 slice netlist was proved equal to the RTL with ``scan_en`` held low. A
-sign-off run of the B0 slice limited to ``frozen``, ``slack``, ``clocks`` and
-``electrical`` passed: 40 cells resized, none added, removed or moved, 92 nets
-rerouted, setup +24.8 ps and hold +9.2 ps over both modes and all three corners,
-clock skew 16.3 ps and clock slew 44.9 ps at TT.
+The B0 slice netlist was proved equal to the RTL with ``scan_en`` held low.
+
+Sign-off
+--------
+
+No whole sign-off run of either B0 level was made, because the whole runs of
+the A0 levels held the machine. The B0 configurations were run instead in
+groups of checks, each with ``--only``, on the databases above.
+
+=======  ====================================================  ==========================================
+Level    Passed                                                Failed or not run
+=======  ====================================================  ==========================================
+slice    design, sdc, frozen, slack, clocks, electrical,       failed: mutants; not run: record
+         placement, structure, grid, macros, routing, drc,
+         lvs, equiv, lock, size, crossings, parasitics,
+         corners, rtl, power, ir, coverage, bench, gatesim,
+         constrained, exceptions
+top      lock, design, sdc, frozen, slack, clocks,             failed: electrical, equiv, structure;
+         placement, grid, macros, routing, parasitics,         not run: bench, coverage, mutants,
+         corners, constrained, exceptions                      gatesim, size, rtl, crossings, power, ir,
+                                                               drc, lvs, levels, goals, faults, record
+=======  ====================================================  ==========================================
+
+On the slice the bench measured 1000 Mpps at the B0 clock, power was 78.9 mW and
+the static drop 0.72% against its 1% share. The mutants check stopped before any
+mutant ran: with no mutant on, run ``test=axi_reset,seed=24`` of the bench failed
+on the RTL as the mutation tool reads it (``write cut-over between -2 and 24
+edges not settled``), while the same bench passed in the bench check. That is a
+matter of the bench, which the ECO does not touch, and it is still open. The
+antenna, rebuilt, levels, goals and faults checks had nothing to judge on the
+slice.
+
+The slice's frozen check counted 40 cells resized, none added, removed or moved,
+and 92 nets rerouted. Its timing gave setup +24.8 ps and hold +9.2 ps over both
+modes and all three corners, clock skew 16.3 ps and clock slew 44.9 ps at TT.
+The top's timing, through the B0 slice views, gave setup +38.1 ps and hold
++11.0 ps.
+
+The top's three failures come with the A0 top and are not changed by the ECO:
+
+- electrical: ``hdr_in_len[7]`` and ``hdr_in_len[2]`` of slices 1 to 5 reach
+  268.4 ps of slew at SS against the slice's limit of 251 ps, as in A0.
+- structure: the row's scan outputs read as second drivers of ``scan_out``,
+  and equiv: the slices' ``scan_in`` pins differ from the synthesized netlist.
+  The A0 flow now renames the row's scan outputs and the A0 configuration lists
+  the slices' scan inputs as inserted. The B0 configuration has the same entries,
+  and the B0 top follows once the A0 top is rebuilt.
+
+The top's frozen check starts from the A0 routed layout, since a B0 top equal to
+the A0 final layout cannot be compared with itself.
 
 Not yet checked
 ---------------
 
-- Whole sign-off runs of both B0 levels.
-- Equivalence of the top's B0 netlist, which is the A0 top's netlist.
+- Whole sign-off runs of both B0 levels, and the record check.
+- The top's checks listed as not run above, among them DRC and LVS of the B0
+  top, whose GDS holds the B0 slice in all six places.
+- The mutants check of the slice, until the bench run above passes.
