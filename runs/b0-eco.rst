@@ -74,9 +74,9 @@ slice    design, sdc, frozen, slack, clocks, electrical,       failed: mutants; 
          lvs, equiv, lock, size, crossings, parasitics,
          corners, rtl, power, ir, coverage, bench, gatesim,
          constrained, exceptions
-top      lock, design, sdc, frozen, slack, clocks,             failed: electrical, equiv, structure;
-         placement, grid, macros, routing, parasitics,         not run: bench, coverage, mutants,
-         corners, constrained, exceptions                      gatesim, size, rtl, crossings, power, ir,
+top      lock, design, sdc, frozen, structure, slack,          failed: electrical, equiv;
+         clocks, placement, grid, macros, routing,             not run: bench, coverage, mutants,
+         parasitics, corners, constrained, exceptions          gatesim, size, rtl, crossings, power, ir,
                                                                drc, lvs, levels, goals, faults, record
 =======  ====================================================  ==========================================
 
@@ -95,15 +95,20 @@ modes and all three corners, clock skew 16.3 ps and clock slew 44.9 ps at TT.
 The top's timing, through the B0 slice views, gave setup +38.1 ps and hold
 +11.0 ps.
 
-The top's three failures come with the A0 top and are not changed by the ECO:
+The top's failures come with the A0 top and are not changed by the ECO:
 
 - electrical: ``hdr_in_len[7]`` and ``hdr_in_len[2]`` of slices 1 to 5 reach
   268.4 ps of slew at SS against the slice's limit of 251 ps, as in A0.
-- structure: the row's scan outputs read as second drivers of ``scan_out``,
-  and equiv: the slices' ``scan_in`` pins differ from the synthesized netlist.
-  The A0 flow now renames the row's scan outputs and the A0 configuration lists
-  the slices' scan inputs as inserted. The B0 configuration has the same entries,
-  and the B0 top follows once the A0 top is rebuilt.
+- equiv: the first run found the slices' ``scan_in`` pins differing from the
+  synthesized netlist. The A0 configuration now lists them as inserted, and the
+  B0 configuration has the same entry, but on the rebuilt top the check stops
+  because ``u_slice_*/scan_in*`` matches no port of the final netlist.
+
+The A0 top was rebuilt with the row's scan outputs renamed after the first B0
+runs, and B0 was built again from it with the same round 0 and the same flat
+timing. Structure (with the A0 allowances for the AXI response and address
+bits), frozen and equiv were run again on it. The other top figures above are
+from the B0 top before that rebuild.
 
 The top's frozen check starts from the A0 routed layout, since a B0 top equal to
 the A0 final layout cannot be compared with itself.
