@@ -2425,6 +2425,97 @@ module hhd_tb;
                        offsets[i], started - e0));
       end
     end
+
+    writes_about_boundaries();
+  endtask
+
+  // WRITES ABOUT A WINDOW BOUNDARY
+  // Every transfer makes one bus request a fixed time after its handshake, so the last handshake
+  // that still reaches a boundary lies the same distance before every boundary of one parity.
+  // An odd window length puts successive boundaries on all four phases of the two clocks, and
+  // the distance is found by bisection for each phase. Each window tells from THRESHOLD_0 and
+  // one flow whether the write about its start came in time.
+  task automatic writes_about_boundaries();
+    localparam int unsigned L = 4097;
+    localparam int PHASES = 4;
+    int late [0:PHASES-1];                 // largest distance seen late
+    int in_time [0:PHASES-1];              // smallest distance seen in time, or assumed
+    logic [31:0] value [0:1];
+    logic [31:0] inserts;
+    logic [31:0] previous;
+    logic [1:0] resp;
+    bit lost;
+    int unsigned offer_edge;
+    int unsigned taken_edge;
+    int unsigned latency;
+    int unsigned boundary;
+    int unsigned target;
+    int distance;
+    int phase;
+    bit made;
+
+    value = '{32'd2500, 32'd3500};
+    program_config(L, 32'hFFFF_FFFF, SEED0_RESET, SEED1_RESET);
+    write_word(A_THRESHOLD, value[1]);
+    restart(1);
+    record_checking = 1'b0;
+
+    // handshake latency of a write offered at an idle slave
+    goto_edge(counted_edge(100));
+    axi_slot_up();
+    offer_edge = edge_count + 1;
+    axi_write(A_THRESHOLD + 12'h4, 32'hFFFF_FFFF, 4'hF, 0, 0, resp, lost, taken_edge);
+    latency = taken_edge - offer_edge;
+
+    for (int q = 0; q < PHASES; q++) begin
+      late[q] = (counted_edge(q * L) + 1) % 2 - 2;
+      in_time[q] = late[q] + 26;
+    end
+    previous = 0;
+    for (int k = 1; k <= 4 * PHASES; k++) begin
+      phase = k % PHASES;
+      boundary = counted_edge(k * L);
+      distance = late[phase] + 2 * ((in_time[phase] - late[phase]) / 4);
+      if (distance == late[phase]) begin
+        distance = late[phase] + 2;
+      end
+      target = boundary - distance;
+      wait_edge(target - latency - 6);
+      do begin
+        axi_slot_up();
+      end while (edge_count + 1 + latency < target);
+      axi_write(A_THRESHOLD, value[(k + 1) % 2], 4'hF, 0, 0, resp, lost, taken_edge);
+      if (lost || resp !== OKAY) begin
+        fail("write about a boundary was lost or refused");
+      end
+      distance = int'(boundary) - int'(taken_edge);
+
+      add_header(counted_edge(k * L + 500), flow_source(k), flow_destination(k), 14'd1000);
+      add_header(counted_edge(k * L + 501), flow_source(k), flow_destination(k), 14'd1000);
+      add_header(counted_edge(k * L + 502), flow_source(k), flow_destination(k), 14'd1000);
+      goto_edge(counted_edge(k * L + 800));
+      read_value(A_SLICE, inserts, "SLICE_0_INSERTS about a boundary");
+      made = (inserts != previous) == (k % 2 == 1);
+      previous = inserts;
+      if (made && distance < in_time[phase]) begin
+        in_time[phase] = distance;
+      end else if (!made && distance > late[phase]) begin
+        late[phase] = distance;
+      end
+    end
+
+    for (int q = 0; q < PHASES; q++) begin
+      $display("bench: boundary phase %0d: handshakes %0d or more edges ahead are in time, %0d are late",
+               q, in_time[q], late[q]);
+      if (in_time[q] - late[q] != 2) begin
+        fail($sformatf("boundary phase %0d: write cut-over between %0d and %0d edges not settled", q, late[q], in_time[q]));
+      end
+    end
+    for (int q = 0; q < 2; q++) begin
+      if (in_time[q] != in_time[q + 2]) begin
+        fail($sformatf("writes reach boundaries of one parity from %0d and from %0d edges ahead", in_time[q], in_time[q + 2]));
+      end
+    end
   endtask
 
   // RESETS AT MINIMUM LENGTH AGAINST TRANSFERS, ALONE AND TOGETHER
