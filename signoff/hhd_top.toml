@@ -47,8 +47,8 @@ lib = { slow = "build/hhd_slice/views/hhd_slice_SS.lib", typical = "build/hhd_sl
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+hold = { scan_en = 0, "scan_in*" = 0, "u_slice_0/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
 

@@ -50,8 +50,8 @@ report = "build/signoff/hhd_slice-b0/report.json"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+hold = { scan_en = 0, "scan_in*" = 0, "u_slice_0/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
 
