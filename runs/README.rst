@@ -92,6 +92,9 @@ Records
 - :doc:`top-first-layout`: the top's clock skew and its failed global route.
 - :doc:`slice-port-buffers`: port buffers and the rows' distance from the RAMs.
 - :doc:`floorplan-check-failure`: the placement checks on bad inputs.
+- :doc:`b0-eco`: the B0 timing ECO rounds at 1000 ps and their checks.
+- :doc:`top-signoff-a0`: the top's whole sign-off runs, the faults they found and
+  what stays open.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
 ``top_placed.png`` the placed top with its six slices.

@@ -22,10 +22,12 @@ Nothing is signed off at every level yet.
 - **A0 slice (960 MHz): signed off.** The whole sign-off of the routed slice passed
   every check (`SIGNOFF PASS hhd_slice`, run of 03:17 at commit d497255, record
   `runs/slice-signoff-a0.rst`).
-- **A0 top: open.** Its whole sign-off is listed below; the top's electrical check
-  fails on ten slice input pins (268 ps of slew against 251 ps), which needs a
-  slice rebuild with a larger output load, and the die is 7.1:1 instead of about
-  6:1. Both stand in `signoff/pending` with their causes.
+- **A0 top: not signed off.** Its whole sign-off passed 27 checks, slack,
+  equivalence, bench, gate simulation, mutants, power and IR among them, and
+  failed DRC on 50 M4 spacing markers along the candidate RAM's pin column inside
+  each slice, which the slice's sampled DRC did not cover. The electrical check
+  fails on ten slice input pins (268 ps of slew against 251 ps). Both need a slice
+  fix and rebuild, and stand in `signoff/pending` with the 7.1:1 outline.
 - **B0 (1.0 GHz): not signed off.** The ECO closed the slice with 40 threshold
   swaps and no added or moved cell, and the top needs none (`eco/README.rst`).
   Sign-off ran on B0 in groups of checks only; no whole run has been made.
@@ -48,24 +50,24 @@ from the layout tool's own extraction.
 | Target | Limit | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
 | clock | 1041.6 ps A0, 1000 ps B0 | met | met | met | met |
-| setup slack, SS, worst mode | >= 0 | +33.1 ps | @@TOP_SETUP@@ | +24.8 ps (groups) | +38.1 ps (groups) |
-| hold slack, FF, worst mode | >= 0 | +9.2 ps | @@TOP_HOLD@@ | +9.2 ps (groups) | +11.0 ps (groups) |
+| setup slack, SS, worst mode | >= 0 | +33.1 ps | +79.7 ps (through slice views) | +24.8 ps (groups) | +38.1 ps (groups) |
+| hold slack, FF, worst mode | >= 0 | +9.2 ps | +11.0 ps | +9.2 ps (groups) | +11.0 ps (groups) |
 | flat timing, six slices | >= 0 | -1.8 ps hold (layouts of 02:46) | | +20.5 / +6.4 ps | |
-| static IR drop | 1% slice, 2% top | 0.69% | @@TOP_IR@@ | 0.72% (groups) | not run |
-| power on the workload | | 76.4 mW | @@TOP_POWER@@ | | |
+| static IR drop | 1% slice, 2% top | 0.69% | 1.39% | 0.72% (groups) | not run |
+| power on the workload | | 76.4 mW | 463 mW (block) | | |
 | throughput (bench) | >= 960 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | |
 | SLVT share | <= 35% | 0% | 0% | 0.04% | 0% |
 | added or moved in ECO | <= 4% | | | 0 of 1,373 allowed (40 swapped) | 0 of 851 |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | @@TOP_MUT@@ | | |
-| line / branch coverage | >= 90% | 99.4% / 99.3% | @@TOP_COV@@ | | |
-| router, DRC, LVS | clean | clean | @@TOP_DRC@@ | DRC, LVS clean | not run |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 86.7% / 95% | | |
+| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | | |
+| router, DRC, LVS | clean | clean | router clean, LVS clean, DRC 50 markers (open) | DRC, LVS clean | not run |
 | utilization | 52% | 52.4% | | | |
 | die | about 6:1 | 158.65 x 136.08 um | 1040.47 x 146.07 um (7.1:1, open) | same | same |
 | cells (placed, taps and fill aside) | about 20,000 / 16,600 own | 34,326 | 21,293 own | 34,326 | 21,293 own |
 | macros | 102 | 17 per slice | 102 | 102 | 102 |
 | count-min rows | 2 planned | 2 | 2 | 2 | 2 |
 
-The top's figures come from its whole sign-off run @@TOP_RUN@@. B0 figures
+The top's figures come from its whole sign-off run of 05:11 at commit c282d3e (`SIGNOFF FAIL hhd_top`: 27 checks passed, DRC failed, electrical open; record `runs/top-signoff-a0.rst`). B0 figures
 marked "groups" come from `signoff run --only` groups on the B0 configurations
 (`runs/b0-eco.rst`). Every figure that passes through an SRAM rests on its
 typical-only view and is an estimate.
