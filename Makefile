@@ -7,7 +7,7 @@ export PLATFORM_DIR RTL_DIR THREADS SLICE_LIB_DIR
 
 include tools/tools.mk
 
-.PHONY: all slice top ci-flow check-floorplan ci-eqcheck clean FORCE
+.PHONY: all slice top ci-flow check-floorplan ci-equivalence clean FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -129,7 +129,7 @@ $(hhd_top_DIR)/1_synth/synth.v: $(SLICE_VIEWS) $(hhd_slice_DIR)/views/hhd_slice.
 ci-flow: $(hhd_slice_DIR)/3_place/placed.odb
 	$(hhd_slice_ENV) $(LAYOUT) flow/checks.tcl
 check-floorplan: slice-check
-ci-eqcheck: $(hhd_slice_DIR)/3_place/placed.odb
+ci-equivalence: $(hhd_slice_DIR)/3_place/placed.odb
 	tools/equivalence.sh hhd_slice $(hhd_slice_DIR)/3_place/placed.v $(hhd_slice_DIR)/1_synth/stages \
 	  $(hhd_slice_DIR)/equivalence
 

@@ -60,7 +60,7 @@ slack, electrical and clock checks alone passed, with +33.1 ps of setup and
 +9.2 ps of hold; its other checks were not run again.
 
 The placed slice's netlist was proved equal to the RTL with ``scan_en`` held low
-(``make ci-eqcheck``).
+(``make ci-equivalence``).
 
 The top is 1040.47 x 146.07 um. Its own cells (``own`` in the table, without the
 slices, taps and fill) meet setup at SS (+72.49 ps) and hold at SS (+23.68 ps) and

@@ -1,5 +1,5 @@
 # Holds a placed level and its flow settings to the floorplan and scan targets.
-# Run as: LEVEL=hhd_slice BUILD_DIR=build/hhd_slice laypnr -exit scripts/check_floorplan.tcl
+# Run in the layout tool with LEVEL and BUILD_DIR set, e.g. make slice-check.
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_place/placed.odb"}]

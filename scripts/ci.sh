@@ -56,7 +56,7 @@ signoff_step slice_function run signoff/hhd_slice.toml -j "${CI_CORES:-12}" --on
 # SLICE FLOW THROUGH GLOBAL PLACEMENT
 step slice_flow make ci-flow
 step slice_floorplan_check make check-floorplan
-step slice_equivalence make ci-eqcheck
+step slice_equivalence make ci-equivalence
 
 # CONSTRAINTS BEFORE ROUTING
 signoff_step slice_early run signoff/hhd_slice.toml --early "${CI_SLICE_EARLY:-build/hhd_slice/3_place/placed.def}" --out build/ci/signoff_slice_early
