@@ -48,3 +48,7 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_throughput_mpps"
 min = 960
+
+[[goal]]
+figure = "die_area_um2"
+max = 156000
