@@ -35,7 +35,7 @@ all: slice top
 
 # Scripts behind each later stage, besides the level's own settings
 # (LEVEL stands for the level's settings folder)
-STAGE_FILES_floorplan = flow/floorplan.tcl flow/LEVEL/floorplan.tcl flow/LEVEL/pins.tcl
+STAGE_FILES_floorplan = flow/floorplan.tcl flow/LEVEL/floorplan.tcl flow/LEVEL/pins.tcl flow/LEVEL/straps.tcl
 STAGE_FILES_power = flow/power.tcl flow/LEVEL/power.tcl flow/LEVEL/straps.tcl
 STAGE_FILES_scan = flow/scan.tcl flow/stitch.tcl flow/LEVEL/scan.tcl
 STAGE_FILES_place = flow/place.tcl flow/LEVEL/place.tcl

@@ -6,12 +6,22 @@ set candidate_width 16.720
 set candidate_height 84.000
 
 # OUTLINE
-# Two lanes of counter RAMs, one on each edge, and the middle band between them
-# set the height. The width then follows from the area at the target utilization.
-# Scan flops, repair and taps are expected to add a fifth to the cells.
+# The die is about six times as long as it is tall, and its height is a slice's
+# plus the south strip under the row. Its length is six slices, five channels, a
+# keep-out at each end region and the two end regions, whose cells fill about
+# 6,700 um2 at their own utilization (taken from the top's layouts). A slice's
+# area A follows from its cells at 52%, with scan flops, repair and taps expected
+# to add a fifth. Its height h then solves
+#   aspect (h + strip) = (6 A + end_area) / h + channels and keep-outs
+# and its width is A / h. Rows stop one row short of the north and south edges, so
+# that no rail or rail via stands past the outline.
+set aspect 6.0
+set strip 9.936
+set end_area 6700.0
+set fixed_width [expr {5 * 8.100 + 2 * 1.080}]
 set utilization 0.52
 set growth 1.20
-set middle_band 68.88
+set row_margin $row_height
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,15 +34,27 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set rows [expr {int(ceil((2 * $counter_height + $middle_band) / $row_height))}]
-set height [expr {$rows * $row_height}]
 set needed [expr {($macro_area + $growth * $cell_area) / $utilization}]
-set sites [expr {int(ceil($needed / $height / $site_width))}]
+set b [expr {$aspect * $strip - $fixed_width}]
+set c [expr {-(6 * $needed + $end_area)}]
+set ideal [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set rows [expr {int(round(($ideal - 2 * $row_margin) / $row_height))}]
+set height [expr {$rows * $row_height + 2 * $row_margin}]
+# An even number of sites keeps every slice corner of the row on the 0.108 um grid.
+set sites [expr {2 * int(ceil($needed / $height / $site_width / 2))}]
 set width [expr {$sites * $site_width}]
-puts [format "outline %.3f x %.3f um: cells %.0f um2, macros %.0f um2" $width $height $cell_area $macro_area]
+set middle_band [expr {$height - 2 * $counter_height}]
+puts [format "outline %.3f x %.3f um (height %.2f um solved): cells %.0f um2, macros %.0f um2, middle band %.2f um" \
+  $width $height $ideal $cell_area $macro_area $middle_band]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($row_margin * 1000) || [$box yMax] > round(($height - $row_margin) * 1000)} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # COUNTER RAMS
 # Each node column holds a lane at the north edge (row 0) and one at the south
@@ -83,10 +105,33 @@ set west_phase [expr {$track / 2}]
 set east_phase [expr {fmod(2 * $track - fmod($counter_width - 0.024, $track) + $track / 2, $track)}]
 set flip_phase [expr {$track / 2}]
 
+# The M5 straps drop vias onto the RAMs' M4 supply bars wherever they cross a RAM.
+# A strap over a pin column puts those vias 37 nm from the pin wires, under the
+# 40 nm end-to-end spacing of M4, so each RAM steps towards its lane logic, a
+# track at a time, until its pin column stands 0.15 um clear of every strap.
+source flow/hhd_slice/straps.tcl
+proc clear_of_straps {x pins_east} {
+  set offset [dict get $::m5_straps offset]
+  set pitch [dict get $::m5_straps pitch]
+  set low [expr {$offset - 0.15}]
+  set high [expr {$offset + 2 * [dict get $::m5_straps width] + [dict get $::m5_straps spacing] + 0.15}]
+  set step [expr {$pins_east ? $::track : -$::track}]
+  for {set tries 0} {$tries < 40} {incr tries} {
+    set pin_low [expr {$pins_east ? $x + $::counter_width - 0.024 : $x}]
+    set phase [expr {fmod($pin_low, $pitch)}]
+    if {$phase + 0.024 < $low || $phase > $high} {
+      return $x
+    }
+    set x [expr {$x + $step}]
+  }
+  error "no place clear of the M5 straps near x = $x"
+}
+
 foreach counter $counters {
   lassign $counter name column row bank
   set x [expr {$column * $column_width + $back_gap / 2 + $bank * ($counter_width + $lane_logic)}]
   set x [on_track $x [expr {$bank ? $west_phase : $east_phase}]]
+  set x [clear_of_straps $x [expr {!$bank}]]
   if {$row == 0} {
     set y [on_track [expr {$height - $counter_height - $track / 2}] $flip_phase]
     set orientation [expr {$bank ? "MX" : "R180"}]
@@ -103,6 +148,7 @@ foreach counter $counters {
 # taller than the band and blocks M1 to M4, so a strip of rows east of it keeps
 # the east bus pins and their registers on M4 at the heights of the west pins.
 set candidate_x [on_track [expr {$width - $port_strip - $candidate_width}] $west_phase]
+set candidate_x [clear_of_straps $candidate_x 0]
 set candidate_y [on_track [expr {($height - $candidate_height) / 2}] 0.0]
 place_macro -macro_name [lindex $candidates 0] -location [list $candidate_x $candidate_y] -orientation R0 -exact
 
