@@ -15,6 +15,32 @@ buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $placement_density
+
+# A level whose pins face a neighbour's across a channel keeps each port buffer at
+# its pin, so that the neighbour drives only the channel and the pin stub. The
+# placer would pull the buffer towards its loads, far into the level.
+if {$buffers_at_pins} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set inset [expr {round(1.0 * 1000)}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+    $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+  }
+  puts "$moved port buffers moved to their pins"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
