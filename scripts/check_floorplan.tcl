@@ -128,6 +128,35 @@ if {$level eq "hhd_slice"} {
     }
   }
 
+  # RAM PINS AND STRAPS
+  # No M5 strap may pass within 0.15 um of a RAM's pin column, where its vias onto
+  # the RAM's supply bars would stand too close to the pin wires.
+  set straps {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend straps [list [um [$box xMin]] [um [$box xMax]]]
+        }
+      }
+    }
+  }
+  if {![llength $straps]} {
+    fail "no M5 straps to hold the RAM pin columns against"
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pins_east [expr {[$inst getOrient] in {R180 MY}}]
+    set pin_low [expr {$pins_east ? [um [$box xMax]] - 0.024 : [um [$box xMin]]}]
+    foreach strap [lsort -unique $straps] {
+      lassign $strap low high
+      if {$pin_low + 0.024 > $low - 0.15 && $pin_low < $high + 0.15} {
+        fail [format "an M5 strap at %.3f um passes over the pins of %s" $low [$inst getName]]
+      }
+    }
+  }
+
   # BUS PINS
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -157,6 +186,30 @@ if {$level eq "hhd_slice"} {
   puts "$slices slices of $per_slice macros, $total macros in all"
   if {$slices != 6 || $total != 102} {
     fail "$slices slices and $total macros, not 6 and 102"
+  }
+
+  # OUTLINE AND CHANNELS
+  # About 6:1, taken as within 5% of it, and channels of at most 12 um.
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  puts [format "outline %.3f x %.3f um, %.2f:1, %.0f um2" [um [$die dx]] [um [$die dy]] $ratio [expr {[um [$die dx]] * [um [$die dy]]}]]
+  if {abs($ratio - 6.0) > 0.3} {
+    fail [format "the outline is %.2f:1, not about 6:1" $ratio]
+  }
+  for {set index 0} {$index < 5} {incr index} {
+    set here [$block findInst u_slice_$index]
+    set next [$block findInst u_slice_[expr {$index + 1}]]
+    if {$here eq "NULL" || $next eq "NULL"} {
+      fail "no slice u_slice_$index or its neighbour"
+      continue
+    }
+    set channel [um [expr {[[$next getBBox] xMin] - [[$here getBBox] xMax]}]]
+    puts [format "channel %d: %.3f um" $index $channel]
+    if {$channel > 12.0 || $channel < 0} {
+      fail [format "channel %d is %.3f um wide" $index $channel]
+    }
+    if {[[$here getBBox] yMin] != [[$next getBBox] yMin]} {
+      fail "u_slice_$index and its neighbour are not in one row"
+    }
   }
 
   # TOP PINS
@@ -213,7 +266,7 @@ proc next_on_chain {net {port ""}} {
       if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         return [list block [$inst findITerm [string map {scan_in scan_out} $pin]]]
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
