@@ -3,7 +3,6 @@
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 2
-set slvt_limit 35
 set eco_rounds {
   {vt_swap}
   {vt_swap size}
