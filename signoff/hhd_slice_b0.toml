@@ -65,6 +65,17 @@ workload = "test=workload"
 macro_mw.fakeregfile_128x64 = 0.8
 macro_mw.fakeram_256x128 = 2.86
 
+# GOALS
+# B0 runs the core clock at 1000 ps, so the bench must carry one header a cycle
+# at 1.0 GHz.
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+[[goal]]
+figure = "bench_throughput_mpps"
+min = 1000
+
 # ECO
 # B0 is the A0 layout after timing rounds of threshold swaps, sizing and data-path
 # buffers, so only those may differ from the A0 database.
