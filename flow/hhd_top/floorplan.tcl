@@ -32,7 +32,16 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_area [expr {[dict get $flops west] + [dict get $flops east]}]
-set height [expr {541 * $row_height}]
+
+# HEIGHT
+# The slices stand in one row against the north edge over the south strip, which
+# carries the clock trunk, scan_en and the slice_id ties. The slice's own height
+# was solved for the die's ratio, so the die's height follows from it.
+# The height is a whole number of rows, and slice_y the highest multiple of the M4
+# pitch that keeps the row inside it.
+set strip 9.936
+set height [expr {ceil(($strip + $slice_height) / $row_height - 1e-6) * $row_height}]
+set slice_y [expr {floor(($height - $slice_height) / 0.048 + 1e-6) * 0.048}]
 
 # A keep-out beside each slice leaves the router room to reach its bus pins.
 set pin_keepout 1.08
@@ -43,19 +52,44 @@ proc end_width {side} {
   puts [format "%s end: %.0f um2 of cells after the scan swap, %.2f um wide" $side $area $width]
   expr {ceil($width / 0.108) * 0.108}
 }
-set west_width [end_width west]
+
+# The AXI pins go on M5 at the west end's north edge, two tracks apart and clear
+# of the M5 straps, so the west end is at least their span plus the keep-out wide.
+source flow/hhd_top/straps.tcl
+proc clear_of_straps {x} {
+  set offset [dict get $::m5_straps offset]
+  set pitch [dict get $::m5_straps pitch]
+  set low [expr {$offset - 0.1}]
+  set high [expr {$offset + 2 * [dict get $::m5_straps width] + [dict get $::m5_straps spacing] + 0.1}]
+  set phase [expr {fmod($x, $pitch)}]
+  if {$phase >= $low && $phase <= $high} {
+    set x [expr {$x - $phase + $high}]
+  }
+  # The quotient can come out a hair over a whole number of tracks, which a plain
+  # ceil would round up past a free track.
+  expr {ceil(($x - 0.012) / 0.048 - 1e-6) * 0.048 + 0.012}
+}
+set axi_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(aclk|aresetn|s_axi_.*)$} [$bterm getName]]} {
+    incr axi_count
+  }
+}
+set x [clear_of_straps 0.4]
+for {set index 1} {$index < $axi_count} {incr index} {
+  set x [clear_of_straps [expr {$x + 0.096}]]
+}
+set axi_width [expr {ceil(($x + 0.1 + $pin_keepout) / 0.108) * 0.108}]
+set west_width [expr {max([end_width west], $axi_width)}]
 set east_width [end_width east]
+puts [format "AXI pins: %d over %.2f um of the north edge, west end %.2f um" $axi_count $x $west_width]
 
 # OUTLINE
-# The height is fixed by the blocks above and below. The slices stand in one row
-# against the north edge, and the strip left under them carries the clock trunk,
-# scan_en and the slice_id ties. Slice corners sit on a 0.108 um grid, which holds
-# their M3 clock pin on an M3 track and is a whole number of sites, and slice_y is
-# a multiple of the M4 pitch, so the bus pins are on the top's M4 tracks. The
-# slices' supply straps end 23 nm past their outline, so the row stands one M4
-# pitch clear of the north edge.
+# Slice corners sit on a 0.108 um grid, which holds their M3 clock pin on an M3
+# track and is a whole number of sites, and slice_y is a multiple of the M4 pitch,
+# so the bus pins are on the top's M4 tracks. Rows stop one row short of the north
+# and south edges, so that no rail stands past the outline.
 set channel 8.100
-set slice_y [expr {floor(($height - $slice_height - 0.023) / 0.048) * 0.048}]
 set width [expr {$west_width + 6 * $slice_width + 5 * $channel + $east_width}]
 set width [expr {ceil($width / 0.108) * 0.108}]
 puts [format "outline %.3f x %.3f um (%.2f:1), slices at y = %.3f, strip %.2f um" \
@@ -63,6 +97,12 @@ puts [format "outline %.3f x %.3f um (%.2f:1), slices at y = %.3f, strip %.2f um
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($row_height * 1000) || [$box yMax] > round(($height - $row_height) * 1000)} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # SLICES
 # All six have one orientation, so each slice's east bus pins face the next

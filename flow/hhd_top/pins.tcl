@@ -1,4 +1,3 @@
-source flow/hhd_top/straps.tcl
 set slice_0 [$block findInst u_slice_0]
 set slice_5 [$block findInst u_slice_5]
 
@@ -22,20 +21,6 @@ proc slice_pin_y {slice pin} {
   }
   set box [$mterm getBBox]
   expr {([lindex [$slice getLocation] 1] + ([$box yMin] + [$box yMax]) / 2) / 1000.0}
-}
-
-# Next position at or after x on a vertical layer that keeps 0.1 um from the M5
-# straps and the rail vias under them.
-proc clear_of_straps {x} {
-  set offset [dict get $::m5_straps offset]
-  set pitch [dict get $::m5_straps pitch]
-  set low [expr {$offset - 0.1}]
-  set high [expr {$offset + 2 * [dict get $::m5_straps width] + [dict get $::m5_straps spacing] + 0.1}]
-  set phase [expr {fmod($x, $pitch)}]
-  if {$phase >= $low && $phase <= $high} {
-    set x [expr {$x - $phase + $high}]
-  }
-  expr {ceil(($x - 0.012) / 0.048) * 0.048 + 0.012}
 }
 
 # HEADER, WEST
