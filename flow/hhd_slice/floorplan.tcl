@@ -158,6 +158,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RAM PIN GAPS
+# Between a RAM's pin column and its M4 obstruction lies a 76 nm gap with an M5
+# track over it. The router ran wires along that track between two pins of one net
+# and dropped vias into the gap, whose M4 then touched the RAM's supply bars. M5 is
+# blocked over each gap, so every pin is reached on M4 from the lane logic.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R180 MY}} {
+    set x1 [expr {[$box xMax] - 100}]
+    set x2 [expr {[$box xMax] - 24}]
+  } else {
+    set x1 [expr {[$box xMin] + 24}]
+    set x2 [expr {[$box xMin] + 100}]
+  }
+  odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
+}
+
 # ROWS AND TAPS
 # Rows stop about a micron short of each RAM, so that the router has room beside
 # the pin columns to step down onto the RAM pins.
