@@ -225,3 +225,37 @@ worked through the reference model.
      - The count is clamped to 0 and to the pair's own estimate.
      - model self-test ``test_count_held_to_own_estimate`` and the reporter's
        assertion that no count exceeds its estimate
+
+The outline was re-derived after the first layouts, when the block proved far
+larger than its cell estimate (see the specification, Outline and Size and row
+count). That change was reviewed against the budgets and the floorplan scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - At a die height of 159 um the west end keeps its area and narrows to
+       13.2 um. The 108 AXI pins, two M5 tracks apart and clear of the M5
+       straps, end at 12.5 um, past the 1.08 um keep-out, and the pin script
+       stops. Its track rounding also took a quotient of 19.000000000000004 up
+       to 20 and skipped a track.
+     - serious
+     - The west end is the wider of its area width and the AXI pins' span
+       plus the keep-out, and the rounding allows for such quotients.
+     - the top's floorplan and pin stages at the new outline, and the
+       floorplan check's pin-side rule (``make top-check``)
+   * - O2
+     - The sizing rule set ``ROWS`` to come nearest 137,000 placed cells.
+       Two rows place about 220,000 cells and one row an estimated 185,000,
+       so the rule picks one row, 54 macros and another outline.
+     - medium
+     - The 102 macros and the count-min minimum over two rows take
+       precedence over the cell estimate, which is only an estimate. Cells
+       are counted as placed. ``ROWS`` = 1 is recorded as rejected.
+     - the specification's section Size and row count
