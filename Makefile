@@ -153,10 +153,10 @@ cases:
 	python3 model/gen_cases.py
 
 # Whole sign-off of every level, one run at a time, then the own checks
-signoff-slice: slice-final slice-views
+signoff-slice: slice-final slice-views power-sources
 	signoff run signoff/hhd_slice.toml
 
-signoff-top: top-final
+signoff-top: top-final power-sources
 	signoff run signoff/hhd_top.toml
 
 signoff: signoff-slice signoff-top checks
@@ -233,3 +233,15 @@ ci-top-synth: $(CI_TOP_SYNTH)/synth.v
 %-gds-picture:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd gds=$(BUILD)/$*/final/final.gds -rd out=$(BUILD)/$*/final/final.png \
 	  -rd width=1400 -r flow/picture_gds.py
+
+# SUPPLY FEED POINTS
+# The IR analysis of each level is fed where the level above lands on its straps,
+# taken from the top's grid. The committed lists must match the grid in use.
+SOURCES_DIR := $(BUILD)/sources
+power-sources: $(hhd_top_DIR)/2_floorplan/power.odb
+	mkdir -p $(SOURCES_DIR)
+	$(hhd_top_ENV) TOP_DB=$< OUT_DIR=$(SOURCES_DIR) $(LAYOUT) scripts/power_sources.tcl > $(SOURCES_DIR)/sources.log 2>&1 \
+	  || (tail -20 $(SOURCES_DIR)/sources.log; false)
+	diff -q $(SOURCES_DIR)/hhd_slice.sources.toml signoff/hhd_slice.sources.toml
+	diff -q $(SOURCES_DIR)/hhd_top.sources.toml signoff/hhd_top.sources.toml
+.PHONY: power-sources

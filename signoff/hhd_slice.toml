@@ -1,4 +1,4 @@
-include = "signoff/hhd_slice.limits.toml"
+include = ["signoff/hhd_slice.limits.toml", "signoff/hhd_slice.sources.toml"]
 design = "designs/hhd_slice.json"
 patience = 2
 

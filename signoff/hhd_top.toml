@@ -1,4 +1,4 @@
-include = "signoff/hhd_top.limits.toml"
+include = ["signoff/hhd_top.limits.toml", "signoff/hhd_top.sources.toml"]
 design = "designs/hhd_top.json"
 patience = 3
 
