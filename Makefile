@@ -186,8 +186,21 @@ $$($(1)_DIR)/eco/final/final.gds: $$($(1)_DIR)/eco/final/final.odb $(STAMPS)/$(1
 
 $(2)-eco-equivalence: $$($(1)_DIR)/eco/final/final.odb
 	tools/equivalence.sh $(1) $$($(1)_DIR)/eco/final/final.v $$($(1)_DIR)/1_synth/stages $$($(1)_DIR)/eco/equivalence
-.PHONY: $(2)-eco-equivalence
+
+# Every round's netlist, and the B0 netlist, against the A0 layout netlist
+$(2)-eco-a0-equivalence: $$($(1)_DIR)/eco/final/final.odb
+	@failed=0; \
+	for netlist in $$($(1)_DIR)/eco/round_*.v $$($(1)_DIR)/eco/final/final.v; do \
+	  test -f $$$$netlist || continue; \
+	  tools/netlist_equivalence.sh $(1) $$($(1)_DIR)/final/final.v $$$$netlist \
+	    $$($(1)_DIR)/eco/equivalence_a0/$$$$(basename $$$$netlist .v) $$(ECO_BOXES_$(1)) || failed=1; \
+	done; \
+	exit $$$$failed
+.PHONY: $(2)-eco-equivalence $(2)-eco-a0-equivalence
 endef
+
+# The top's comparison takes the slices as boxes from their B0 view.
+ECO_BOXES_hhd_top = $(ECO_SLICE_DIR)/views/hhd_slice_SS.lib
 
 $(eval $(call level_eco,hhd_slice,slice))
 $(eval $(call level_eco,hhd_top,top))
@@ -199,6 +212,7 @@ $(ECO_SLICE_DIR)/views/hhd_slice_%.lib: $(ECO_SLICE_DIR)/final/final.odb $(STAMP
 	$(hhd_slice_ENV) BUILD_DIR=$(ECO_SLICE_DIR) CLOCK_PERIOD=$(B0_PERIOD) NO_PORT_DRIVERS=1 \
 	  CORNERS="$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) $*" \
 	  $(LAYOUT) flow/views.tcl > $(ECO_SLICE_DIR)/logs/views_$*.log 2>&1 || (tail -30 $(ECO_SLICE_DIR)/logs/views_$*.log; false)
+$(ECO_SLICE_DIR)/views/hhd_slice.lef: $(ECO_SLICE_DIR)/views/hhd_slice_SS.lib
 $(ECO_TOP_DIR)/final/final.odb: $(ECO_SLICE_VIEWS)
 $(ECO_TOP_DIR)/final/final.gds: $(ECO_SLICE_DIR)/final/final.gds
 
@@ -216,9 +230,22 @@ vt-share-b0: slice-eco top-eco
 signoff-b0: slice-eco top-eco
 	signoff run signoff/hhd_slice_b0.toml
 	signoff run signoff/hhd_top_b0.toml
-	$(MAKE) flat-timing-b0 vt-share-b0 slice-eco-equivalence
+	$(MAKE) flat-timing-b0 vt-share-b0 slice-eco-equivalence eco-a0-equivalence
 
-.PHONY: slice-eco top-eco flat-timing-b0 vt-share-b0 signoff-b0
+eco-a0-equivalence: slice-eco-a0-equivalence top-eco-a0-equivalence
+
+# ROUND RECORD
+# One table for each level from the round table, the equivalence results and the
+# B0 sign-off report. It reads what is there and builds nothing.
+ECO_SIGNOFF_hhd_slice ?= $(BUILD)/signoff/hhd_slice-b0/report.json
+ECO_SIGNOFF_hhd_top ?= $(BUILD)/signoff/hhd_top-b0/report.json
+eco-record:
+	python3 scripts/eco_record.py --level hhd_slice --eco $(ECO_SLICE_DIR) --equivalence $(ECO_SLICE_DIR)/equivalence_a0 \
+	  $(addprefix --signoff ,$(ECO_SIGNOFF_hhd_slice)) -o eco/rounds_hhd_slice.rst
+	python3 scripts/eco_record.py --level hhd_top --eco $(ECO_TOP_DIR) --equivalence $(ECO_TOP_DIR)/equivalence_a0 \
+	  $(addprefix --signoff ,$(ECO_SIGNOFF_hhd_top)) -o eco/rounds_hhd_top.rst
+
+.PHONY: slice-eco top-eco flat-timing-b0 vt-share-b0 signoff-b0 eco-a0-equivalence eco-record
 
 # The top's netlist for CI's early check, with the slice as a box before any slice layout.
 CI_TOP_SYNTH := $(BUILD)/ci/hhd_top_synth
