@@ -139,8 +139,9 @@ clean:
 # SIGN-OFF AND CI TARGETS
 include tools/simulation.mk
 include mk/checks.mk
+include mk/handoff.mk
 
-.PHONY: ci signoff signoff-slice signoff-top cases model-test
+.PHONY: ci signoff signoff-slice signoff-top cases model-test handoff
 
 # CI: function checks, the slice through global placement, equivalence, early sign-off
 ci:
