@@ -22,65 +22,99 @@ File                       Contents
 ``final/final.gds``        B0 layout, streamed as for A0
 ``parasitics/*.spef``      extraction of the B0 layout, for flat timing
 ``views/``                 B0 slice LEF and Liberty, one session a corner
-``rounds.txt``             one line per round, as in the table below
-``changes.txt``            every added, resized, swapped and moved cell
+``rounds.txt``             the run (commit, date, A0 database, period) and
+                           one line per round
+``round_N.v``              netlist after round N
+``changes.txt``            every added, removed, resized, swapped and moved
+                           cell, with its A0 and B0 masters
 ``setup_N.rpt``            worst setup paths at SS after round N
 ``hold_N.rpt``             worst hold paths at FF after round N
+``equivalence_a0/``        proof of each ``round_N.v`` and of ``final.v``
+                           against the A0 netlist
 =========================  ===============================================
 
 The top's ECO times the top against the B0 slice views, and its GDS takes the B0
 slice layout in all six places. ``make signoff-b0`` runs sign-off on
 ``signoff/hhd_slice_b0.toml`` and ``signoff/hhd_top_b0.toml``, then flat timing
-of both B0 netlists at 1000 ps, the Vt share and the slice's equivalence check.
+of both B0 netlists at 1000 ps, the Vt share and both equivalence checks.
 
 Rules of a round
 ----------------
 
 The constraints are the A0 ones with ``CLOCK_PERIOD`` set to 1000, so every port
-budget keeps its share of the shorter period. Registers, latches, clock gates,
-macros, the slices at the top and every cell and net of the clock trees are held
-as they are. A round then repairs setup with the moves its row allows, and hold
-only where it misses its margin:
+budget keeps its share of the shorter period. A round repairs setup with the
+moves its row allows, and hold only where it misses its margin:
 
 #. threshold swaps within a footprint (RVT, LVT and SLVT),
 #. swaps and sizing,
 #. swaps, sizing and buffers on data paths.
 
-Cells that keep their footprint are locked while the new and resized ones are
-legalized. The router then rewires the nets whose pins changed, and the fillers
-are laid again. The rounds stop once setup meets the level's margin (20 ps for
-the slice, 10 ps for the top) and hold is met. The script fails when the SLVT
-share of the logic cells exceeds 35% or more than 4% of them are added or moved.
-Swapped and resized cells that stay in place do not count as moved.
+Registers, latches, clock gates, macros, the slices at the top and every cell
+and net of the clock trees are held as they are. So are the nets of the scan
+chains (every net on a scan input, a scan enable or a lockup latch) and the nets
+on the ports, so that no hold buffer lands inside a chain and no port gains a
+cell. Cells that keep their footprint are locked while the new and resized ones
+are legalized. The router then rewires the nets whose pins changed, and the
+fillers are laid again. The rounds stop once setup meets the level's margin (20
+ps for the slice, 10 ps for the top) and hold is met.
+
+After the last round the script compares the database with A0 and fails, before
+it writes any B0 database, on any of these:
+
+- more than 4% of the level's instances added or moved (cells and macros, fill
+  and taps aside; a swapped or resized cell that stays in place is not moved),
+- SLVT on more than 35% of the level's cells,
+- a removed cell, an added cell that is not a buffer or inverter, or a resized
+  cell with another function,
+- a held cell with another master or place, or a held net with other pins.
+
+The two limits can be lowered through ``ECO_MOVE_PCT`` and ``ECO_SLVT_PCT``,
+which exist only to see the checks fail. Each check was seen to fail once, on
+copies of the A0 slice database:
+
+==========================================  ==================================================
+Bad input                                   Result
+==========================================  ==================================================
+``ECO_SLVT_PCT=0.01``                       ``FAIL: SLVT is 0.04% of the cells, over 0.01%``
+``ECO_MOVE_PCT=0.01``, period 850 ps        ``FAIL: 8 of 34343 instances added or moved
+                                            (0.02%), over 0.01%``
+a copy of the script that swaps a flop,     one ``FAIL`` line for each: removed, added and no
+removes a buffer, turns an AND into an OR   buffer, changed function, frozen cell, frozen net
+and hangs a new gate on a port net
+==========================================  ==================================================
+
+The 850 ps run also showed that the sizing round may turn the slice's one clock
+inverter on a data path (``CKINVDCx20``) into an ``INVx5``, which is the same
+function, so the check takes the two as one.
+
+Equivalence
+-----------
+
+Every round's netlist and the B0 netlist are proved equal to the A0 layout
+netlist (``build/<level>/final/final.v``), register by register, with
+``scan_en`` held low (``make slice-eco-a0-equivalence top-eco-a0-equivalence``,
+or ``make eco-a0-equivalence`` for both). The top's slices are compared at their
+pins. A0 against itself passes, and a copy of the A0 slice netlist with one AND
+gate turned into an OR fails (``not equivalent``, the gate named as the
+suspect). ``make slice-eco-equivalence`` still proves the B0 slice equal to the
+RTL.
 
 Rounds
 ------
 
-Slack is the flow's own extraction in ``func`` with scan enable free, setup at
-SS and hold at FF, in ps. Round 0 is the A0 database timed at 1000 ps.
+``make eco-record`` writes the record of each level, ``rounds_hhd_slice.rst`` and
+``rounds_hhd_top.rst``, from ``rounds.txt``, the equivalence results and the B0
+sign-off report (``build/signoff/<level>-b0/report.json``). A cell whose input is
+missing reads "not run", and a sign-off report counts only if it judged the same
+B0 DEF. The records now in this folder come from ECO runs on copies of the A0
+databases of 04:15 (slice) and 04:17 (top):
 
-=======  =========  ======  =========  =====  =====  =======  =====  =======  =====  ==========
-Level    Round      Moves   Setup WNS  TNS    Hold   Swapped  Added  Resized  Moved  SLVT share
-=======  =========  ======  =========  =====  =====  =======  =====  =======  =====  ==========
-slice    0 (A0)             +1.2       0      +9.9   0        0      0        0      0%
-slice    1          swaps   +20.4      0      +9.9   40       0      0        0      0.04%
-top      0 (A0)             +30.9      0      +10.7  0        0      0        0      0%
-=======  =========  ======  =========  =====  =====  =======  =====  =======  =====  ==========
+- The slice met 1000 ps by +1.2 ps at SS. Its first round swapped 40 cells (26
+  from RVT to LVT, 14 from LVT to SLVT) and reached +20.4 ps, so the sizing and
+  buffering rounds did not run. Nothing was added or moved.
+- The top met the B0 clock as routed in A0 (+30.9 ps setup, +10.7 ps hold) and
+  needed no round.
 
-The slice's limit is 1,373 cells added or moved (4% of 34,326 logic cells) and
-the top's 851 (4% of its 21,293 own cells and six slice instances). The slice's
-first round closed it, so the sizing and buffering rounds did not run. The top
-meets the B0 clock as routed in A0 and needs no round.
-
-Checks
-------
-
-- Equivalence of the B0 slice netlist with the RTL, with ``scan_en`` held low:
-  equivalent (``make slice-eco-equivalence``).
-- Flat timing of both B0 netlists with their extracted parasitics, the slice in
-  all six placements, at 1000 ps: setup +20.5 ps at SS and hold +6.4 ps at FF in
-  ``func``, and hold +6.4 ps at FF in ``shift``.
-- Vt share: the slice has 14 SLVT cells of 34,326 and the top none.
-
+The slice's limit is 1,373 of its 34,343 instances and the top's 851 of 21,299.
 The sign-off results and what was not run are kept in the run record
 :doc:`../runs/b0-eco`.
