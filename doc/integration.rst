@@ -177,20 +177,93 @@ lockup latch at each slice output and at each change of clock. Every clock
 gate takes ``scan_en`` as its test enable. The chain lengths are replaced by
 those of the first placement.
 
-Hand-off
---------
+Hand-off views
+--------------
 
-For each revision we deliver:
+``make handoff`` writes one folder for each revision and level,
+``build/handoff/<revision>/<level>/`` with ``A0`` or ``B0`` and ``hhd_slice`` or
+``hhd_top``. It builds whatever database is missing or out of date first, so on
+a clean checkout it runs the whole flow and both ECOs. ``make handoff-a0-top``
+and its like build one folder alone.
 
-* GDS of the whole block, with the slice's layout merged in,
-* the LEF abstract (outline, pins, obstructions up to M7),
-* Liberty timing models at the slow and fast corners,
-* the final Verilog netlist,
-* SPEF at each corner,
-* the SDC for ``func`` and for ``shift``.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
 
-With B0 come its ECO scripts, which apply to the routed A0 database, and the
-timing record of every round (WNS, TNS and changed instances). All views are
-built by make from a clean checkout, and the README gives the targets and the
-sign-off status. Figures that rest on the RAMs' typical-only models are
-estimates.
+   * - File
+     - Contents
+     - Use
+   * - ``<level>.gds``
+     - The routed layout. The top's GDS holds the slice layout in its six
+       placements, and the B0 top holds the B0 slice.
+     - chip assembly, DRC and LVS
+   * - ``<level>.lef``
+     - The abstract: outline, pins and obstructions, M1 to M6 for the slice and
+       M1 to M7 for the top.
+     - chip floorplan and routing
+   * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), one layout-tool session a corner, from the ``func`` constraints at
+       the revision's period without port drivers.
+     - chip timing, setup at SS and hold at FF
+   * - ``<level>.v``
+     - The final netlist. It includes the fill, decap and tap cells, which have
+       no function.
+     - chip netlist, gate-level simulation, equivalence
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the final layout, one extraction a corner.
+     - flat timing of the block with its netlist
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - The block's constraints of each mode, written out plain by the layout
+       tool at the revision's period (1041.6 ps in A0, 1000 ps in B0, 10 ns in
+       ``shift``).
+     - block timing with the netlist and SPEF, and the port budgets
+   * - ``MANIFEST.tsv``
+     - Every file with its hash, the database or constraints it came from, the
+       log of the run that built it, and the commit.
+     - checking that a delivery is complete and current
+
+The top's views are the ones the chip integrates. The slice's views serve a
+flat run, where each of the six placements reads the slice netlist and its
+SPEF (``read_spef -path u_slice_N``). Note these limits of the views:
+
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  differ only by rounding. The corners differ in the Liberty.
+* The timing models leave out exceptions with ``-to`` or ``-through``. The
+  top's model therefore also checks setup at ``scan_out`` in ``func`` mode,
+  which the constraints exclude, so it is tighter there than the block.
+* The constraints give the port delays against the mean clock arrival inside
+  the block (``-reference_pin`` on a register's clock pin). They serve timing
+  of the block's own netlist. At the chip level the Liberty model stands for
+  the block.
+* Every path through a RAM rests on its typical-only model, so the slack that
+  the views carry there is an estimate.
+
+B0 timing ECO
+-------------
+
+B0 is built from the routed A0 databases by ``make slice-eco`` and then
+``make top-eco``, which run ``flow/eco.tcl`` with each level's settings in
+``flow/<level>/eco.tcl`` at 1000 ps. A round may swap thresholds, size cells and
+add data-path buffers. Registers, latches, clock gates, macros, the clock trees,
+the scan chains and the nets on the ports are held as they are. The script
+fails when more than 4% of a level's instances are added or moved, when SLVT
+exceeds 35% of its cells, or when any held cell or net has changed. The top's
+ECO times the top against the B0 slice views.
+
+Each round's netlist and the B0 netlist are proved equal to the A0 layout
+netlist with ``scan_en`` held low (``make eco-a0-equivalence``). ``make
+eco-record`` then writes ``eco/rounds_hhd_slice.rst`` and
+``eco/rounds_hhd_top.rst``, one row per round with the moves allowed, setup WNS
+and TNS at SS, hold WNS and TNS at FF, the cells swapped, resized, added and
+moved, the SLVT share, the equivalence result and the sign-off verdict, each
+with its run. The rules and the checks are described in ``eco/README.rst``.
+
+What was run
+------------
+
+The hand-off folders of both revisions and levels were built by ``make
+handoff-*`` on copies of the A0 databases of 04:15 (slice) and 04:17 (top) and
+of B0 databases built from them, with the paths given to make. ``make handoff``
+has not yet run on a clean build, and none of the views has been read by a chip
+flow.
