@@ -36,10 +36,37 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# The supply pins drawn on those straps are cut back with them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x1 [expr {max([$box xMin], [$die xMin])}]
+      set y1 [expr {max([$box yMin], [$die yMin])}]
+      set x2 [expr {min([$box xMax], [$die xMax])}]
+      set y2 [expr {min([$box yMax], [$die yMax])}]
+      set cut [expr {max([$box xMax] - $x2, $x1 - [$box xMin], [$box yMax] - $y2, $y1 - [$box yMin])}]
+      if {$cut > 0 && $cut < 100} {
+        set layer [$box getTechLayer]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+      }
+    }
+  }
+}
 set outside 0
 foreach net [[ord::get_db_block] getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        incr outside
+      }
+    }
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
       if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
         incr outside
       }
