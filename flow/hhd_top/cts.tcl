@@ -22,4 +22,9 @@ set setup_margin 10
 # covers what routing changes, since the route step pads only gross misses, and
 # the 5 ps by which sign-off read hold at FF below the flow's own extraction.
 set hold_margin 15
-set hold_buffer_percent 10
+# Four fifths of the top's hold cells sit on scan shift paths, where a chain
+# steps between flops behind a clock gate and flops ahead of it, and at the
+# lockup latches where aclk hands over to clk. With the die at 6:1 the ends are
+# narrower and taller, and the tree's spread at FF took the repair just past a
+# tenth of the top's cells, so the top allows 15%. The slices keep their 10%.
+set hold_buffer_percent 15
