@@ -803,68 +803,109 @@ Top pins are on these sides:
 Slices route on M1 to M6 and the top up to M7.
 
 
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
 The RTL was frozen at commit 370104a. From here an RTL change needs a reason
-from a report, a review or a failing test. The first synthesis and layouts gave
-the outline below (run records in ``runs/``, first synthesis and top floorplan).
+from a report, a review or a failing test. The first layouts kept the estimate's
+146 um height and gave a die of 1040.5 x 146.1 um (7.1:1), because the slice
+holds about 31,000 cells at synthesis instead of 20,000. The requirements fix
+the ratio at about 6:1 and leave the height to the flow cache and policer above
+and below, so we derive the height from the corrected area and the ratio, and
+hand it to chip integration as the block's fixed height.
+
+The slice's floorplan script takes its area A from its synthesized cells, grown
+by a fifth for scan, repair and taps, and its macros, at 52%. The die is six
+slices, five channels of 8.1 um, a 1.08 um keep-out beside each end region and
+the two end regions (about 6,700 um2 of cells at their own utilization, from
+the top's first layouts) long, and a slice plus the 9.936 um south strip tall.
+At a ratio r of 6, the slice height h solves
+
+.. math::
+
+   r\,(h + 9.936) = \frac{6A + 6700}{h} + 5 \times 8.1 + 2 \times 1.08
+
+and is rounded to whole rows, with one empty row at the north and south edges
+so that no rail or rail via stands past the outline. The width is A / h in an
+even number of sites. The top's script then sets the die height to the slice
+height plus the strip, rounded up to a row, sizes each end region from its share
+of the top's cells, and widens the west end where the 108 AXI pins need more
+of its north edge (review finding O1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Quantity
      - Plan
+     - First layouts
      - In use
    * - slice (width x height)
      - 134 x 136 um
      - 158.652 x 136.080 um
-   * - slice utilization (cells, taps and macros)
-     - 52%
-     - 52.1%
+     - 144.612 x 149.310 um
+   * - slice area (at most 22,000 um2)
+     - 18,224 um2
+     - 21,589 um2
+     - 21,592 um2
+   * - middle band
+     - 68.8 um
+     - 68.9 um
+     - 82.1 um
+   * - lane logic between a column's banks
+     - 11 um
+     - 16.1 um
+     - 12.8 um
    * - west end width
      - 16 um
      - 14.256 um
+     - 13.284 um (AXI pins)
    * - channels between slices
      - 8 um (at most 12)
+     - 8.1 um
      - 8.1 um
    * - east end width
      - 36 um
      - 33.804 um
+     - 31.104 um
    * - south strip height
      - about 6 um
      - 9.936 um
+     - 9.984 um
    * - die (width x height)
      - 900 x 146 um
      - 1040.472 x 146.070 um
-   * - die area
+     - 952.668 x 159.300 um
+   * - die area (at most 156,000 um2)
      - 131,400 um2
      - 151,982 um2
+     - 151,760 um2
    * - aspect ratio
      - about 6:1
      - 7.12:1
+     - 5.98:1
 
-The slice is wider than planned because it holds about 31,000 cells at its first
-synthesis instead of 20,000. The crossing logic with its membership tags
-(10,654 cells in four nodes) and the counter lanes (9,778 cells in eight) are 70%
-of it, and every register that must keep its polarity costs an inverter, because
-the kit's scan flop has only an inverted output. The six slices alone are
-951.9 um long, 6.5 times the fixed height, so the 6:1 outline cannot be met at
-this slice width. It stays an open item.
+The figures in use come from the floorplan logs of the layout at commit
+ea52db0 and later. The lane logic narrows by about 3 um against the first
+layouts, at about 56% local density. The M5 straps of the slice grid land vias on
+the RAMs' M4 supply bars wherever they cross a RAM, so each RAM steps towards
+its lane logic, one track at a time, until its pin column stands 0.15 um clear
+of every strap, and M5 is blocked over the 76 nm gap between a RAM's pins and
+its M4 obstruction (run record ``slice-outline``).
 
 Size and row count
 ~~~~~~~~~~~~~~~~~~
 
-The block is counted as placed. The slice placed at 33,570 cells and routed at
-34,326 (taps and fill aside), and the top's own logic routed at about 21,300, so
-the block is about 227,000 cells against the estimate of 137,000. ``ROWS`` could
-be 1 to 3. One row would remove four lanes and half of every tag per slice (an
-estimated 7,000 cells), which still leaves the block near 185,000 cells. It
-would also halve the macro count to 54 and leave a single count-min row, whose
-estimate is no longer a minimum over independent hashes. We keep two rows,
-because the cell count is an estimate and the count-min function and the
-specified 102 macros are not, and we report the size as an open item.
+The block is counted as placed. The slice placed at 33,570 cells and the top's
+own logic at 18,495, so the block is about 220,000 placed cells (about 227,000
+as routed) against the estimate of 137,000. ``ROWS`` could be 1 to 3, and the
+plan's rule would pick the value that comes nearest the estimate. One row would
+remove four lanes and half of every tag per slice (an estimated 7,000 cells),
+which still leaves the block near 185,000 cells. It would also halve the macro
+count to 54 and leave a single count-min row, whose estimate is no longer a
+minimum over independent hashes. ``ROWS`` = 1 is therefore rejected. The 102
+macros and the count-min minimum over two rows take precedence over the cell
+count, which the requirements give as an estimate (review finding O2).
 
 Clocking
 --------
@@ -971,6 +1012,32 @@ Port budgets follow fixed shares of the period.
 
 The slice's constraints therefore set 60% of the period (625.0 ps in A0) as
 input and output delay on every bus port.
+
+Each slice port has a buffer of its own, held at the pin, so a slice output
+drives only the channel and its neighbour's pin stub and port buffer. The load
+that the slice's constraints set on every output is built up from the routed
+slice as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - fF
+   * - channel, 8.1 um of M4 at 0.189 fF/um
+     - 1.53
+   * - neighbour's pin stub, longest 1.82 um (``ans_in_dst[12]``)
+     - 0.34
+   * - neighbour's port buffer (BUFx3, slow corner)
+     - 0.59
+   * - sum
+     - 2.46
+   * - load set on each slice output
+     - 4.0
+
+The remaining 1.5 fF covers a larger port buffer chosen by repair and the vias
+at both pins. Before the buffers were held at the pins, the placer had pulled
+them up to 110 um into the slice, and each input pin carried 21 fF of wire.
 
 A0 is closed with LVT and RVT cells and as little SLVT as it needs, aiming
 under 10%. The limit of 35% is then headroom for B0.
