@@ -13,3 +13,8 @@ set setup_margin 5
 # cost 40 ps of setup, so only misses beyond 30 ps are repaired here.
 set hold_margin -30
 set route_iterations 64
+
+# Sign-off's extraction read hold at FF about 4 ps below the flow's on the routed
+# top, and the AXI input ports, timed against the short aclk tree, came out 1 ps
+# short. Hold is therefore repaired to 8 ps on the extracted routed wires.
+set routed_hold_margin 8
