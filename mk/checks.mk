@@ -52,8 +52,10 @@ scan-shift-$(2):
 .PHONY: scan-shift-$(2)
 endef
 
-$(eval $(call scan_shift,hhd_slice,slice,$(CHECK_SLICE_FINAL),DUT=hhd_slice))
-$(eval $(call scan_shift,hhd_top,top,$(CHECK_TOP_FINAL) $(CHECK_SLICE_FINAL),DUT=hhd_top AXI_CLOCK))
+# The shift opens every clock gate, so SCAN_MODE leaves out the macro models' check of clock
+# edges without an access.
+$(eval $(call scan_shift,hhd_slice,slice,$(CHECK_SLICE_FINAL),DUT=hhd_slice SCAN_MODE))
+$(eval $(call scan_shift,hhd_top,top,$(CHECK_TOP_FINAL) $(CHECK_SLICE_FINAL),DUT=hhd_top AXI_CLOCK SCAN_MODE))
 scan-shift: scan-shift-slice scan-shift-top
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET

@@ -22,4 +22,14 @@ module fakeram_256x128 (
     end
   end
 
+  // Each clock edge must come with an access, because the macro draws its clock power on
+  // every edge. The scan shift opens every clock gate, so it leaves the check out.
+`ifndef SCAN_MODE
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      $error("%m: clock edge while the macro is idle");
+    end
+  end
+`endif
+
 endmodule

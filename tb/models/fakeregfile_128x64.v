@@ -42,6 +42,22 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Each clock edge must come with its port's enable, because the macro draws its clock power
+  // on every edge. The scan shift opens every clock gate, so it leaves the check out.
+`ifndef SCAN_MODE
+  always @(posedge wclk) begin
+    if (wen_in === 1'b0) begin
+      $error("%m: write clock edge while the write port is idle");
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0) begin
+      $error("%m: read clock edge while the read port is idle");
+    end
+  end
+`endif
+
   // A word read on the edge that writes it gives X, whichever half is written.
   assign rdata_out = (written && read_time == write_time && read_address == write_address) ? 64'bx : read_word;
 
