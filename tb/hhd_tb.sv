@@ -58,7 +58,6 @@ module hhd_tb;
   // CLOCKS AND RESETS
   logic clk;
   logic aclk;
-  logic probe;
   logic rst_n;
   logic aresetn;
   real  period_ns;
@@ -151,7 +150,6 @@ module hhd_tb;
   int   report_monitor_errors;
 
   hhd_tb_axi_monitor u_axi_monitor (
-    .probe(probe),
     .aclk(aclk),
     .rst_n(rst_n),
     .aresetn(aresetn),
@@ -177,7 +175,6 @@ module hhd_tb;
   );
 
   hhd_tb_report_monitor u_report_monitor (
-    .probe(probe),
     .rst_n(rst_n),
     .enable(monitors_on),
     .rpt_valid(rpt_valid),
@@ -216,7 +213,7 @@ module hhd_tb;
     $finish;
   endtask
 
-  always @(posedge probe) begin
+  task automatic check_limits();
     if (errors + axi_monitor_errors + report_monitor_errors >= 12) begin
       finish_run();
     end
@@ -224,7 +221,7 @@ module hhd_tb;
       fail($sformatf("watchdog: %0d clk edges", MAX_EDGES));
       finish_run();
     end
-  end
+  endtask
 
   // RANDOM NUMBERS
   // A private generator keeps a run's stimulus the same in every simulator.
@@ -242,23 +239,24 @@ module hhd_tb;
   endfunction
 
   // CLOCK GENERATION
-  // aclk rises on odd clk edges. Stimulus changes at clk falling edges, and the bench's own
-  // observers sample at the probe, a quarter period before each rising edge.
+  // aclk rises on odd clk edges. Stimulus changes at clk falling edges. The bench's own
+  // observers sample in the clock process itself, before it raises clk, so they see the
+  // values that the rising edge takes without a time step of their own.
   initial begin
     clk = 1'b0;
     aclk = 1'b0;
-    probe = 1'b0;
     edge_count = 0;
     period_ns = 1.0416;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 4.0);
-      probe = 1'b1;
-      #(period_ns / 4.0);
+      #(period_ns / 2.0);
+      u_axi_monitor.sample();
+      u_report_monitor.sample();
+      probe_edge();
+      check_limits();
       edge_count = edge_count + 1;
       clk = 1'b1;
       aclk = ~aclk;
-      probe = 1'b0;
       #(period_ns / 2.0);
       clk = 1'b0;
     end
@@ -521,7 +519,7 @@ module hhd_tb;
   endtask
 
   // PROBE
-  always @(posedge probe) begin
+  task automatic probe_edge();
     int unsigned at_edge;
     at_edge = edge_count + 1;
 
@@ -555,7 +553,7 @@ module hhd_tb;
     if (at_edge % 2 == 1) begin
       probe_axi(at_edge);
     end
-  end
+  endtask
 
   // AXI MASTER
   // Valids rise only at a slot after an aclk edge that sampled aresetn high, and fall with it.
@@ -771,6 +769,8 @@ module hhd_tb;
     end
   end
 
+  // A caller waits on the served count alone. A wait on its comparison with the caller's own
+  // ticket gives the simulator one trigger for every call site, all evaluated in every step.
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
                           output bit lost, output int unsigned ar_edge, output int unsigned r_edge);
     int unsigned ticket;
@@ -779,7 +779,7 @@ module hhd_tb;
     read_request_burst = 0;
     read_tickets++;
     ticket = read_tickets;
-    wait (reads_served == ticket);
+    while (reads_served != ticket) @(reads_served);
     data = read_result_data;
     resp = read_result_resp;
     lost = read_result_lost;
@@ -793,7 +793,7 @@ module hhd_tb;
     read_request_burst = count;
     read_tickets++;
     ticket = read_tickets;
-    wait (reads_served == ticket);
+    while (reads_served != ticket) @(reads_served);
     lost = read_result_lost;
   endtask
 
@@ -810,7 +810,7 @@ module hhd_tb;
     write_request_checked = 1'b0;
     write_tickets++;
     ticket = write_tickets;
-    wait (writes_served == ticket);
+    while (writes_served != ticket) @(writes_served);
     resp = write_result_resp;
     lost = write_result_lost;
     taken_edge = write_result_edge;
@@ -860,7 +860,7 @@ module hhd_tb;
     write_request_checked = 1'b1;
     write_tickets++;
     ticket = write_tickets;
-    wait (writes_served == ticket);
+    while (writes_served != ticket) @(writes_served);
     taken_edge = write_result_edge;
   endtask
 

@@ -1,5 +1,4 @@
 module hhd_tb_axi_monitor (
-  input  logic        probe,           // a quarter clk period ahead of each clk rising edge
   input  logic        aclk,
   input  logic        rst_n,
   input  logic        aresetn,
@@ -94,7 +93,8 @@ module hhd_tb_axi_monitor (
     $display("BENCH FAIL axi monitor, clk edge %0d (%0.1f ns): %s", edge_number, $realtime, text);
   endtask
 
-  always @(posedge probe) begin
+  // Called by the bench's clock process just ahead of each clk rising edge.
+  task automatic sample();
     edge_number++;
     if (aclk == 1'b0) begin
       check_aclk_edge();
@@ -110,7 +110,7 @@ module hhd_tb_axi_monitor (
       end
       low_run = 0;
     end
-  end
+  endtask
 
   task automatic check_aclk_edge();
     bit ar_fire;

@@ -1,7 +1,6 @@
 module hhd_tb_report_monitor
   import hhd_pkg::*;
 (
-  input  logic        probe,           // a quarter clk period ahead of each clk rising edge
   input  logic        rst_n,
   input  logic        enable,
 
@@ -41,7 +40,8 @@ module hhd_tb_report_monitor
     $display("BENCH FAIL report monitor, clk edge %0d (%0.1f ns): %s", edge_number, $realtime, text);
   endtask
 
-  always @(posedge probe) begin
+  // Called by the bench's clock process just ahead of each clk rising edge.
+  task automatic sample();
     edge_number++;
     if (enable) begin
       check();
@@ -49,7 +49,7 @@ module hhd_tb_report_monitor
     reset_before = rst_n !== 1'b1;
     holding = rst_n === 1'b1 && rpt_valid === 1'b1 && rpt_ready !== 1'b1;
     held = record;
-  end
+  endtask
 
   task automatic check();
     if ($isunknown(rpt_valid)) begin
