@@ -449,12 +449,25 @@ class Stimulus:
             yield "S %d %016x" % (row, seed)
         for node, threshold in enumerate(self.thresholds):
             yield "T %d %08x" % (node, threshold)
+        run = None
         for cycle, src, dst, length in sorted(self.headers):
-            yield "H %d %08x %08x %04x" % (cycle, src, dst, length)
+            if run and run[0] + run[4] == cycle and run[1:4] == [src, dst, length]:
+                run[4] += 1
+                continue
+            if run:
+                yield header_line(*run)
+            run = [cycle, src, dst, length, 1]
+        if run:
+            yield header_line(*run)
         for cycle, address, data in sorted(self.writes):
             yield "W %d %03x %08x" % (cycle, address, data)
         yield "N %d" % self.windows
         yield "E"
+
+
+def header_line(cycle, src, dst, length, count):
+    line = "H %d %08x %08x %04x" % (cycle, src, dst, length)
+    return line if count == 1 else line + " %d" % count
 
 
 def read_stimulus(path):
@@ -472,7 +485,10 @@ def read_stimulus(path):
             elif kind == "T":
                 stimulus.thresholds[int(fields[1])] = int(fields[2], 16)
             elif kind == "H":
-                stimulus.headers.append((int(fields[1]), int(fields[2], 16), int(fields[3], 16), int(fields[4], 16)))
+                cycle = int(fields[1])
+                count = int(fields[5]) if len(fields) > 5 else 1
+                for step in range(count):
+                    stimulus.headers.append((cycle + step, int(fields[2], 16), int(fields[3], 16), int(fields[4], 16)))
             elif kind == "W":
                 stimulus.writes.append((int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
             elif kind == "N":

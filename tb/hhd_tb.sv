@@ -1249,6 +1249,7 @@ module hhd_tb;
     int row;
     int node;
     int unsigned cycle;
+    int count;
     logic [63:0] value;
     logic [31:0] src;
     logic [31:0] dst;
@@ -1286,13 +1287,17 @@ module hhd_tb;
         void'($fscanf(fd, "%d %h", node, value));
         case_threshold[node] = value[31:0];
       end else if (word == "H") begin
-        void'($fscanf(fd, "%d %h %h %h", cycle, src, dst, len));
-        header_cycle.push_back(cycle);
-        header_src.push_back(src);
-        header_dst.push_back(dst);
-        header_len.push_back(len[13:0]);
-        case_headers++;
-        case_last_cycle = cycle;
+        void'($fgets(line, fd));
+        count = 1;
+        void'($sscanf(line, "%d %h %h %h %d", cycle, src, dst, len, count));
+        for (int i = 0; i < count; i++) begin
+          header_cycle.push_back(cycle + i);
+          header_src.push_back(src);
+          header_dst.push_back(dst);
+          header_len.push_back(len[13:0]);
+        end
+        case_headers += count;
+        case_last_cycle = cycle + count - 1;
       end else if (word == "W") begin
         void'($fscanf(fd, "%d %h %h", cycle, address, value));
         case_write_cycle.push_back(cycle);
