@@ -7,7 +7,7 @@ proc um {value} { expr {$value / 1000.0} }
 
 # CHIP GRID ASSUMED ABOVE THE BLOCK
 # The chip brings VDD and VSS down on horizontal M8 straps in pairs, 21.6 um apart
-# (two M7 strap pitches), VDD 5.4 um and VSS 6.4 um above each pitch's start. They
+# (four M7 strap pitches), VDD 5.4 um and VSS 6.4 um above each pitch's start. They
 # feed the block wherever they cross its M7 straps of the same net.
 set m8_pitch 21.6
 set m8_offset {VDD 5.4 VSS 6.4}
