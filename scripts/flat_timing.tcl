@@ -77,8 +77,23 @@ if {$bare > 0} {
 }
 
 # CONSTRAINTS
+# The port budgets count from the mean clock arrival of the top's own registers,
+# as the top's sign-off and its timing model take them, where the slices stand as
+# macros. Flat, the mean would take in every slice register too and move the
+# reference about 50 ps early, so the registers inside the slices are hidden
+# from the constraints' register query while they are read.
 set ::clock_tree_built 1
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  set pins [flat_all_registers {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $pins
+  }
+  lmap pin $pins { expr {[string match u_slice_* [get_full_name $pin]] ? [continue] : $pin} }
+}
 read_sdc $::env(SDC)
+rename all_registers {}
+rename flat_all_registers all_registers
 check_setup -verbose > $reports/check_setup.rpt
 
 # SLACK
