@@ -1,4 +1,4 @@
-include = "signoff/hhd_slice.limits.toml"
+include = ["signoff/hhd_slice.limits.toml", "signoff/hhd_slice.sources.toml"]
 name = "hhd_slice-b0"
 design = "designs/hhd_slice_b0.json"
 patience = 2

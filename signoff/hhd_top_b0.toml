@@ -1,4 +1,4 @@
-include = "signoff/hhd_top.limits.toml"
+include = ["signoff/hhd_top.limits.toml", "signoff/hhd_top.sources.toml"]
 name = "hhd_top-b0"
 design = "designs/hhd_top_b0.json"
 patience = 3
