@@ -43,7 +43,7 @@ signoff_step() {
   echo "=== $name: signoff $*"
   timeout --kill-after=60 "$limit" signoff "$@" > "$log" 2>&1
   if tail -n 3 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
-    record "$name" passed $((SECONDS - start))
+    record "$name" passed $((SECONDS - start)) "$(awk '$1 == "N/A" { printf "%sN/A %s", sep, $2; sep = " " }' "$log")"
   else
     record "$name" FAILED $((SECONDS - start)) "no passing verdict"
   fi
