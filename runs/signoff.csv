@@ -17,17 +17,17 @@ hhd_slice,timed_endpoints,31656
 hhd_slice,wire_length_um,319352
 hhd_top,bench_cycles,40960
 hhd_top,bench_throughput_mpps,960.06
-hhd_top,bench_traffic_end_ns,43614.9
-hhd_top,bench_traffic_start_ns,950.981
-hhd_top,cell_area_um2,3747.58
-hhd_top,core_area_um2,151982
-hhd_top,die_area_um2,151982
+hhd_top,bench_traffic_end_ns,43616
+hhd_top,bench_traffic_start_ns,952.022
+hhd_top,cell_area_um2,3758.51
+hhd_top,core_area_um2,151246
+hhd_top,die_area_um2,151760
 hhd_top,excepted_endpoints,8
 hhd_top,exceptions,3
-hhd_top,hold_slack_ns,0.010964
+hhd_top,hold_slack_ns,0.01029
 hhd_top,period_ns,1.0416
-hhd_top,power_mw,462.995
-hhd_top,setup_slack_ns,0.079669
-hhd_top,synth_cells,16826
+hhd_top,power_mw,4.29667
+hhd_top,setup_slack_ns,0.068751
+hhd_top,synth_cells,16949
 hhd_top,timed_endpoints,30080
-hhd_top,wire_length_um,173714
+hhd_top,wire_length_um,166498
