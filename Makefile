@@ -160,7 +160,9 @@ signoff-slice: slice-final slice-views power-sources
 signoff-top: top-final power-sources
 	signoff run signoff/hhd_top.toml
 
-signoff: signoff-slice signoff-top checks
+# A0 of each level, its own checks, then B0 of each level and the round records
+signoff: signoff-slice signoff-top checks signoff-b0
+	$(MAKE) eco-record
 
 # B0: TIMING ECO AT 1.0 GHZ
 # Each level's ECO starts from its routed A0 database and writes B0 beside it in
