@@ -10,67 +10,73 @@ hardened partition, `hhd_slice`, each holding 16 counter register files and one
 candidate RAM (102 macros). Revision A0 closes at 960 MHz; revision B0 is a timing
 ECO on the routed A0 database at 1.0 GHz.
 
-![Routed top level, six slices between the west and east ends](runs/top_routed.png)
+![Routed top level at 952.7 x 159.3 um, six slices between the west and east ends](runs/top_routed.png)
 
 The specification, the interface and the integration notes are in `doc/`. The tools
 that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-Nothing is signed off at every level yet.
+Nothing is signed off at every level yet. Figures below name the run that gave
+them; the run records are in `runs/`.
 
-- **A0 slice (960 MHz): signed off.** The whole sign-off of the routed slice passed
-  every check (`SIGNOFF PASS hhd_slice`, run of 03:17 at commit d497255, record
-  `runs/slice-signoff-a0.rst`).
-- **A0 top: not signed off.** Its whole sign-off passed 27 checks, slack,
-  equivalence, bench, gate simulation, mutants, power and IR among them, and
-  failed DRC on 50 M4 spacing markers along the candidate RAM's pin column inside
-  each slice, which the slice's sampled DRC did not cover. The electrical check
-  fails on ten slice input pins (268 ps of slew against 251 ps). Both need a slice
-  fix and rebuild, and stand in `signoff/pending` with the 7.1:1 outline.
-- **B0 (1.0 GHz): not signed off.** The ECO closed the slice with 40 threshold
-  swaps and no added or moved cell, and the top needs none (`eco/README.rst`).
-  Sign-off ran on B0 in groups of checks only; no whole run has been made.
-- **Size.** The block is about 227,000 cells as placed against the estimate of
-  137,000, with the planned two count-min rows; the specification's section on
-  size and row count gives the reason and the figures.
-- **RTL frozen** at commit 370104a with the outline in the specification.
+- **A0 top (960 MHz): not signed off.** Its whole sign-off run of 08:44 (commit
+  c1b9633) passed 28 checks, DRC, LVS, slack, electrical, IR, equivalence, bench,
+  gate simulation, mutants, coverage and the die-area goal among them, and failed
+  only `levels`, because the slice's GDS had been streamed again after the slice's
+  own run (`runs/top-outline.rst`). It is run again once the slice passes on the
+  GDS in use.
+- **A0 slice: not signed off on the current GDS.** Its whole run of 07:06 (commit
+  173cfc4) passed every check but IR (1.15% on VSS with the first feed points)
+  and the record of the old figures. The top's M7 straps were then halved to
+  5.4 um, and an `--only ir` run read 0.67% (`runs/slice-outline.rst`). A whole run
+  is in progress.
+- **B0 (1.0 GHz): not signed off.** The slice's ECO meets 1000 ps with 56
+  threshold swaps (17 SLVT, 0.05%), no cell added or moved; the top meets it as
+  routed in A0. Flat timing of the B0 block meets +19.6 ps setup and +10.4 ps hold.
+  No whole B0 run has been made on these layouts (`eco/rounds_*.rst`).
+- **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
+  height is derived from the area at 52% and the ratio (specification, Outline)
+  and is the block's fixed height for chip integration.
+- **Size.** About 220,000 placed cells against the estimate of 137,000, with the
+  planned two count-min rows; `ROWS` = 1 is rejected (specification, Size and
+  row count).
+- **RTL frozen** at commit 370104a.
 
-The project's own checks (`make checks`: scan shift through every chain, unknown
-control outputs after reset, flat timing across the levels, clock report, Vt
-share) ran on the layouts of 02:46 (`mk/checks.mk`); flat hold then missed by
-1.8 ps at the slice-to-reporter border, and was not run again on the final A0
-layout. The B0 flat timing met (+20.5 ps setup, +6.4 ps hold).
+The project's own checks on the final A0 layouts (commit c1b9633) pass: scan
+shift through all eight chains of both levels, no unknown control output after
+reset, flat timing (+45.8 ps setup at SS, +10.0 ps hold at FF, both modes, all
+six placements), the clock report and the Vt share (`make checks`).
 
 ## Targets and results
 
-Figures are sign-off's unless the source says otherwise. "Flow" figures come
-from the layout tool's own extraction.
+Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
+"own" (the project's scripts).
 
 | Target | Limit | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| clock | 1041.6 ps A0, 1000 ps B0 | met | met | met | met |
-| setup slack, SS, worst mode | >= 0 | +33.1 ps | +79.7 ps (through slice views) | +24.8 ps (groups) | +38.1 ps (groups) |
-| hold slack, FF, worst mode | >= 0 | +9.2 ps | +11.0 ps | +9.2 ps (groups) | +11.0 ps (groups) |
-| flat timing, six slices | >= 0 | -1.8 ps hold (layouts of 02:46) | | +20.5 / +6.4 ps | |
-| static IR drop | 1% slice, 2% top | 0.69% | 1.39% | 0.72% (groups) | not run |
-| power on the workload | | 76.4 mW | 463 mW (block) | | |
-| throughput (bench) | >= 960 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | |
-| SLVT share | <= 35% | 0% | 0% | 0.04% | 0% |
-| added or moved in ECO | <= 4% | | | 0 of 1,373 allowed (40 swapped) | 0 of 851 |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 86.7% / 95% | | |
+| clock | 1041.6 ps A0, 1000 ps B0 | met | met | met (flow) | met (flow) |
+| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +19.9 ps (flow) | +22.7 ps (flow) |
+| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.3 ps (flow) | +13.3 ps (flow) |
+| flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.6 / +10.4 ps |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% (`--only ir`, 08:25) | 0.26% | | |
+| power on the workload | | 76.1 mW | | | |
+| throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | | |
+| SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% |
+| added or moved in ECO | <= 4% | | | 0 (56 swapped) | 0 |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 95% | | |
 | line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | | |
-| router, DRC, LVS | clean | clean | router clean, LVS clean, DRC 50 markers (open) | DRC, LVS clean | not run |
-| utilization | 52% | 52.4% | | | |
-| die | about 6:1 | 158.65 x 136.08 um | 1040.47 x 146.07 um (7.1:1, open) | same | same |
-| cells (placed, taps and fill aside) | about 20,000 / 16,600 own | 34,326 | 21,293 own | 34,326 | 21,293 own |
+| router, DRC, LVS | clean | clean | clean | | |
+| utilization | 52% | 52.6% | | | |
+| die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same |
+| die ratio (own) | about 6:1 | | 5.98:1 | | |
+| cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own |
 | macros | 102 | 17 per slice | 102 | 102 | 102 |
-| count-min rows | 2 planned | 2 | 2 | 2 | 2 |
 
-The top's figures come from its whole sign-off run of 05:11 at commit c282d3e (`SIGNOFF FAIL hhd_top`: 27 checks passed, DRC failed, electrical open; record `runs/top-signoff-a0.rst`). B0 figures
-marked "groups" come from `signoff run --only` groups on the B0 configurations
-(`runs/b0-eco.rst`). Every figure that passes through an SRAM rests on its
-typical-only view and is an estimate.
+A0 slice figures come from its run of 07:06 (commit 173cfc4) unless noted, A0 top
+figures from its run of 08:44 (commit c1b9633). B0 figures come from the ECO runs
+of 08:25 and 08:40 and the flat timing of the B0 netlists. Every figure that
+passes through an SRAM rests on its typical-only view and is an estimate.
 
 ## Building
 
@@ -80,7 +86,8 @@ typical-only view and is an estimate.
 | `make slice-final slice-views` | the slice from RTL to GDS, then its LEF and Liberty views for the top |
 | `make top-final` | the top from RTL to GDS, merged with the slice |
 | `make slice-eco top-eco` | the B0 timing ECO on each routed A0 database |
-| `make signoff` | every level to GDS, then `signoff run` on each level in turn and the project's own checks (`make checks`) |
+| `make signoff` | every level to GDS, `signoff run` on each A0 level in turn, the project's own checks (`make checks`), then the B0 ECOs, their sign-off, flat timing and equivalence with A0, and the round records |
+| `make handoff` | the hand-off views of A0 and B0 at both levels (`doc/integration.rst`) |
 | `make cases` | regenerates the testbench's cases from the reference model |
 
 The build folder is `build/`; nothing in it is committed.
