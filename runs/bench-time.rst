@@ -1,0 +1,106 @@
+Bench and CI time
+=================
+
+Sign-off asks that the bench's runs stay under 40 s together, because gate
+simulation and the mutants check repeat them many times. The top's bench took
+80.2 s of processor time at ``-j 1`` (``signoff run signoff/hhd_top.toml --only
+bench``), and the saturate run alone 31.3 s.
+
+Cause
+-----
+
+A profile of the saturate run put about half of the time in the simulator's
+scheduler rather than in the design:
+
+- Each caller of the AXI request servers waited with ``wait (served == ticket)`` on
+  its own local ticket. The simulator builds one trigger for every call site of such
+  a comparison, about 200 in all, and evaluates and resumes every one of them in
+  every time step (14% in the scheduler's resume calls alone).
+- The bench's observers sampled at a probe edge a quarter period before each rising
+  edge, so every cycle took three time steps, each of which evaluates the triggers
+  of the 250 clock gates.
+- The saturate case was an 8.4 MB file of single header lines, read with
+  ``$fscanf``.
+
+Fix
+---
+
+- Callers wait on the served count alone (``while (served != ticket) @(served)``),
+  which leaves one trigger per direction.
+- The clock process calls the observers itself, before it raises ``clk``. They see
+  the values that the rising edge takes, as at the probe, and a cycle has two time
+  steps.
+- A stimulus line may carry a count of identical headers on consecutive cycles. The
+  cases were regenerated, and every expected record is unchanged.
+
+No check was removed or loosened, and the cycle counts of the runs are unchanged.
+
+Results
+-------
+
+Processor time per run, as sign-off prints it. Before was measured at a load of
+about 3 on 15 cores, after at about 7.
+
+===============================  ===========  ==========  ==========
+Run                              before -j 1  after -j 1  after -j 4
+===============================  ===========  ==========  ==========
+test=workload                    4.9 s        3.3 s       3.4 s
+replay, lattice                  4.5 s        2.8 s       2.7 s
+replay, directed                 3.4 s        2.1 s       2.3 s
+replay, seeds                    2.1 s        1.4 s       1.4 s
+replay, window_change            3.6 s        2.3 s       2.3 s
+replay, saturate                 31.3 s       21.2 s      22.1 s
+test=registers                   5.8 s        3.4 s       3.7 s
+test=stall                       7.3 s        4.1 s       4.5 s
+test=core_reset                  4.4 s        2.7 s       2.7 s
+test=axi_reset                   9.2 s        5.5 s       6.5 s
+test=reset_mix                   3.6 s        2.4 s       2.4 s
+all runs                         80.2 s       51.3 s      54.0 s
+whole bench check                291 s        244 s       175 s
+===============================  ===========  ==========  ==========
+
+The whole check includes the bench's build, about 190 s at ``-j 1``.
+
+Still over
+----------
+
+The runs take 51.3 s against the 40 s that sign-off asks for. The rest is the design
+itself. A plain clocking bench with no checks at all, headers on every cycle, takes
+43 to 55 us per cycle, and idle cycles about 33 us, against about 69 us per cycle
+in the whole bench now. The saturate run cannot be shortened: a counter reaches
+2^32 - 1 only after 262,161 maximum-length headers in one window, the counters
+have no other write path, and both banks are cleared after every walk, so the run
+needs about 266,000 cycles (276,000 edges with the window after it), 21 s at the
+design's own rate.
+
+CI
+--
+
+We ran ``bash .ci/run`` on clean clones with an empty build folder and
+``CI_CORES=4``, before (commit 79bbdb4, steps in a row) and after (steps in two
+groups). The layout steps use the Makefile's 8 threads. The machine carried other
+work at a load of 8 to 16 on 15 cores (median 10 before, 11 after), so the figures
+are noisy.
+
+=======================  ==========  ==========
+Step                     before      after
+=======================  ==========  ==========
+model_selftest           26 s        28 s
+top_function             1280 s      1114 s
+slice_function           617 s       564 s
+slice_flow               39 s        52 s
+slice_floorplan_check    1 s         1 s
+slice_equivalence        11 s        15 s
+top_synth                8 s         10 s
+slice_early              142 s       129 s
+top_early                69 s        73 s
+wall time                2193 s      1908 s
+=======================  ==========  ==========
+
+The layout steps now run beside the function checks and are off the critical path.
+What remains is the three sign-off runs in a row: the top's function checks
+(mutants alone 1111 s, with the bench and coverage beside them), the slice's
+mutants and the two early runs. They run one at a time, so the CI stays at
+``CI_CORES``. Running the early runs beside the function checks would save about
+200 s more, with two sign-off runs at once. At 4 cores the CI stays well above its
+20 minutes. Its default is 12 cores, which we did not measure.
