@@ -352,8 +352,13 @@ with its run. The rules and the checks are described in ``eco/README.rst``.
 What was run
 ------------
 
-The hand-off folders of both revisions and levels were built by ``make
-handoff-*`` on copies of the A0 databases of 04:15 (slice) and 04:17 (top) and
-of B0 databases built from them, with the paths given to make. ``make handoff``
-has not yet run on a clean build, and none of the views has been read by a chip
-flow.
+``make handoff`` built all four folders at 10:05 on commit adfc20f from the
+final A0 databases at the 6:1 outline and the B0 databases made from them (eleven
+files and a manifest each). None of the views has been read by a chip flow.
+
+Open items
+----------
+
+The items still open at hand-off, each with its figure, are listed in the
+README's status section. At the time of writing they are the sign-off runs of
+the B0 configurations and the release runs.
