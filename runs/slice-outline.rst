@@ -91,3 +91,20 @@ M4.S.2 markers in the top's run        50                      0 in the slice's 
 Not checked: the sampled DRC does not cover every window. A full run of the
 flow's DRC deck on the slice GDS was started as a diagnostic and had not ended
 after 90 minutes; it is not counted.
+
+Second whole run at 09:43 on commit 91987f5, with the top's M7 straps every
+5.4 um and the slice GDS in use (``signoff run signoff/hhd_slice.toml -j 8
+--record``)::
+
+  PASS  slack        36 of 36 items passed, 219 s
+  PASS  lvs          7 of 7 items passed, 248 s
+  PASS  bench        14 of 14 items passed, 924 s
+  PASS  ir           2 of 2 items passed, 1596 s
+  PASS  gatesim      22 of 22 items passed, 1804 s
+  PASS  mutants      2 of 2 items passed, 1904 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS hhd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It read +47.4 ps of setup, +10.1 ps of hold, 0.67% of static drop and 76.1 mW,
+with 90% / 80% of the mutants caught and 99.4% / 99.3% line and branch
+coverage. Its figures are in ``runs/signoff.csv``.
