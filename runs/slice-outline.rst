@@ -92,7 +92,7 @@ Not checked: the sampled DRC does not cover every window. A full run of the
 flow's DRC deck on the slice GDS was started as a diagnostic and had not ended
 after 90 minutes; it is not counted.
 
-Second whole run at 09:43 on commit 91987f5, with the top's M7 straps every
+Second whole run at 09:43 on commit 9d4ec13, with the top's M7 straps every
 5.4 um and the slice GDS in use (``signoff run signoff/hhd_slice.toml -j 8
 --record``)::
 
