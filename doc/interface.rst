@@ -324,8 +324,8 @@ previous one's response handshake.
 * while ``aresetn`` is asserted,
 * from the first cycle a core reset is seen until the reload after it has
   ended,
-* while the block sends the defaults to the core after an AXI reset (30
-  ``aclk`` cycles).
+* after an AXI reset, while the block sends the defaults to the core, up to
+  the edge given in Leaving an AXI reset.
 
 Between the end of the reload and the start of the window timer the port may
 accept transfers or not. A response (``s_axi_bvalid`` or ``s_axi_rvalid``)
@@ -354,6 +354,40 @@ next window boundary. An unmapped address gives SLVERR with data 0.
 A remote read that is outstanding when a core reset starts is answered at once
 with SLVERR and data 0. A read outstanding when ``aresetn`` is asserted is
 abandoned, and its late answer is dropped.
+
+Leaving an AXI reset
+~~~~~~~~~~~~~~~~~~~~
+
+Let A0 be the first ``aclk`` edge at which ``aresetn`` is sampled high. If the
+window timer runs (``STATUS`` bit 3) from the first edge of the AXI reset and
+``rst_n`` stays high up to edge A0 + 33, the block sends its defaults and opens
+the port on fixed edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``aclk`` edge
+     - Event
+   * - A0
+     - The register file takes its defaults.
+   * - A0 + 2 to A0 + 31
+     - The 30 defaults leave the AXI block, one per edge, as op 0 writes in
+       the order ``WINDOW_LENGTH``, ``SEED0_LO`` to ``SEED1_HI``,
+       ``THRESHOLD_0`` to ``THRESHOLD_24``. Slice 0 samples default i (0 to
+       29) on ``cfg_in`` on ``clk`` edge A0 + 7 + 2i, counted in ``clk``
+       edges from A0.
+   * - A0 + 32
+     - Every ready output is still low. A valid sampled on this edge, or held
+       since an earlier one, raises the matching ready outputs after it.
+   * - A0 + 33
+     - The port accepts its first transfer.
+
+A master that offers a transfer from A0 on therefore has it taken on edge
+A0 + 33, neither earlier nor later, and the first write can't overtake a
+default. In every other case, such as an AXI reset that meets a core reset or
+the reload, the ready outputs still stay low through edge A0 + 32, and the
+port then opens as after a core reset.
 
 Register map
 ------------
@@ -866,7 +900,7 @@ Resets at the ports
      - unaffected
    * - AXI ready outputs
      - low until the reload has ended
-     - low, then low while the defaults are sent
+     - low, then low through ``aclk`` edge A0 + 32 (see Leaving an AXI reset)
    * - ``s_axi_rvalid``
      - SLVERR for an outstanding remote read
      - low
