@@ -26,11 +26,9 @@ them; the run records are in `runs/`.
   only `levels`, because the slice's GDS had been streamed again after the slice's
   own run (`runs/top-outline.rst`). It is run again once the slice passes on the
   GDS in use.
-- **A0 slice: not signed off on the current GDS.** Its whole run of 07:06 (commit
-  173cfc4) passed every check but IR (1.15% on VSS with the first feed points)
-  and the record of the old figures. The top's M7 straps were then halved to
-  5.4 um, and an `--only ir` run read 0.67% (`runs/slice-outline.rst`). A whole run
-  is in progress.
+- **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, whole run of
+  09:43 (commit 9d4ec13) on the GDS in use: +47.4 ps setup, +10.1 ps hold, 0.67%
+  static drop fed by the top's M7 straps (`runs/slice-outline.rst`).
 - **B0 (1.0 GHz): not signed off.** The slice's ECO meets 1000 ps with 56
   threshold swaps (17 SLVT, 0.05%), no cell added or moved; the top meets it as
   routed in A0. Flat timing of the B0 block meets +19.6 ps setup and +10.4 ps hold.
@@ -59,7 +57,7 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +19.9 ps (flow) | +22.7 ps (flow) |
 | hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.3 ps (flow) | +13.3 ps (flow) |
 | flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.6 / +10.4 ps |
-| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% (`--only ir`, 08:25) | 0.26% | | |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 0.26% | | |
 | power on the workload | | 76.1 mW | | | |
 | throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | | |
 | SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% |
@@ -73,7 +71,7 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own |
 | macros | 102 | 17 per slice | 102 | 102 | 102 |
 
-A0 slice figures come from its run of 07:06 (commit 173cfc4) unless noted, A0 top
+A0 slice figures come from its run of 09:43 (commit 9d4ec13), A0 top
 figures from its run of 08:44 (commit c1b9633). B0 figures come from the ECO runs
 of 08:25 and 08:40 and the flat timing of the B0 netlists. Every figure that
 passes through an SRAM rests on its typical-only view and is an estimate.
