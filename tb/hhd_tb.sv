@@ -147,6 +147,7 @@ module hhd_tb;
   // MONITORS
   logic monitors_on;
   int   axi_monitor_errors;
+  int   axi_monitor_openings;
   int   report_monitor_errors;
 
   hhd_tb_axi_monitor u_axi_monitor (
@@ -171,7 +172,8 @@ module hhd_tb;
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
-    .errors(axi_monitor_errors)
+    .errors(axi_monitor_errors),
+    .openings(axi_monitor_openings)
   );
 
   hhd_tb_report_monitor u_report_monitor (
@@ -2313,6 +2315,7 @@ module hhd_tb;
     int unsigned started;
     int offsets [0:6];
     logic [31:0] inserts;
+    int opened;
 
     setup(L, 32'd2000, SEED0_RESET, SEED1_RESET, 1);
     ready_mode = READY_RANDOM;
@@ -2326,6 +2329,7 @@ module hhd_tb;
     measure_round_trip(A_SLICE + 12'(32 * 5), 32'd4);
 
     // a short AXI reset in each aclk cycle of a remote read; the next read must not take its answer
+    opened = axi_monitor_openings;
     for (int j = 1; j <= round_trip / 2 + 1; j++) begin
       id = ar_count;
       fork
@@ -2359,6 +2363,14 @@ module hhd_tb;
       if (j % 4 == 1) begin
         read_check(A_WINDOW_LENGTH, WINDOW_LENGTH_RESET, "WINDOW_LENGTH after an AXI reset");
       end
+    end
+
+    // Every read after these resets is offered from the first aclk edge, so the monitor checks
+    // the opening edge of each.
+    $display("bench: %0d of %0d AXI resets in mid-read opened the port on the specified edge",
+             axi_monitor_openings - opened, round_trip / 2 + 1);
+    if (axi_monitor_openings - opened != round_trip / 2 + 1) begin
+      fail("the AXI monitor did not check the opening edge after every AXI reset in mid-read");
     end
     goto_edge(counted_edge(4000));
     check_inserts("core counters across AXI resets");

@@ -22,20 +22,24 @@ module hhd_tb_axi_monitor (
   input  logic        s_axi_rvalid,
   input  logic        s_axi_rready,
 
-  output int          errors
+  output int          errors,
+  output int          openings      // AXI resets whose opening edge was checked
 );
 
   localparam int RESPONSE_BOUND = 32;   // aclk cycles with the master ready, from request to response
-  localparam int DEFAULTS_SENT = 28;    // aclk cycles after aresetn in which the port stays closed
+  localparam int OPENING = 33;          // aclk edges from the first with aresetn high to the first handshake
   localparam int RESET_GRACE = 5;       // clk edges before a core reset must close the port
   localparam int SWEEP = 128;           // clk edges after a core reset in which the port stays closed
   localparam int MIN_CORE_RESET = 16;
+  localparam int START = 256;           // clk edges from a core reset to the timer start
+  localparam int RELOAD_PASS = 128;     // clk edges after an AXI reset by which a reload it restarted has started the timer
 
   // CORE RESET HISTORY (clk edges)
   int unsigned edge_number;
   int unsigned low_run;
   int unsigned release_edge;
   bit          long_reset_done;
+  int unsigned timer_from;              // edge from which the window timer is known to run
 
   // AXI HISTORY (aclk edges)
   bit          axi_reset_before;
@@ -65,6 +69,9 @@ module hhd_tb_axi_monitor (
   int unsigned read_age;
   int unsigned write_age;
   int unsigned axi_up;
+  int unsigned axi_low_edge;
+  bit          opening_armed;
+  bit          opening_offered;
 
   initial begin
     errors = 0;
@@ -72,6 +79,7 @@ module hhd_tb_axi_monitor (
     low_run = 0;
     release_edge = 0;
     long_reset_done = 1'b0;
+    timer_from = '1;
     axi_reset_before = 1'b1;
     r_waiting = 1'b0;
     b_waiting = 1'b0;
@@ -86,6 +94,10 @@ module hhd_tb_axi_monitor (
     read_age = 0;
     write_age = 0;
     axi_up = 0;
+    axi_low_edge = 0;
+    opening_armed = 1'b0;
+    opening_offered = 1'b0;
+    openings = 0;
   end
 
   task automatic complain(input string text);
@@ -103,10 +115,16 @@ module hhd_tb_axi_monitor (
     // core reset as the coming edge samples it
     if (rst_n === 1'b0) begin
       low_run++;
+      timer_from = '1;
+      opening_armed = 1'b0;
     end else begin
       if (low_run != 0) begin
         release_edge = edge_number;
         long_reset_done = low_run >= MIN_CORE_RESET;
+        timer_from = edge_number + START;
+        if (axi_low_edge + RELOAD_PASS > timer_from) begin
+          timer_from = axi_low_edge + RELOAD_PASS;
+        end
       end
       low_run = 0;
     end
@@ -132,9 +150,9 @@ module hhd_tb_axi_monitor (
                   (long_reset_done && low_run == 0 && edge_number - release_edge <= SWEEP);
     if (enable && core_closed && (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
       complain("the port is ready during a core reset or the sweep after it");
-    if (enable && axi_up >= 1 && axi_up <= DEFAULTS_SENT &&
+    if (enable && axi_up >= 1 && axi_up < OPENING &&
         (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
-      complain($sformatf("the port is ready %0d aclk cycles after aresetn, while the defaults are sent", axi_up));
+      complain($sformatf("the port is ready at aclk edge %0d after aresetn rose, before edge %0d", axi_up, OPENING));
     if (enable && !axi_reset_before &&
         $isunknown({s_axi_arready, s_axi_awready, s_axi_wready, s_axi_rvalid, s_axi_bvalid}))
       complain("a ready or response valid is unknown");
@@ -177,6 +195,13 @@ module hhd_tb_axi_monitor (
     b_fire = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
 
     if (aresetn !== 1'b1) begin
+      // An AXI reset that meets the reload after a core reset restarts it and can delay the timer.
+      axi_low_edge = edge_number;
+      if (edge_number < timer_from && edge_number + RELOAD_PASS > timer_from) begin
+        timer_from = edge_number + RELOAD_PASS;
+      end
+      opening_armed = 1'b0;
+      opening_offered = 1'b0;
       read_open.delete();
       aw_edge.delete();
       w_edge.delete();
@@ -197,6 +222,26 @@ module hhd_tb_axi_monitor (
       return;
     end
     axi_reset_before = 1'b0;
+
+    // OPENING EDGE
+    // With the timer running and rst_n high, a valid held into edge OPENING - 1 is taken on
+    // edge OPENING exactly.
+    if (axi_up == 0) begin
+      opening_armed = rst_n === 1'b1 && low_run == 0 && edge_number >= timer_from;
+    end
+    if (axi_up == OPENING - 1) begin
+      opening_offered = opening_armed &&
+                        (s_axi_arvalid === 1'b1 || (s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1));
+    end
+    if (axi_up == OPENING && opening_offered && opening_armed) begin
+      if (ar_fire || (aw_fire && w_fire)) begin
+        openings++;
+      end else if (enable) begin
+        complain($sformatf("a transfer offered on aclk edge %0d after aresetn rose was not taken on edge %0d",
+                           OPENING - 1, OPENING));
+      end
+    end
+
     axi_up++;
 
     // one R for each AR, in order and in time
