@@ -29,6 +29,46 @@ mutants run now fails mutant 20 in its first bench run::
   %Error: fakeregfile_128x64.v:50: Assertion failed in hhd_tb.dut.u_slice_3.g_node[3]
   .u_node.g_row[1].u_lane.g_bank[0].u_ram.u_macro: write clock edge while the write port is idle
 
+Mutant 105 removes the AXI block's extra reset cycle, so the block leaves an AXI
+reset one ``aclk`` cycle earlier. The RTL keeps that cycle so that the phase bit
+has seen ``aclk_toggle`` start before the first request. Traced through
+``hhd_clk_phase.sv``, the phase bit is right from the ``clk`` edge after the
+toggle starts, which is a full ``clk`` cycle before the mutant's first request can
+be taken. What changes is timing only: the defaults, a restarted reload and the
+opening of the port all come one ``aclk`` cycle earlier. The interface used to
+keep the port closed "while the defaults are sent" without fixing the edge, so
+no test could judge it.
+
+We traced the exit from an AXI reset through ``hhd_axi_regs.sv``,
+``hhd_reload.sv`` and ``hhd_axi_slave.sv`` and confirmed it in simulation. With A0
+the first ``aclk`` edge that samples ``aresetn`` high, the block is still in reset
+on A0, the reload pass starts on A0 + 1, its 30 default writes leave on A0 + 2 to
+A0 + 31, ``accept`` rises after A0 + 31, the ready outputs rise after A0 + 32 and
+the first handshake falls on A0 + 33. The interface (AXI4-Lite slave, Leaving an
+AXI reset) now gives these edges for an AXI reset while the window timer runs,
+and the bound "no ready before A0 + 33" for every AXI reset.
+
+The AXI monitor checks both sides. No ready may be high on edges A0 + 1 to
+A0 + 32 after any AXI reset (the old check stopped at A0 + 28). When the timer is
+known to run and ``rst_n`` stays high, a transfer offered on A0 + 32 must be
+taken on A0 + 33. The monitor infers the running timer from the resets alone
+(256 ``clk`` edges after a core reset, pushed back 128 edges by an AXI reset before
+that), so it reads no signal inside the design. The ``axi_reset`` run fails
+unless all 13 resets of its mid-read loop had their opening edge checked.
+
+On scratch copies of the RTL, the ``axi_reset`` run fails with the mutant (in
+the bench's Verilator build) and with a copy that holds the block in reset one
+cycle longer (in the four-state simulator)::
+
+  mutant 105:  BENCH FAIL axi monitor, clk edge 1121 (1167.1 ns): the port is ready
+               at aclk edge 32 after aresetn rose, before edge 33
+  one later:   BENCH FAIL axi monitor, clk edge 1133 (1179.6 ns): a transfer offered
+               on aclk edge 32 after aresetn rose was not taken on edge 33
+
+The unmodified design passes all 11 bench runs (``--only bench -j 3``, 50 s of
+runs, 183 s in all), and the mutants check now fails mutant 105 in its
+``reset_mix`` run with the first of these lines.
+
 Equivalent
 ----------
 
@@ -61,20 +101,6 @@ survivors.
   the specification's minimum can drop a query whose slot survives, and the
   specification gives no outcome there, so no test can judge it.
 
-Open
-----
-
-Mutant 105 removes the AXI block's extra reset cycle, so the block leaves an AXI
-reset one ``aclk`` cycle earlier. The RTL keeps that cycle so that the phase bit
-has seen ``aclk_toggle`` start before the first request. Traced through
-``hhd_clk_phase.sv``, the phase bit is right from the ``clk`` edge after the
-toggle starts, which is a full ``clk`` cycle before the mutant's first request can
-be taken. What changes is timing only: the defaults, a restarted reload and the
-opening of the port all come one ``aclk`` cycle earlier. The interface
-keeps the port closed "while the defaults are sent" and does not fix that edge,
-so a test that pinned it would test the RTL rather than the specification. It
-stays a survivor until the interface states the latency.
-
 Result
 ------
 
@@ -82,8 +108,12 @@ Result
 Run                   all (bar 85%)          control (bar 70%)
 ====================  =====================  =====================
 before                26 of 30, 86.7%        19 of 20, 95%
-after                 27 of 30, 90%          19 of 20, 95%
+mutant 20 killed      27 of 30, 90%          19 of 20, 95%
+mutant 105 killed     27 of 30, 90%          20 of 20, 100%
 ====================  =====================  =====================
 
-The check took 948 s at ``-j 4`` after, against 1085 s before, mostly from the
-shorter bench.
+The check took 948 s at ``-j 4`` after mutant 20, against 1085 s before, mostly
+from the shorter bench, and 915 s at ``-j 3`` after mutant 105
+(``--only mutants -j 3``). In that run one control mutant (98) was proved
+equivalent and is counted as neither caught nor survived. Mutants 4, 7 and 19
+survive as before.
