@@ -203,15 +203,15 @@ crossings within what the block leaves:
    * - Level
      - Share
      - Worst drop, either rail
-   * - ``hhd_slice`` (``--only ir`` run of 08:25, commit c1b9633)
+   * - ``hhd_slice`` (whole run of 09:43, commit 9d4ec13)
      - 1%
      - 0.67% (4.69 mV)
-   * - ``hhd_top`` (``--only ir`` run of 08:25, commit c1b9633)
+   * - ``hhd_top`` (whole run of 10:20, commit d52e934), with each slice at its own power
      - 2%
-     - 0.26% (1.82 mV)
+     - 1.13% (7.94 mV)
    * - sum
      - 3%
-     - 0.93%
+     - 1.80%
 
 A chip grid coarser than the one assumed, or landing on fewer straps, raises
 the top's figure and must be analysed by the chip with the block's views.

@@ -1090,6 +1090,36 @@ Without the bank clock gates the idle RAMs would draw the full clock power, and
 a slice's RAMs about 90 mW. The workload for power and IR includes a clear,
 when every bank is busy.
 
+Each level's static analysis is fed where the level above reaches it, not over
+the whole length of its top-layer pins. The top is fed where an assumed chip
+grid of horizontal M8 straps, in VDD and VSS pairs 21.6 um apart, crosses its M7
+straps. A slice is fed where the top's M7 straps cross its M6 supply pins. The
+top's M7 straps stand every 5.4 um, because at 10.8 um the RAMs of a slice's
+first column were up to 10 um from a feed and the slice's drop reached 1.15% on
+VSS. The feed points are generated from the top's grid by
+``scripts/power_sources.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Rail drop at the workload's power
+     - Share
+     - A0
+     - Run
+   * - slice
+     - 1%
+     - 0.67%
+     - whole run of 09:43
+   * - top, slices at their own power
+     - 2%
+     - 1.13%
+     - whole run of 10:20
+   * - sum
+     - 3%
+     - 1.80%
+     -
+
 Scan
 ----
 

@@ -26,7 +26,7 @@ hhd_top,excepted_endpoints,8
 hhd_top,exceptions,3
 hhd_top,hold_slack_ns,0.01029
 hhd_top,period_ns,1.0416
-hhd_top,power_mw,4.29667
+hhd_top,power_mw,461.02
 hhd_top,setup_slack_ns,0.068751
 hhd_top,synth_cells,16949
 hhd_top,timed_endpoints,30080

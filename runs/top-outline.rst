@@ -85,3 +85,24 @@ mutants, all / control                 86.7% / 95%                  90% / 95%
 line / branch coverage                 99.6% / 99.0%                99.6% / 99.0%
 top's own cells, placed                18,495                       21,469 (routed)
 =====================================  ===========================  ===========================
+
+Second whole run at 10:20 on commit d52e934, after the slice's own run had
+passed on the GDS in use (``signoff run signoff/hhd_top.toml -j 8 --record``)::
+
+  PASS  slack        36 of 36 items passed, 165 s
+  PASS  gatesim      22 of 22 items passed, 1196 s
+  PASS  ir           2 of 2 items passed, 1317 s
+  PASS  mutants      2 of 2 items passed, 2247 s
+  PASS  drc          3 of 3 items passed, 3023 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS hhd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the slices' own run now found, the block's power counts each slice at its
+own run's figure (461 mW on the workload), and the top's static drop at that
+power is 1.13% against its 2% share. With the slice's 0.67% the two add to
+1.80% against 3%. Setup is +68.8 ps at SS and hold +10.3 ps at FF, timed
+through the slices' views, and the block counts 203,137 cells over all levels
+by sign-off's count. The testbench gained a check while this run went on (the
+AXI port's opening edge after an AXI reset), so its mutants step, which ran
+last, caught 20 of 20 control mutants and its bench step ran the earlier bench.
