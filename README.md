@@ -17,15 +17,13 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-Nothing is signed off at every level yet. Figures below name the run that gave
+A0 is signed off at both levels. B0 is not signed off yet. Figures below name the run that gave
 them; the run records are in `runs/`.
 
-- **A0 top (960 MHz): not signed off.** Its whole sign-off run of 08:44 (commit
-  c1b9633) passed 28 checks, DRC, LVS, slack, electrical, IR, equivalence, bench,
-  gate simulation, mutants, coverage and the die-area goal among them, and failed
-  only `levels`, because the slice's GDS had been streamed again after the slice's
-  own run (`runs/top-outline.rst`). It is run again once the slice passes on the
-  GDS in use.
+- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, whole run of 10:20
+  (commit d52e934), with the slices' own run found for the same GDS: +68.8 ps
+  setup and +10.3 ps hold through the slice views, DRC and LVS clean, 1.13% static
+  drop at 461 mW (`runs/top-outline.rst`).
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, whole run of
   09:43 (commit 9d4ec13) on the GDS in use: +47.4 ps setup, +10.1 ps hold, 0.67%
   static drop fed by the top's M7 straps (`runs/slice-outline.rst`).
@@ -57,12 +55,12 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +19.9 ps (flow) | +22.7 ps (flow) |
 | hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.3 ps (flow) | +13.3 ps (flow) |
 | flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.6 / +10.4 ps |
-| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 0.26% | | |
-| power on the workload | | 76.1 mW | | | |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | | |
+| power on the workload | | 76.1 mW | 461 mW (block) | | |
 | throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | | |
 | SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% |
 | added or moved in ECO | <= 4% | | | 0 (56 swapped) | 0 |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 95% | | |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | | |
 | line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | | |
 | router, DRC, LVS | clean | clean | clean | | |
 | utilization | 52% | 52.6% | | | |
@@ -72,7 +70,7 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | macros | 102 | 17 per slice | 102 | 102 | 102 |
 
 A0 slice figures come from its run of 09:43 (commit 9d4ec13), A0 top
-figures from its run of 08:44 (commit c1b9633). B0 figures come from the ECO runs
+figures from its run of 10:20 (commit d52e934). B0 figures come from the ECO runs
 of 08:25 and 08:40 and the flat timing of the B0 netlists. Every figure that
 passes through an SRAM rests on its typical-only view and is an estimate.
 
