@@ -15,6 +15,22 @@ hhd_slice,setup_slack_ns,0.047364
 hhd_slice,synth_cells,31041
 hhd_slice,timed_endpoints,31656
 hhd_slice,wire_length_um,312632
+hhd_slice-b0,bench_cycles,40960
+hhd_slice-b0,bench_throughput_mpps,1000
+hhd_slice-b0,bench_traffic_end_ns,41874
+hhd_slice-b0,bench_traffic_start_ns,914
+hhd_slice-b0,cell_area_um2,5286.74
+hhd_slice-b0,core_area_um2,21513.9
+hhd_slice-b0,die_area_um2,21592
+hhd_slice-b0,excepted_endpoints,0
+hhd_slice-b0,exceptions,2
+hhd_slice-b0,hold_slack_ns,0.010121
+hhd_slice-b0,period_ns,1
+hhd_slice-b0,power_mw,78.546
+hhd_slice-b0,setup_slack_ns,0.028217
+hhd_slice-b0,synth_cells,31041
+hhd_slice-b0,timed_endpoints,31656
+hhd_slice-b0,wire_length_um,312632
 hhd_top,bench_cycles,40960
 hhd_top,bench_throughput_mpps,960.06
 hhd_top,bench_traffic_end_ns,43616
