@@ -17,7 +17,7 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-A0 is signed off at both levels. B0 is not signed off yet. Figures below name the run that gave
+A0 is signed off at both levels, and B0 at the slice level. B0 of the top is not signed off yet. Figures below name the run that gave
 them; the run records are in `runs/`.
 
 - **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, whole run of 10:20
@@ -27,10 +27,19 @@ them; the run records are in `runs/`.
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, whole run of
   09:43 (commit 9d4ec13) on the GDS in use: +47.4 ps setup, +10.1 ps hold, 0.67%
   static drop fed by the top's M7 straps (`runs/slice-outline.rst`).
-- **B0 (1.0 GHz): not signed off.** The slice's ECO meets 1000 ps with 56
-  threshold swaps (17 SLVT, 0.05%), no cell added or moved; the top meets it as
-  routed in A0. Flat timing of the B0 block meets +19.6 ps setup and +10.4 ps hold.
-  No whole B0 run has been made on these layouts (`eco/rounds_*.rst`).
+- **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, whole run of
+  11:13 (commit 3a648e7): one ECO round of 56 threshold swaps (17 SLVT, 0.05%), no
+  cell added or moved, proved equal to the A0 netlist; +28.2 ps setup, +10.1 ps
+  hold, 1000 Mpps (`runs/b0-signoff.rst`, `eco/rounds_hhd_slice.rst`).
+- **B0 top: not signed off.** It meets 1000 ps as routed in A0, so no round
+  changes it. Its groups of checks passed (frozen, slack +27.2 / +10.3 ps,
+  electrical, bench at 1000 Mpps, equivalence, LVS, routing and more), and a whole
+  run started at 11:44. Flat timing of the B0 block meets +19.6 ps setup and
+  +10.4 ps hold.
+- **Release 1.0 not made.** `make signoff` was not run as one command from a
+  clean checkout, and no `--release` run was made. A rebuild from a clean
+  checkout reproduced every signed-off layout byte for byte
+  (`runs/clean-rebuild.rst`).
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
   and is the block's fixed height for chip integration.
@@ -51,18 +60,18 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 
 | Target | Limit | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| clock | 1041.6 ps A0, 1000 ps B0 | met | met | met (flow) | met (flow) |
-| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +19.9 ps (flow) | +22.7 ps (flow) |
-| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.3 ps (flow) | +13.3 ps (flow) |
+| clock | 1041.6 ps A0, 1000 ps B0 | met | met | met | met (groups) |
+| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +28.2 ps | +27.2 ps (groups) |
+| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps (groups) |
 | flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.6 / +10.4 ps |
-| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | | |
-| power on the workload | | 76.1 mW | 461 mW (block) | | |
-| throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | | |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | |
+| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | |
+| throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps (groups) |
 | SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% |
 | added or moved in ECO | <= 4% | | | 0 (56 swapped) | 0 |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | | |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | |
 | line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | | |
-| router, DRC, LVS | clean | clean | clean | | |
+| router, DRC, LVS | clean | clean | clean | clean | LVS, router clean (groups) |
 | utilization | 52% | 52.6% | | | |
 | die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same |
 | die ratio (own) | about 6:1 | | 5.98:1 | | |
@@ -70,8 +79,8 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | macros | 102 | 17 per slice | 102 | 102 | 102 |
 
 A0 slice figures come from its run of 09:43 (commit 9d4ec13), A0 top
-figures from its run of 10:20 (commit d52e934). B0 figures come from the ECO runs
-of 08:25 and 08:40 and the flat timing of the B0 netlists. Every figure that
+figures from its run of 10:20 (commit d52e934). B0 slice figures come from its run of 11:13 (commit 3a648e7), and B0 top figures
+marked "groups" from `--only` runs of 10:20 to 11:05. Every figure that
 passes through an SRAM rests on its typical-only view and is an estimate.
 
 ## Building
