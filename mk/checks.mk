@@ -134,4 +134,17 @@ vt-share-top:
 vt-share: vt-share-slice vt-share-top
 .PHONY: vt-share-slice vt-share-top
 
-checks: scan-shift xcheck flat-timing clock-report vt-share
+# HEADER TO COUNTER WRITE
+# One header after reset, timed from the top's input register to the first
+# counter write in each slice; slice 5 must write within 9 edges.
+header-latency:
+	@mkdir -p $(CHECKS)/hhd_top/header_latency
+	@$(call cell_models,$(CHECKS)/hhd_top/header_latency,)
+	@$(call simulate,header_latency_tb,,,$(CHECKS)/hhd_top/header_latency/cells.v $(MACRO_MODELS) \
+	  $(call RTL_SOURCES,hhd_top) scripts/header_latency.sv,$(CHECKS)/hhd_top/header_latency/simulation.log); \
+	  status=$$?; grep -E '^(FAIL|slice|header latency)' $(CHECKS)/hhd_top/header_latency/simulation.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^header latency: PASS' $(CHECKS)/hhd_top/header_latency/simulation.log; then \
+	    echo "FAIL header latency (simulation.log)"; exit 1; fi
+.PHONY: header-latency
+
+checks: scan-shift xcheck flat-timing clock-report vt-share header-latency
