@@ -9,7 +9,7 @@ and finds each slice's first counter write of one 32-bit half (a clear writes
 both halves). It fails when slice 5 writes after edge 9 or any slice writes
 nothing.
 
-On commit 6a86762's RTL (the frozen RTL)::
+On the RTL frozen at commit 370104a, unchanged since::
 
   slice 0: first counter write on edge 3
   slice 1: first counter write on edge 4
