@@ -51,7 +51,8 @@ them; the run records are in `runs/`.
 The project's own checks on the final A0 layouts (commit c1b9633) pass: scan
 shift through all eight chains of both levels, no unknown control output after
 reset, flat timing (+45.8 ps setup at SS, +10.0 ps hold at FF, both modes, all
-six placements), the clock report and the Vt share (`make checks`).
+six placements), the clock report, the Vt share and a header's latency to the
+counter writes (slice 5 on edge 8 of the 9 allowed) (`make checks`).
 
 ## Targets and results
 
