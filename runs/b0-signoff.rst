@@ -46,11 +46,30 @@ mutants, all / control                 90% / 80%
 Top
 ---
 
-Groups of checks on the B0 top (``--only``, 10:20 to 11:05) passed lock, design,
-structure, placement, grid, routing, LVS, equivalence, frozen, slack (+27.2 ps
-setup and +10.3 ps hold at 1000 ps), electrical, bench (1000 Mpps), the period
-and throughput goals, clocks, corners and parasitics. Power and IR stopped
-because the B0 slice had no run of its own yet. Its ``[frozen]`` start is the
-A0 routed database before fill, because the B0 top equals the A0 final database
-byte for byte and the check refuses to compare a layout with itself. A whole run
-started at 11:44.
+Groups of checks on the B0 top (``--only``, 10:20 to 11:05) passed first, but
+for power and IR, which need the B0 slice's own run. The whole run at 11:44 on
+commit dd884d7 (``signoff run signoff/hhd_top_b0.toml -j 10 --record``)::
+
+  PASS  frozen       6 of 6 items passed, 157 s
+  PASS  bench        15 of 15 items passed, 246 s
+  PASS  ir           2 of 2 items passed, 1007 s
+  PASS  mutants      2 of 2 items passed, 1329 s
+  PASS  drc          3 of 3 items passed, 2279 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS hhd_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=====================================  ===================
+Figure                                 B0 top, 11:44
+=====================================  ===================
+period                                 1.000 ns
+setup, SS / hold, FF                   +27.2 / +10.3 ps
+static drop (limit 2%)                 1.17%, 1.87% with the slice's 0.70%
+power on the workload (block)          475.8 mW
+bench throughput                       1000 Mpps
+mutants, all / control                 90% / 100%
+=====================================  ===================
+
+Its ``[frozen]`` start is the A0 routed database before fill, because the B0
+top equals the A0 final database byte for byte and the check refuses to compare
+a layout with itself.

@@ -47,3 +47,19 @@ hhd_top,setup_slack_ns,0.068751
 hhd_top,synth_cells,16949
 hhd_top,timed_endpoints,30080
 hhd_top,wire_length_um,166498
+hhd_top-b0,bench_cycles,40960
+hhd_top-b0,bench_throughput_mpps,1000
+hhd_top-b0,bench_traffic_end_ns,41874
+hhd_top-b0,bench_traffic_start_ns,914
+hhd_top-b0,cell_area_um2,3758.51
+hhd_top-b0,core_area_um2,151246
+hhd_top-b0,die_area_um2,151760
+hhd_top-b0,excepted_endpoints,8
+hhd_top-b0,exceptions,3
+hhd_top-b0,hold_slack_ns,0.01029
+hhd_top-b0,period_ns,1
+hhd_top-b0,power_mw,475.751
+hhd_top-b0,setup_slack_ns,0.027151
+hhd_top-b0,synth_cells,16949
+hhd_top-b0,timed_endpoints,30080
+hhd_top-b0,wire_length_um,166498
