@@ -17,7 +17,7 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-A0 is signed off at both levels, and B0 at the slice level. B0 of the top is not signed off yet. Figures below name the run that gave
+A0 and B0 are signed off at both levels, each by a whole sign-off run on layouts that a clean checkout rebuilds byte for byte. Release 1.0 has not been made. Figures below name the run that gave
 them; the run records are in `runs/`.
 
 - **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, whole run of 10:20
@@ -31,11 +31,11 @@ them; the run records are in `runs/`.
   11:13 (commit 3a648e7): one ECO round of 56 threshold swaps (17 SLVT, 0.05%), no
   cell added or moved, proved equal to the A0 netlist; +28.2 ps setup, +10.1 ps
   hold, 1000 Mpps (`runs/b0-signoff.rst`, `eco/rounds_hhd_slice.rst`).
-- **B0 top: not signed off.** It meets 1000 ps as routed in A0, so no round
-  changes it. Its groups of checks passed (frozen, slack +27.2 / +10.3 ps,
-  electrical, bench at 1000 Mpps, equivalence, LVS, routing and more), and a whole
-  run started at 11:44. Flat timing of the B0 block meets +19.6 ps setup and
-  +10.4 ps hold.
+- **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, whole run of
+  11:44 (commit dd884d7): it meets 1000 ps as routed in A0, so no ECO round
+  changes it; +27.2 ps setup, +10.3 ps hold, 1.17% static drop (1.87% with the
+  slice), 1000 Mpps (`runs/b0-signoff.rst`). Flat timing of the B0 block meets
+  +19.6 ps setup and +10.4 ps hold.
 - **Release 1.0 not made.** `make signoff` was not run as one command from a
   clean checkout, and no `--release` run was made. A rebuild from a clean
   checkout reproduced every signed-off layout byte for byte
@@ -61,18 +61,18 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 
 | Target | Limit | A0 slice | A0 top | B0 slice | B0 top |
 |---|---|---|---|---|---|
-| clock | 1041.6 ps A0, 1000 ps B0 | met | met | met | met (groups) |
-| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +28.2 ps | +27.2 ps (groups) |
-| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps (groups) |
+| clock | 1041.6 ps A0, 1000 ps B0 | met | met | met | met |
+| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +28.2 ps | +27.2 ps |
+| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps |
 | flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.6 / +10.4 ps |
-| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | |
-| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | |
-| throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps (groups) |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | 1.17% (sum 1.87%) |
+| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) |
+| throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps |
 | SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% |
 | added or moved in ECO | <= 4% | | | 0 (56 swapped) | 0 |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% |
 | line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | | |
-| router, DRC, LVS | clean | clean | clean | clean | LVS, router clean (groups) |
+| router, DRC, LVS | clean | clean | clean | clean | clean |
 | utilization | 52% | 52.6% | | | |
 | die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same |
 | die ratio (own) | about 6:1 | | 5.98:1 | | |
@@ -81,7 +81,7 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 
 A0 slice figures come from its run of 09:43 (commit 9d4ec13), A0 top
 figures from its run of 10:20 (commit d52e934). B0 slice figures come from its run of 11:13 (commit 3a648e7), and B0 top figures
-marked "groups" from `--only` runs of 10:20 to 11:05. Every figure that
+from its run of 11:44 (commit dd884d7). Every figure that
 passes through an SRAM rests on its typical-only view and is an estimate.
 
 ## Building
