@@ -360,5 +360,6 @@ Open items
 ----------
 
 The items still open at hand-off, each with its figure, are listed in the
-README's status section. At the time of writing they are the sign-off runs of
-the B0 configurations and the release runs.
+README's status section. Every level of A0 and B0 has passed a whole sign-off
+run; release 1.0, a ``make signoff`` from a clean checkout followed by a
+release run of each configuration, has not been made.
