@@ -141,7 +141,7 @@ include tools/simulation.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci signoff signoff-slice signoff-top cases model-test handoff
+.PHONY: ci signoff release signoff-slice signoff-top cases model-test handoff
 
 # CI: function checks, the slice through global placement, equivalence, early sign-off
 ci:
@@ -153,16 +153,22 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# Whole sign-off of every level, one run at a time, then the own checks
+# Whole sign-off of every level, one run at a time, then the own checks.
+# SIGNOFF_FLAGS=--release makes each whole run a release run (make release).
+SIGNOFF_FLAGS ?=
 signoff-slice: slice-final slice-views power-sources
-	signoff run signoff/hhd_slice.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/hhd_slice.toml
 
 signoff-top: top-final power-sources
-	signoff run signoff/hhd_top.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top.toml
 
 # A0 of each level, its own checks, then B0 of each level and the round records
 signoff: signoff-slice signoff-top checks signoff-b0
 	$(MAKE) eco-record
+
+# A release: the same sequence, with the release bars on each whole run
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # B0: TIMING ECO AT 1.0 GHZ
 # Each level's ECO starts from its routed A0 database and writes B0 beside it in
@@ -231,8 +237,8 @@ vt-share-b0: slice-eco top-eco
 	$(MAKE) vt-share CHECK_SLICE_FINAL=$(ECO_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(ECO_TOP_DIR)/final/final.v
 
 signoff-b0: slice-eco top-eco
-	signoff run signoff/hhd_slice_b0.toml
-	signoff run signoff/hhd_top_b0.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/hhd_slice_b0.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top_b0.toml
 	$(MAKE) flat-timing-b0 vt-share-b0 slice-eco-equivalence eco-a0-equivalence
 
 eco-a0-equivalence: slice-eco-a0-equivalence top-eco-a0-equivalence
