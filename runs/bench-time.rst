@@ -104,3 +104,8 @@ mutants and the two early runs. They run one at a time, so the CI stays at
 ``CI_CORES``. Running the early runs beside the function checks would save about
 200 s more, with two sign-off runs at once. At 4 cores the CI stays well above its
 20 minutes. Its default is 12 cores, which we did not measure.
+
+The CI service's own run of ``.ci/run`` on commit cbd7ec2, at its default of 12
+cores, passed in 891 s, within the 20 minutes. On this machine a clean clone of
+commit dd884d7 took 1597 s at ``CI_CORES=4``. The aim is met where CI runs, so it
+is no longer listed as open; the four-core figure stays here for reference.
