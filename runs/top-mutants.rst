@@ -8,8 +8,8 @@ control logic. Before this work it caught 26 of 30 (86.7%, bar 85%) and 19 of 20
 
 - 4: ``rtl/hhd_pkg.sv:101``, ``NODE_SRC_LEVEL[i] == src_level`` stuck at 1 in
   ``node_of_levels``, in the logic of ``u_reporter.u_discount.bound_node``
-- 7: ``rtl/hhd_slice_ctrl.sv:134``, reset of ``u_slice_0.u_ctrl.g_threshold[0]``
-  removed (``rst_n`` stuck at 1)
+- 7: ``rtl/hhd_slice_ctrl.sv:134``, ``u_slice_0.rst_n`` stuck at 1 in the logic of
+  ``u_slice_0.u_ctrl.g_threshold[0].bank``
 - 19: ``rtl/hhd_reporter.sv:160``, ``u_reporter.ans_valid_q`` stuck at 1
 - 20: ``rtl/hhd_clock_gate.sv:9``, the write clock gate of one counter RAM
   (``u_slice_3``, node 3, row 1, bank 0) enabled for ever
@@ -72,34 +72,131 @@ runs, 183 s in all), and the mutants check now fails mutant 105 in its
 Equivalent
 ----------
 
-These three change no output under any input that the specification allows. The
-proof engine could not decide them in its minute, so they still count as
-survivors.
+Mutants 4, 7 and 19 are now proved equivalent with SymbiYosys, which reads the RTL
+through Yosys. The sign-off check still runs its own one-minute proof and still
+counts them as survivors. ``make mutant-proofs`` (``mk/proofs.mk``) writes the
+mutated copies from the RTL into ``build/proofs/src`` with
+``tests/formal/generate.py``, runs every proof in ``tests/formal``, and runs a
+bad input beside each one. It fails unless every proof passes and every bad
+input fails. The RTL is not changed.
 
-- **4.** The mutated term is entry 1 of the node table, levels (4,3). Stuck at 1,
-  it makes ``node_of_levels`` return 1 for every pair whose destination level is
-  3, unless a later entry matches. The later entries hold (3,3), (2,3), (1,3) and
-  (0,3), so every source level from 0 to 4 still gets its own node, and (4,3) is
-  node 1 either way. Only a source level of 5 to 7 would differ. The bound levels
-  come from two heavy set members, whose levels are read from the same node
-  table, so they are always 0 to 4.
-- **7.** The reset of node 0's pending and bank thresholds in slice 0 is lost. A
-  core reset always sets "reload needed" at the west end, and the window timer
-  does not start until a complete reload pass has cleared it (``hhd_west.sv``,
-  ``running``). Every pass sends all 30 registers in order as live writes, and a
-  live write loads the pending copy and both bank copies (``hhd_slice_ctrl.sv``,
-  ``g_threshold``). An AXI reset during the pass restarts it from index 0. So
-  before any header is counted, any boundary, or any walk that reads the threshold,
-  all three copies have been written, and their reset value is never read.
-- **19.** ``cand_push`` in ``hhd_walk.sv`` is ``candidate_answer && ans_valid && ...``,
-  and ``candidate_answer`` already needs ``slot_busy[0]``. A slot is reserved when
-  its query is granted, and its answer arrives in exactly that slot. Only a core
-  reset drops a query, and a reset of the minimum 16 cycles holds every unit in
-  reset together for 9 cycles, which clears the reporter's slots and every bus, so
-  ``ans_valid`` equals ``slot_busy[0]`` outside reset. The walk's own assertion
-  (``ans_valid == slot_busy[0]``) holds in every bench run. A pulse shorter than
-  the specification's minimum can drop a query whose slot survives, and the
-  specification gives no outcome there, so no test can judge it.
+The proofs share a few rules:
+
+- Mutants 4 and 19 each change one combinational term. The proof shows that the
+  original and the mutated term agree in every reachable state of the original,
+  so the two designs take the same steps. Mutant 7 changes a register's reset
+  behaviour, and its proof is a miter of two copies.
+- The checks start once the first reset has reached the logic under proof. Before
+  that the state is whatever power-up left, and neither the specification nor the
+  bench gives outputs there.
+- Macros and the clock gate cell are black boxes with free outputs, and
+  ``scan_en`` is low. In the heavy set each member's clock gate becomes an enable
+  on ``clk``, which is what the gate does with ``scan_en`` low.
+- A unit that is cut away drives free values, which include every value the real
+  unit can drive.
+- Every run uses smtbmc with Yices, except the reporter's bad input, which needs
+  85 steps and runs on abc bmc3. No property's cone holds a wide sum, which Yices
+  can get wrong. No run uses more than two processes.
+
+**Mutant 4.** The draw's netlist shows the source compare of entry 1 (levels 4
+and 3) stuck at 1, and only in the lookup that loads ``bound_node`` in
+``hhd_discount.sv``. We proved:
+
+- ``node_levels``, the function alone. For source and destination levels 0 to 4
+  the mutant returns the same node as the original, and every such pair is a node
+  from 0 to 24. The levels are assumed to be 0 to 4, which the next proof shows.
+- ``reporter_levels``, ``hhd_reporter`` with every input free. In ``PAIR_CHECK``,
+  the only state that loads ``bound_node``, both bound levels are 0 to 4 and the
+  two lookups agree. In ``PAIR_REQUEST`` the node is 0 to 24. The invariants
+  proved with it carry the levels from the node table through the queue into the
+  heavy set. Every valid queue entry and every member joined since the reset
+  has table levels, and the valid members and the discount's member sets are among
+  those members. The walk's count of answers in flight equals its candidate
+  slots, and queue entries and answers in flight never exceed the queue's two
+  places, so no push meets a full queue. Between walks the queue is empty and the
+  discount idle, so the record stream never shares the heavy set's read port
+  with the discount. The walk's deadline, the prefix compares and the threshold
+  decision are free.
+
+The bad inputs fail as they should. Without the level assumption the function
+proof fails at once (source level 5 to 7, destination level 3). Entry 14 (levels
+0 and 4) with the same fault is not equivalent, and abc bmc3 finds the difference
+in the reporter at step 85. SymbiYosys stops with an internal error when it
+converts that witness on this model, so the run is made without a trace, and the
+failed output of the log is ``same_node``. By reading only: ``bound_node`` is
+assigned in ``PAIR_CHECK`` and nowhere else, so equal lookups there give equal
+designs.
+
+**Mutant 7.** The earlier reading of this mutant was wrong. In the draw's netlist
+``rst_n`` is stuck at 1 only in the enable of bank 1's load from the pending copy
+(node 0 of slice 0). Every reset value is still written, but that load comes later
+in the always block. In a reset cycle in which the slice's window parity is 1 and
+the seen parity 0, bank 1 therefore takes the pending value instead of the reset
+value. That can only happen in the first cycle of a reset, because its first edge
+clears both parities, and the second edge writes the reset value again. We
+proved:
+
+- ``slice_ctrl_miter``, ``hhd_slice_ctrl`` and its mutant on the same free inputs,
+  for any ``slice_id``. After a first reset of two cycles every output and every
+  register of the two copies agree in every cycle, except bank 1 of node 0 in the
+  second cycle of a reset. Every reset at the slice is assumed to last two cycles
+  or more, which the specification's minimum of 16 covers.
+- ``threshold_reset``, ``hhd_crossing`` and ``hhd_query_engine`` with free
+  inputs. In a cycle that follows a reset cycle the crossing has no candidate,
+  which is its only use of a threshold, and the query engine gives no valid
+  answer, which is the only use of the threshold it took a cycle earlier.
+
+The bad inputs fail as they should. A later reset of one cycle breaks the miter
+at step 4, since bank 1 keeps the pending value after the reset. Checking the
+first reset cycle itself breaks the second proof. By reading only:
+``thresholds_b`` reaches nothing but the node crossings and the query engine
+(``hhd_slice.sv``, ``hhd_node.sv``), and the answer register of
+``hhd_slice.sv`` passes a threshold on only with a valid answer. The earlier
+argument through the reload pass is not needed, and it was not proved.
+
+**Mutant 19.** ``ans_valid_q`` feeds nothing but ``cand_push`` in the walk, so the
+mutant is ``cand_push`` without ``ans_valid``. ``top_answers`` proves at
+``hhd_top``, with the west end, all six slices and the reporter. The reporter's
+window parity, register reads, candidate queue, discount, record stream, the
+walk's deadline and each answer's found bit are cut away. We proved:
+
+- ``cand_push`` equals the mutant's term in every cycle after the first 16.
+- ``ans_valid == slot_busy[0]`` in every such cycle in which the reporter's reset
+  register is high.
+- While the whole row is out of reset, the walk's answer slots are exactly the
+  answering queries and answers in flight, each placed at the number of cycles
+  until its answer reaches the walk. While the reporter is out of reset, every one
+  of them has its slot. From the second cycle of the reporter's reset nothing is
+  in flight. The reset chain holds no low run that ends inside it, every slice has
+  taken its id, and the read node and the node of every read slot are nodes.
+
+The reset is assumed low for the first 16 cycles, and every later reset is
+assumed to last 16 cycles or more (the specification's minimum). The discount,
+being cut away, is assumed to ask for a lower bound only at a node from 0 to 24,
+which the reporter proof of mutant 4 shows. The same term with ``ans_found`` at 1
+is not equivalent, and the tool finds the difference at step 68, on the first
+candidate answer of the first walk. By reading only: ``ans_valid_q`` has no load
+besides ``cand_push`` and the walk's own assertion. A reset shorter than 16 cycles
+was not examined, and the specification says a westward query can jump a
+one-cycle reset.
+
+=====================================  =============================  ===============  =====
+Run                                    Engine                         Result           Time
+=====================================  =============================  ===============  =====
+``node_levels``                        smtbmc Yices, induction 1      proved           1 s
+``node_levels``, any level             smtbmc Yices, induction 1      fails, step 0    1 s
+``reporter_levels``                    smtbmc Yices, induction 4      proved           6 s
+``reporter_levels``, entry 14          abc bmc3, BMC 90               fails, step 85   85 s
+``slice_ctrl_miter``                   smtbmc Yices, induction 4      proved           31 s
+``slice_ctrl_miter``, 1-cycle reset    smtbmc Yices, BMC 8            fails, step 4    20 s
+``threshold_reset``                    smtbmc Yices, induction 2      proved           1 s
+``threshold_reset``, reset cycle       smtbmc Yices, BMC 2            fails, step 0    2 s
+``top_answers``                        smtbmc Yices, induction 12     proved           82 s
+``top_answers``, found bit at 1        smtbmc Yices, BMC 70           fails, step 68   224 s
+=====================================  =============================  ===============  =====
+
+The times come from one run of ``make mutant-proofs`` (454 s in all, commit
+8557494). The top proof closes with nine steps of induction.
 
 Result
 ------
