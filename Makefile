@@ -140,6 +140,7 @@ clean:
 include tools/simulation.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/proofs.mk
 
 .PHONY: ci signoff release signoff-slice signoff-top cases model-test handoff
 
