@@ -99,6 +99,14 @@ Records
   cause, the input slew and the slice's sign-off.
 - :doc:`top-outline`: the top at the 6:1 outline, its hold repair, the strap
   pitch for IR and its sign-off.
+- :doc:`b0-signoff`: the B0 levels' first whole sign-off runs.
+- :doc:`top-mutants`: the top's surviving mutants, the tests that catch two of
+  them and the proofs for the other three.
+- :doc:`clean-rebuild`: every signed-off layout rebuilt byte for byte from a
+  clean checkout.
+- :doc:`header-latency`: the header-to-counter-write latency check.
+- :doc:`bench-time`: the bench's run time and CI's.
+- :doc:`release-1.0`: release 1.0, four release runs from one clean checkout.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
 ``top_placed.png`` the placed top with its six slices.

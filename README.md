@@ -17,29 +17,36 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-A0 and B0 are signed off at both levels, each by a whole sign-off run on layouts that a clean checkout rebuilds byte for byte. Release 1.0 has not been made. Figures below name the run that gave
-them; the run records are in `runs/`.
+Release 1.0 is commit 6aa6c8c. From a clean checkout of it, `make release`
+(`make signoff` with `--release` on each whole run) rebuilt both levels to GDS
+and gave `SIGNOFF PASS` on all four configurations, one at a time, between 12:46
+and 14:49, with the project's own checks, the B0 ECOs and their equivalence
+with A0 in the same command (`runs/release-1.0.rst`). A0 and B0 are signed off
+at both levels. Figures below name the run that gave them; the run records are
+in `runs/`.
 
-- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, whole run of 10:20
-  (commit d52e934), with the slices' own run found for the same GDS: +68.8 ps
-  setup and +10.3 ps hold through the slice views, DRC and LVS clean, 1.13% static
-  drop at 461 mW (`runs/top-outline.rst`).
-- **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, whole run of
-  09:43 (commit 9d4ec13) on the GDS in use: +47.4 ps setup, +10.1 ps hold, 0.67%
-  static drop fed by the top's M7 straps (`runs/slice-outline.rst`).
-- **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, whole run of
-  11:13 (commit 3a648e7): one ECO round of 56 threshold swaps (17 SLVT, 0.05%), no
-  cell added or moved, proved equal to the A0 netlist; +28.2 ps setup, +10.1 ps
-  hold, 1000 Mpps (`runs/b0-signoff.rst`, `eco/rounds_hhd_slice.rst`).
-- **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, whole run of
-  11:44 (commit dd884d7): it meets 1000 ps as routed in A0, so no ECO round
-  changes it; +27.2 ps setup, +10.3 ps hold, 1.17% static drop (1.87% with the
-  slice), 1000 Mpps (`runs/b0-signoff.rst`). Flat timing of the B0 block meets
-  +19.6 ps setup and +10.4 ps hold.
-- **Release 1.0 not made.** `make signoff` was not run as one command from a
-  clean checkout, and no `--release` run was made. A rebuild from a clean
-  checkout reproduced every signed-off layout byte for byte
-  (`runs/clean-rebuild.rst`).
+- **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release run of
+  13:10: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the top's M7
+  straps, 76.1 mW.
+- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, release run of 13:46,
+  with the slice's run of 13:10 found for the same GDS: +68.8 ps setup and
+  +10.3 ps hold through the slice views, DRC and LVS clean, 1.13% static drop
+  (1.80% with the slice) at 461 mW.
+- **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, release run of
+  14:13: one ECO round of 56 threshold swaps (17 SLVT, 0.05%), no cell added or
+  moved, proved equal to the A0 netlist; +28.2 ps setup, +10.1 ps hold, 1000 Mpps
+  (`eco/rounds_hhd_slice.rst`).
+- **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, release run of
+  14:48: it meets 1000 ps as routed in A0, so no ECO round changes it; +27.2 ps
+  setup, +10.3 ps hold, 1.17% static drop (1.87% with the slice), 1000 Mpps.
+- **Own checks** in the same command pass: scan shift through all eight chains
+  of both levels, no unknown control output after reset, flat timing of A0
+  (+45.8 ps setup at SS, +10.0 ps hold at FF) and of B0 at 1000 ps (+19.6 ps,
+  +10.4 ps), both modes and all six placements, the clock report, the Vt share
+  and a header's latency to the counter writes (slice 5 on edge 8 of the 9
+  allowed).
+- **Layouts.** The release build's layouts equal those of the earlier whole runs
+  byte for byte (`runs/release-1.0.rst`, `runs/clean-rebuild.rst`).
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
   and is the block's fixed height for chip integration.
@@ -48,11 +55,15 @@ them; the run records are in `runs/`.
   row count).
 - **RTL frozen** at commit 370104a.
 
-The project's own checks on the final A0 layouts (commit c1b9633) pass: scan
-shift through all eight chains of both levels, no unknown control output after
-reset, flat timing (+45.8 ps setup at SS, +10.0 ps hold at FF, both modes, all
-six placements), the clock report, the Vt share and a header's latency to the
-counter writes (slice 5 on edge 8 of the 9 allowed) (`make checks`).
+Open items, none of which fails sign-off:
+
+- The bench's eleven runs take 54 to 56 s together in the release runs, against
+  the 40 s that sign-off advises (`signoff/pending`, `runs/bench-time.rst`).
+- Sign-off's DRC samples windows of each layout; no full deck run over either
+  layout was completed.
+- Top mutants 4, 7 and 19 still count as survivors in sign-off's draw. They were
+  proved equivalent with formal tools after the release (`make mutant-proofs`,
+  `runs/top-mutants.rst`), with a few steps argued by reading.
 
 ## Targets and results
 
@@ -71,7 +82,7 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% |
 | added or moved in ECO | <= 4% | | | 0 (56 swapped) | 0 |
 | mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% |
-| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | | |
+| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% |
 | router, DRC, LVS | clean | clean | clean | clean | clean |
 | utilization | 52% | 52.6% | | | |
 | die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same |
@@ -79,10 +90,10 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own |
 | macros | 102 | 17 per slice | 102 | 102 | 102 |
 
-A0 slice figures come from its run of 09:43 (commit 9d4ec13), A0 top
-figures from its run of 10:20 (commit d52e934). B0 slice figures come from its run of 11:13 (commit 3a648e7), and B0 top figures
-from its run of 11:44 (commit dd884d7). Every figure that
-passes through an SRAM rests on its typical-only view and is an estimate.
+All four columns come from the release runs of commit 6aa6c8c (slice 13:10,
+top 13:46, B0 slice 14:13, B0 top 14:48; `runs/release-1.0.rst`), the own
+figures from the same `make release`. Every figure that passes through an SRAM
+rests on its typical-only view and is an estimate.
 
 ## Building
 
@@ -93,6 +104,8 @@ passes through an SRAM rests on its typical-only view and is an estimate.
 | `make top-final` | the top from RTL to GDS, merged with the slice |
 | `make slice-eco top-eco` | the B0 timing ECO on each routed A0 database |
 | `make signoff` | every level to GDS, `signoff run` on each A0 level in turn, the project's own checks (`make checks`), then the B0 ECOs, their sign-off, flat timing and equivalence with A0, and the round records |
+| `make release` | the same as `make signoff`, with the release bars on each whole run |
+| `make mutant-proofs` | formal proofs that three surviving top mutants are equivalent (`runs/top-mutants.rst`) |
 | `make handoff` | the hand-off views of A0 and B0 at both levels (`doc/integration.rst`) |
 | `make cases` | regenerates the testbench's cases from the reference model |
 
