@@ -359,7 +359,10 @@ files and a manifest each). None of the views has been read by a chip flow.
 Open items
 ----------
 
-The items still open at hand-off, each with its figure, are listed in the
-README's status section. Every level of A0 and B0 has passed a whole sign-off
-run; release 1.0, a ``make signoff`` from a clean checkout followed by a
-release run of each configuration, has not been made.
+Release 1.0 (commit 6aa6c8c) passed a release run of every level of A0 and B0
+from one clean checkout (``make release``), and its hand-off folders were built
+from that build. The views to take are those of ``make handoff`` on that commit.
+The items still open, none of which fails sign-off, are listed with their
+figures in the README's status section: the bench's run time, sign-off's DRC by
+sampled windows, and three top mutants that sign-off's draw counts as survivors
+and that formal proofs show to be equivalent.
