@@ -75,12 +75,13 @@ function_group() {
     --only "${CI_SLICE_CHECKS:-lock,design,mutants}" --out build/ci/signoff_slice_function
 }
 
-# SLICE THROUGH GLOBAL PLACEMENT, AND THE TOP'S NETLIST
+# SLICE THROUGH GLOBAL PLACEMENT, THE TOP'S NETLIST AND THE MUTANT PROOFS
 layout_group() {
   step slice_flow make ci-flow
   needs slice_floorplan_check slice_flow && step slice_floorplan_check make check-floorplan
   needs slice_equivalence slice_flow && step slice_equivalence make ci-equivalence
   step top_synth make ci-top-synth
+  step mutant_proofs make mutant-proofs
 }
 
 start=$SECONDS
@@ -104,7 +105,7 @@ fi
 # COUNT
 # A step that left no line (its group died) is a failure as well.
 expected="model_selftest top_function slice_function slice_flow slice_floorplan_check slice_equivalence
-  top_synth slice_early top_early"
+  top_synth mutant_proofs slice_early top_early"
 passed_count=0
 failed_count=0
 failures=()
