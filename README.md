@@ -19,10 +19,13 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 Release 1.0 is commit 6aa6c8c. From a clean checkout of it, `make release`
 (`make signoff` with `--release` on each whole run) rebuilt both levels to GDS
-and gave `SIGNOFF PASS` on all four configurations, one at a time, between 12:46
-and 14:49, with the project's own checks, the B0 ECOs and their equivalence
-with A0 in the same command (`runs/release-1.0.rst`). A0 and B0 are signed off
-at both levels. Figures below name the run that gave them; the run records are
+and gave `SIGNOFF PASS` on all four configurations, one at a time, on
+2026-12-25 between 12:46 and 14:49, with the project's own checks, the B0 ECOs
+and their equivalence with A0 in the same command (`runs/release-1.0.rst`). A0
+and B0 are signed off at both levels. The commits after the release add the
+mutant proofs, a CI step for them and records, and drop a project row from the
+pending list; none changes the RTL, the testbench, the constraints, the flow or
+a sign-off configuration. Figures below name the run that gave them; the run records are
 in `runs/`.
 
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release run of
