@@ -109,3 +109,9 @@ The CI service's own run of ``.ci/run`` on commit cbd7ec2, at its default of 12
 cores, passed in 891 s, within the 20 minutes. On this machine a clean clone of
 commit dd884d7 took 1597 s at ``CI_CORES=4``. The aim is met where CI runs, so it
 is no longer listed as open; the four-core figure stays here for reference.
+
+On an idle machine, a clean clone of commit 72ba89e (which adds the mutant
+proofs as a step beside the layout steps) passed ``bash .ci/run`` with an empty
+``HOME`` and the default ``CI_CORES`` of 12 in 947 s: 10 passed, 0 failed. The
+longest steps were the top's function checks (418 s) and the mutant proofs
+(426 s), which run side by side.
