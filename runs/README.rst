@@ -106,6 +106,7 @@ Records
   clean checkout.
 - :doc:`header-latency`: the header-to-counter-write latency check.
 - :doc:`bench-time`: the bench's run time and CI's.
+- :doc:`drc-draws`: sign-off's DRC on further window draws of both levels.
 - :doc:`release-1.0`: release 1.0, four release runs from one clean checkout.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and

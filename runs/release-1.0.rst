@@ -106,7 +106,8 @@ Open at release
   40 s that sign-off advises (``signoff/pending``, ``runs/bench-time.rst``).
   Sign-off notes it and passes.
 - Sign-off's DRC samples windows (45 of 225 in the slice, 308 of 1,536 in the
-  top). No full run of the deck over either layout was made.
+  top). Further draws after the release also passed (:doc:`drc-draws`), but no
+  run of the deck over a whole layout was made.
 - Top mutants 4, 7 and 19 survive in sign-off's own draw. Their equivalence was
   proved afterwards with formal tools (``make mutant-proofs``,
   ``runs/top-mutants.rst``), which is not part of this release's command.

@@ -62,8 +62,10 @@ Open items, none of which fails sign-off:
 
 - The bench's eleven runs take 54 to 56 s together in the release runs, against
   the 40 s that sign-off advises (`signoff/pending`, `runs/bench-time.rst`).
-- Sign-off's DRC samples windows of each layout; no full deck run over either
-  layout was completed.
+- Sign-off's DRC samples windows of each layout. Seven draws on the slice and
+  three on the top, the release runs' and others after them, found no
+  violation (`runs/drc-draws.rst`), but no deck run over a whole layout was
+  completed.
 - Top mutants 4, 7 and 19 still count as survivors in sign-off's draw. They were
   proved equivalent with formal tools after the release (`make mutant-proofs`,
   `runs/top-mutants.rst`), with a few steps argued by reading.
