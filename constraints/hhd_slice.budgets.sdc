@@ -33,9 +33,10 @@ set outside [at_mean_arrival clk]
 
 # Neighbouring slices share a period as 40% inside the sender, 20% for the channel
 # and skew, and 40% inside the receiver, so 60% lies outside either slice. The
-# sender's fastest clock-to-output is taken as 20 ps.
+# sender's fastest clock-to-output is taken as 20 ps, or under a period of 1000 ps
+# as 2% of it (the hold share that the port budgets allow), rounded down to 0.1 ps.
 set external [expr {0.6 * $period}]
-set earliest 20
+set earliest [expr {min(20.0, floor(0.2 * $period) / 10.0)}]
 
 # HEADER AND RESET BUSES, EASTBOUND
 set_input_delay {*}$outside -max $external [get_ports {hdr_in_* rst_in_n}]
