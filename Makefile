@@ -163,99 +163,143 @@ signoff-slice: slice-final slice-views power-sources
 signoff-top: top-final power-sources
 	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top.toml
 
-# A0 of each level, its own checks, then B0 of each level and the round records
-signoff: signoff-slice signoff-top checks signoff-b0
+# A0 of each level, its own checks, then B0 and C0 of each level and the round records
+signoff: signoff-slice signoff-top checks signoff-b0 signoff-c0
 	$(MAKE) eco-record
 
 # A release: the same sequence, with the release bars on each whole run
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# B0: TIMING ECO AT 1.0 GHZ
-# Each level's ECO starts from its routed A0 database and writes B0 beside it in
-# eco/. The top is timed against the B0 slice's views and streamed with its GDS.
+# TIMING ECO STEPPINGS
+# B0 runs the core clock at 1000 ps and C0 at 909.09 ps. Each level's B0 starts
+# from its routed A0 database and C0 from its B0 database, and each writes its
+# result in a folder of its own. The limits of both count against A0. The top is
+# timed against the slice views of its own stepping and streamed with that GDS.
 B0_PERIOD := 1000
+C0_PERIOD := 909.09
 ECO_SLICE_DIR := $(hhd_slice_DIR)/eco
 ECO_TOP_DIR := $(hhd_top_DIR)/eco
+C0_SLICE_DIR := $(hhd_slice_DIR)/eco_c0
+C0_TOP_DIR := $(hhd_top_DIR)/eco_c0
 
-STAGE_FILES_eco = flow/eco.tcl flow/LEVEL/eco.tcl flow/LEVEL/route.tcl
+STAGE_FILES_eco_b0 = flow/eco.tcl flow/eco_final.tcl flow/eco_changes.tcl flow/LEVEL/eco_b0.tcl flow/LEVEL/route.tcl
+STAGE_FILES_eco_c0 = flow/eco.tcl flow/eco_final.tcl flow/eco_changes.tcl flow/LEVEL/eco_c0.tcl flow/LEVEL/route.tcl
 
-# $(1): level, $(2): short name
+# $(1): level, $(2): short name, $(3): stepping, $(4): period, $(5): folder,
+# $(6): start database, $(7): the slice's folder of the stepping, $(8): reference state
 define level_eco
-$(1)_ECO_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) A0_DB=$$($(1)_DIR)/final/final.odb ECO_DIR=$$($(1)_DIR)/eco \
-  CLOCK_PERIOD=$(B0_PERIOD) FLOW_VT="L R SL" SDC=constraints/$(1).func.sdc SLICE_LIB_DIR=$(ECO_SLICE_DIR)/views
+$(1)_$(3)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) START_DB=$(6) ECO_DIR=$(5) CLOCK_PERIOD=$(4) FLOW_VT="L R SL" \
+  SDC=constraints/$(1).func.sdc SLICE_LIB_DIR=$(7)/views ECO_SETTINGS=flow/$(1)/eco_$(3).tcl $(if $(strip $(8)),REFERENCE=$(strip $(8)))
 
-$$($(1)_DIR)/eco/final/final.odb: $$($(1)_DIR)/final/final.odb $(STAMPS)/$(1)_eco
-	mkdir -p $$($(1)_DIR)/eco/logs
-	$$($(1)_ECO_ENV) $$(LAYOUT) flow/eco.tcl > $$($(1)_DIR)/eco/logs/eco.log 2>&1 \
-	  || (tail -30 $$($(1)_DIR)/eco/logs/eco.log; false)
-	cat $$($(1)_DIR)/eco/rounds.txt
-$$($(1)_DIR)/eco/final/final.gds: $$($(1)_DIR)/eco/final/final.odb $(STAMPS)/$(1)_stream
-	$$(KLAYOUT) -zz -rd def_file=$$($(1)_DIR)/eco/final/final.def -rd out=$$@ -rd level=$(1) \
-	  -rd slice_gds=$(ECO_SLICE_DIR)/final/final.gds -r flow/stream.py > $$($(1)_DIR)/eco/logs/stream.log 2>&1
+$(5)/final/final.odb: $(6) $(8) $(STAMPS)/$(1)_eco_$(3)
+	mkdir -p $(5)/logs
+	$$($(1)_$(3)_ENV) $$(LAYOUT) flow/eco.tcl > $(5)/logs/eco.log 2>&1 || (tail -30 $(5)/logs/eco.log; false)
+	$$($(1)_$(3)_ENV) $$(LAYOUT) flow/eco_final.tcl > $(5)/logs/eco_final.log 2>&1 \
+	  || (tail -30 $(5)/logs/eco_final.log; false)
+	cat $(5)/rounds.txt
+$(5)/final/final.gds: $(5)/final/final.odb $(STAMPS)/$(1)_stream
+	$$(KLAYOUT) -zz -rd def_file=$(5)/final/final.def -rd out=$$@ -rd level=$(1) \
+	  -rd slice_gds=$(7)/final/final.gds -r flow/stream.py > $(5)/logs/stream.log 2>&1
 
-$(2)-eco-equivalence: $$($(1)_DIR)/eco/final/final.odb
-	tools/equivalence.sh $(1) $$($(1)_DIR)/eco/final/final.v $$($(1)_DIR)/1_synth/stages $$($(1)_DIR)/eco/equivalence
+$(2)-$(3)-equivalence: $(5)/final/final.odb
+	tools/equivalence.sh $(1) $(5)/final/final.v $$($(1)_DIR)/1_synth/stages $(5)/equivalence
 
-# Every round's netlist, and the B0 netlist, against the A0 layout netlist
-$(2)-eco-a0-equivalence: $$($(1)_DIR)/eco/final/final.odb
+# Every round's netlist, and the result, against the A0 layout netlist
+$(2)-$(3)-a0-equivalence: $(5)/final/final.odb
 	@failed=0; \
-	for netlist in $$($(1)_DIR)/eco/round_*.v $$($(1)_DIR)/eco/final/final.v; do \
+	for netlist in $(5)/rounds/round_*.v $(5)/final/final.v; do \
 	  test -f $$$$netlist || continue; \
 	  tools/netlist_equivalence.sh $(1) $$($(1)_DIR)/final/final.v $$$$netlist \
-	    $$($(1)_DIR)/eco/equivalence_a0/$$$$(basename $$$$netlist .v) $$(ECO_BOXES_$(1)) || failed=1; \
+	    $(5)/equivalence_a0/$$$$(basename $$$$netlist .v) $$(if $$(filter hhd_top,$(1)),$(7)/views/hhd_slice_SS.lib) || failed=1; \
 	done; \
 	exit $$$$failed
-.PHONY: $(2)-eco-equivalence $(2)-eco-a0-equivalence
+.PHONY: $(2)-$(3)-equivalence $(2)-$(3)-a0-equivalence
 endef
 
-# The top's comparison takes the slices as boxes from their B0 view.
-ECO_BOXES_hhd_top = $(ECO_SLICE_DIR)/views/hhd_slice_SS.lib
+$(eval $(call level_eco,hhd_slice,slice,b0,$(B0_PERIOD),$(ECO_SLICE_DIR),$(hhd_slice_DIR)/final/final.odb,$(ECO_SLICE_DIR),))
+$(eval $(call level_eco,hhd_top,top,b0,$(B0_PERIOD),$(ECO_TOP_DIR),$(hhd_top_DIR)/final/final.odb,$(ECO_SLICE_DIR),))
+$(eval $(call level_eco,hhd_slice,slice,c0,$(C0_PERIOD),$(C0_SLICE_DIR),$(ECO_SLICE_DIR)/final/final.odb,$(C0_SLICE_DIR),\
+  $(ECO_SLICE_DIR)/reference.txt))
+$(eval $(call level_eco,hhd_top,top,c0,$(C0_PERIOD),$(C0_TOP_DIR),$(ECO_TOP_DIR)/final/final.odb,$(C0_SLICE_DIR),\
+  $(ECO_TOP_DIR)/reference.txt))
+$(ECO_SLICE_DIR)/reference.txt: $(ECO_SLICE_DIR)/final/final.odb
+$(ECO_TOP_DIR)/reference.txt: $(ECO_TOP_DIR)/final/final.odb
 
-$(eval $(call level_eco,hhd_slice,slice))
-$(eval $(call level_eco,hhd_top,top))
+# Slice views of a stepping, one session for each corner as for A0
+# $(1): folder, $(2): period
+define eco_slice_views
+$(1)/views/hhd_slice_%.lib: $(1)/final/final.odb $(STAMPS)/slice_views
+	mkdir -p $$(@D)
+	$$(hhd_slice_ENV) BUILD_DIR=$(1) CLOCK_PERIOD=$(2) NO_PORT_DRIVERS=1 \
+	  CORNERS="$$(if $$(filter SS,$$*),slow,$$(if $$(filter FF,$$*),fast,typical)) $$*" \
+	  $$(LAYOUT) flow/views.tcl > $(1)/logs/views_$$*.log 2>&1 || (tail -30 $(1)/logs/views_$$*.log; false)
+$(1)/views/hhd_slice.lef: $(1)/views/hhd_slice_SS.lib
+endef
+$(eval $(call eco_slice_views,$(ECO_SLICE_DIR),$(B0_PERIOD)))
+$(eval $(call eco_slice_views,$(C0_SLICE_DIR),$(C0_PERIOD)))
 
-# B0 slice views, one session for each corner as for A0
 ECO_SLICE_VIEWS := $(foreach corner,SS TT FF,$(ECO_SLICE_DIR)/views/hhd_slice_$(corner).lib)
-$(ECO_SLICE_DIR)/views/hhd_slice_%.lib: $(ECO_SLICE_DIR)/final/final.odb $(STAMPS)/slice_views
-	mkdir -p $(@D)
-	$(hhd_slice_ENV) BUILD_DIR=$(ECO_SLICE_DIR) CLOCK_PERIOD=$(B0_PERIOD) NO_PORT_DRIVERS=1 \
-	  CORNERS="$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) $*" \
-	  $(LAYOUT) flow/views.tcl > $(ECO_SLICE_DIR)/logs/views_$*.log 2>&1 || (tail -30 $(ECO_SLICE_DIR)/logs/views_$*.log; false)
-$(ECO_SLICE_DIR)/views/hhd_slice.lef: $(ECO_SLICE_DIR)/views/hhd_slice_SS.lib
+C0_SLICE_VIEWS := $(foreach corner,SS TT FF,$(C0_SLICE_DIR)/views/hhd_slice_$(corner).lib)
 $(ECO_TOP_DIR)/final/final.odb: $(ECO_SLICE_VIEWS)
 $(ECO_TOP_DIR)/final/final.gds: $(ECO_SLICE_DIR)/final/final.gds
+$(C0_TOP_DIR)/final/final.odb: $(C0_SLICE_VIEWS)
+$(C0_TOP_DIR)/final/final.gds: $(C0_SLICE_DIR)/final/final.gds
 
 slice-eco: $(ECO_SLICE_DIR)/final/final.gds $(ECO_SLICE_VIEWS)
 top-eco: $(ECO_TOP_DIR)/final/final.gds
+slice-c0: $(C0_SLICE_DIR)/final/final.gds $(C0_SLICE_VIEWS)
+top-c0: $(C0_TOP_DIR)/final/final.gds
 
-# B0 checks: flat timing of the B0 netlists at the B0 clock, and the Vt share
+# Checks of a stepping: flat timing of its netlists at its clock, and the Vt share
 flat-timing-b0: slice-eco top-eco
 	CLOCK_PERIOD=$(B0_PERIOD) $(MAKE) flat-timing CHECKS=$(BUILD)/checks/b0 \
 	  CHECK_SLICE_FINAL=$(ECO_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(ECO_TOP_DIR)/final/final.v \
 	  CHECK_SLICE_SPEF=$(ECO_SLICE_DIR)/parasitics CHECK_TOP_SPEF=$(ECO_TOP_DIR)/parasitics
 vt-share-b0: slice-eco top-eco
 	$(MAKE) vt-share CHECK_SLICE_FINAL=$(ECO_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(ECO_TOP_DIR)/final/final.v
+flat-timing-c0: slice-c0 top-c0
+	CLOCK_PERIOD=$(C0_PERIOD) $(MAKE) flat-timing CHECKS=$(BUILD)/checks/c0 \
+	  CHECK_SLICE_FINAL=$(C0_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(C0_TOP_DIR)/final/final.v \
+	  CHECK_SLICE_SPEF=$(C0_SLICE_DIR)/parasitics CHECK_TOP_SPEF=$(C0_TOP_DIR)/parasitics
+vt-share-c0: slice-c0 top-c0
+	$(MAKE) vt-share CHECK_SLICE_FINAL=$(C0_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(C0_TOP_DIR)/final/final.v
 
 signoff-b0: slice-eco top-eco
 	signoff run $(SIGNOFF_FLAGS) signoff/hhd_slice_b0.toml
 	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top_b0.toml
-	$(MAKE) flat-timing-b0 vt-share-b0 slice-eco-equivalence eco-a0-equivalence
+	$(MAKE) flat-timing-b0 vt-share-b0 slice-b0-equivalence b0-a0-equivalence
 
-eco-a0-equivalence: slice-eco-a0-equivalence top-eco-a0-equivalence
+# C0 carries open items (signoff/pending), so its runs leave out the release bars, and
+# its first whole run records its figures in runs/signoff.csv.
+SIGNOFF_FLAGS_C0 ?= $(filter-out --release,$(SIGNOFF_FLAGS)) \
+  $(if $(shell grep -qs '^hhd_slice-c0,' runs/signoff.csv || echo none),--record)
+signoff-c0: slice-c0 top-c0
+	signoff run $(SIGNOFF_FLAGS_C0) signoff/hhd_slice_c0.toml
+	signoff run $(SIGNOFF_FLAGS_C0) signoff/hhd_top_c0.toml
+	$(MAKE) flat-timing-c0 vt-share-c0 slice-c0-equivalence c0-a0-equivalence
+
+b0-a0-equivalence: slice-b0-a0-equivalence top-b0-a0-equivalence
+c0-a0-equivalence: slice-c0-a0-equivalence top-c0-a0-equivalence
+eco-a0-equivalence: b0-a0-equivalence c0-a0-equivalence
 
 # ROUND RECORD
-# One table for each level from the round table, the equivalence results and the
-# B0 sign-off report. It reads what is there and builds nothing.
-ECO_SIGNOFF_hhd_slice ?= $(BUILD)/signoff/hhd_slice-b0/report.json
-ECO_SIGNOFF_hhd_top ?= $(BUILD)/signoff/hhd_top-b0/report.json
+# One table for each level and stepping from the round table, the equivalence
+# results and the stepping's sign-off report. It reads what is there and builds
+# nothing.
+# $(1): level, $(2): stepping, $(3): folder
+define eco_record
+python3 scripts/eco_record.py --level $(1) --stepping $(2) --eco $(3) --equivalence $(3)/equivalence_a0 \
+  --signoff $(BUILD)/signoff/$(1)-$(2)/report.json -o eco/rounds_$(1)_$(2).rst
+endef
 eco-record:
-	python3 scripts/eco_record.py --level hhd_slice --eco $(ECO_SLICE_DIR) --equivalence $(ECO_SLICE_DIR)/equivalence_a0 \
-	  $(addprefix --signoff ,$(ECO_SIGNOFF_hhd_slice)) -o eco/rounds_hhd_slice.rst
-	python3 scripts/eco_record.py --level hhd_top --eco $(ECO_TOP_DIR) --equivalence $(ECO_TOP_DIR)/equivalence_a0 \
-	  $(addprefix --signoff ,$(ECO_SIGNOFF_hhd_top)) -o eco/rounds_hhd_top.rst
+	$(call eco_record,hhd_slice,b0,$(ECO_SLICE_DIR))
+	$(call eco_record,hhd_top,b0,$(ECO_TOP_DIR))
+	$(call eco_record,hhd_slice,c0,$(C0_SLICE_DIR))
+	$(call eco_record,hhd_top,c0,$(C0_TOP_DIR))
 
-.PHONY: slice-eco top-eco flat-timing-b0 vt-share-b0 signoff-b0 eco-a0-equivalence eco-record
+.PHONY: slice-eco top-eco slice-c0 top-c0 flat-timing-b0 vt-share-b0 flat-timing-c0 vt-share-c0 signoff-b0 signoff-c0
+.PHONY: b0-a0-equivalence c0-a0-equivalence eco-a0-equivalence eco-record
 
 # The top's netlist for CI's early check, with the slice as a box before any slice layout.
 CI_TOP_SYNTH := $(BUILD)/ci/hhd_top_synth

@@ -13,12 +13,16 @@ HANDOFF_A0_hhd_slice ?= $(hhd_slice_DIR)
 HANDOFF_A0_hhd_top ?= $(hhd_top_DIR)
 HANDOFF_B0_hhd_slice ?= $(hhd_slice_DIR)/eco
 HANDOFF_B0_hhd_top ?= $(hhd_top_DIR)/eco
+HANDOFF_C0_hhd_slice ?= $(hhd_slice_DIR)/eco_c0
+HANDOFF_C0_hhd_top ?= $(hhd_top_DIR)/eco_c0
 
 # A0 keeps the constraints' own period, even when make is given another.
 HANDOFF_PERIOD_A0 = -u CLOCK_PERIOD
 HANDOFF_PERIOD_B0 = CLOCK_PERIOD=$(B0_PERIOD)
+HANDOFF_PERIOD_C0 = CLOCK_PERIOD=$(C0_PERIOD)
 HANDOFF_DATABASE_LOG_A0 = logs/finish.log
-HANDOFF_DATABASE_LOG_B0 = logs/eco.log
+HANDOFF_DATABASE_LOG_B0 = logs/eco_final.log
+HANDOFF_DATABASE_LOG_C0 = logs/eco_final.log
 
 corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
@@ -40,6 +44,7 @@ endef
 
 $(eval $(call top_views,A0))
 $(eval $(call top_views,B0))
+$(eval $(call top_views,C0))
 
 # ONE REVISION AND LEVEL
 # $(1): revision, $(2): level, $(3): short name, $(4): what the GDS holds
@@ -76,8 +81,8 @@ $$($(1)_$(2)_OUT)/$(2).%.sdc: $$($(1)_$(2)_SOURCE)/final/final.odb flow/handoff.
 
 $$($(1)_$(2)_OUT)/MANIFEST.tsv: $$(addprefix $$($(1)_$(2)_OUT)/,$$($(1)_$(2)_FILES))
 	python3 scripts/handoff_manifest.py --folder $$(@D) --revision $(1) --level $(2) --checkout $$(HANDOFF_COMMIT) \
-	  $$(if $$(filter B0,$(1)),--eco-table $$($(1)_$(2)_SOURCE)/rounds.txt) \
-	  --entry $(2).gds "$(4)" $$($(1)_$(2)_SOURCE)/final/final.gds $$($(1)_$(2)_SOURCE)/logs/stream.log $$(if $$(filter B0,$(1)),eco,flow) \
+	  $$(if $$(filter B0 C0,$(1)),--eco-table $$($(1)_$(2)_SOURCE)/rounds.txt) \
+	  --entry $(2).gds "$(4)" $$($(1)_$(2)_SOURCE)/final/final.gds $$($(1)_$(2)_SOURCE)/logs/stream.log $$(if $$(filter B0 C0,$(1)),eco,flow) \
 	  --entry $(2).lef "abstract (LEF): outline, pins and obstructions" $$($(1)_$(2)_SOURCE)/views/$(2).lef \
 	    $$($(1)_$(2)_SOURCE)/logs/views_SS.log $$(if $$(filter hhd_top,$(2)),handoff,flow) \
 	  --entry $(2)_SS.lib "timing model (Liberty) at SS, 0.63 V, 100 C" $$($(1)_$(2)_SOURCE)/views/$(2)_SS.lib \
@@ -87,7 +92,7 @@ $$($(1)_$(2)_OUT)/MANIFEST.tsv: $$(addprefix $$($(1)_$(2)_OUT)/,$$($(1)_$(2)_FIL
 	  --entry $(2)_FF.lib "timing model (Liberty) at FF, 0.77 V, 0 C" $$($(1)_$(2)_SOURCE)/views/$(2)_FF.lib \
 	    $$($(1)_$(2)_SOURCE)/logs/views_FF.log $$(if $$(filter hhd_top,$(2)),handoff,flow) \
 	  --entry $(2).v "final netlist (Verilog)" $$($(1)_$(2)_SOURCE)/final/final.v \
-	    $$($(1)_$(2)_SOURCE)/$$(HANDOFF_DATABASE_LOG_$(1)) $$(if $$(filter B0,$(1)),eco,flow) \
+	    $$($(1)_$(2)_SOURCE)/$$(HANDOFF_DATABASE_LOG_$(1)) $$(if $$(filter B0 C0,$(1)),eco,flow) \
 	  $$(foreach corner,SS TT FF,--entry $(2)_$$(corner).spef "parasitics (SPEF) for the $$(corner) timing model" \
 	    $$($(1)_$(2)_SOURCE)/final/final.odb $$(@D)/logs/spef_$$(corner).log handoff) \
 	  $$(foreach mode,func shift,--entry $(2).$$(mode).sdc "constraints (SDC) of mode $$(mode)" \
@@ -97,10 +102,10 @@ handoff-$(call lowercase,$(1))-$(3): $$($(1)_$(2)_OUT)/MANIFEST.tsv
 .PHONY: handoff-$(call lowercase,$(1))-$(3)
 endef
 
-lowercase = $(subst A,a,$(subst B,b,$(1)))
+lowercase = $(subst A,a,$(subst B,b,$(subst C,c,$(1))))
 
-$(foreach revision,A0 B0,$(eval $(call handoff_level,$(revision),hhd_slice,slice,layout (GDS))))
-$(foreach revision,A0 B0,$(eval $(call handoff_level,$(revision),hhd_top,top,layout (GDS) with the slice layout merged into its six placements)))
+$(foreach revision,A0 B0 C0,$(eval $(call handoff_level,$(revision),hhd_slice,slice,layout (GDS))))
+$(foreach revision,A0 B0 C0,$(eval $(call handoff_level,$(revision),hhd_top,top,layout (GDS) with the slice layout merged into its six placements)))
 
-handoff: handoff-a0-slice handoff-a0-top handoff-b0-slice handoff-b0-top
+handoff: handoff-a0-slice handoff-a0-top handoff-b0-slice handoff-b0-top handoff-c0-slice handoff-c0-top
 .PHONY: handoff

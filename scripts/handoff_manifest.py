@@ -37,7 +37,7 @@ def main():
     parser.add_argument("--revision", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--checkout", required=True, help="commit of the checkout that assembles the hand-off")
-    parser.add_argument("--eco-table", help="rounds.txt of the ECO run behind a B0 database")
+    parser.add_argument("--eco-table", help="rounds.txt of the ECO run behind a B0 or C0 database")
     parser.add_argument("--entry", nargs=5, action="append", default=[],
                         metavar=("FILE", "CONTENT", "SOURCE", "LOG", "BUILT_BY"),
                         help="BUILT_BY: flow, eco or handoff")

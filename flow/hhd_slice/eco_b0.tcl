@@ -9,3 +9,4 @@ set eco_rounds {
   {vt_swap size}
   {vt_swap size buffer}
 }
+set repair_options {}

@@ -8,3 +8,4 @@ set eco_rounds {
   {vt_swap size}
   {vt_swap size buffer}
 }
+set repair_options {}
