@@ -83,7 +83,6 @@ def makeup(path):
     else:
         result["launch_latency"] = path["lines"].get("input external delay", 0.0)
         result["launch_cell"] = (0.0, "input port")
-        data = [row for row in rows if row[3] == "in" or True][-0:]
         first = next(i for i, row in enumerate(rows) if row[3] == "in" and instance(row[2]) == start)
         data = rows[first:]
     previous = None
@@ -104,14 +103,68 @@ def makeup(path):
     return result
 
 
+# Path groups of the ECO plan, by the endpoint's name (and the start's for paths between slices)
+GROUPS = {
+    "hhd_slice": [
+        ("counter add and forward", r"u_lane\.(g_bank\[\d\]\.u_ram\.u_macro/wdata|forward_|update_)"),
+        ("counter read address (hash)", r"u_ram\.u_macro/raddr"),
+        ("minimum estimate", r"u_crossing\."),
+        ("candidate table", r"u_table\."),
+        ("statistics", r"u_stats\."),
+        ("other", r"."),
+    ],
+    "hhd_top": [
+        ("slice to slice or top", r"^u_slice_\d"),
+        ("reporter discount sums", r"u_reporter\.u_discount\."),
+        ("reporter heavy-set compare", r"u_reporter\.u_heavy\."),
+        ("reporter walk and queue", r"u_reporter\.(u_walk|u_queue)\."),
+        ("reporter statistics counters", r"u_reporter\.(u_regs|u_records)\."),
+        ("west end: headers, timer, root", r"u_west\."),
+        ("other", r"."),
+    ],
+}
+
+
+def group_of(level, path):
+    end = path["launch"][-1][2] if path["launch"] else path["end"].split()[0]
+    for name, pattern in GROUPS[level]:
+        if re.search(pattern, end) or (name.startswith("slice") and re.search(pattern, path["start"])):
+            return name
+    return "other"
+
+
+def groups(level, paths):
+    """Failing endpoints, WNS and TNS by group, with the make-up of each group's worst path."""
+    print("group | failing ends | WNS | TNS | worst path: launch / capture latency, launch, logic L / R / SL (stages), wire")
+    table = {}
+    for path in paths:
+        table.setdefault(group_of(level, path), []).append(path)
+    for name, _ in GROUPS[level]:
+        if name not in table:
+            continue
+        members = table[name]
+        failing = [path for path in members if path["slack"] < 0]
+        worst = min(members, key=lambda path: path["slack"])
+        part = makeup(worst)
+        cells = part["cells"]
+        print("%s | %d | %+.1f | %.1f | %.1f / %.1f, %.1f %s, %.1f / %.1f / %.1f (%d), %.1f | %s -> %s" % (
+            name, len(failing), worst["slack"], sum(path["slack"] for path in failing), part["launch_latency"],
+            part["capture_latency"], part["launch_cell"][0], part["launch_cell"][1], cells.get("L", 0.0),
+            cells.get("R", 0.0), cells.get("SL", 0.0), part["stages"], part["wire"], part["start"], part["end"]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--groups", choices=sorted(GROUPS), help="sum up by the path groups of this level")
     arguments = parser.parse_args()
     paths = read_paths(arguments.report)
     if not paths:
         sys.exit("%s: no path read" % arguments.report)
+    if arguments.groups:
+        groups(arguments.groups, paths)
+        return 0
     print("slack | launch lat | capture lat | launch cell | logic L / R / SL | stages | wire | setup | start -> end")
     for path in paths[:arguments.count]:
         part = makeup(path)
