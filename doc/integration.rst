@@ -3,39 +3,51 @@ Integration notes
 
 Tavua-HHD is one hard block, ``hhd_top``, placed between the flow cache above
 it and the policer below. Headers come from the parser at its west edge and
-records go to the mitigation engine at its east edge. We deliver two
-revisions of the same design: A0 at 960 MHz and B0 at 1.0 GHz.
+records go to the mitigation engine at its east edge. We deliver three
+revisions of the same design: A0 at 960 MHz, B0 at 1.0 GHz and C0 at 1.1 GHz.
 
 Revisions
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 22 26 26 26
 
    * - Item
      - A0
      - B0
+     - C0
    * - ``clk`` period
      - 1041.6 ps
      - 1000 ps
+     - 909.09 ps
    * - ``aclk`` period
      - 2083.2 ps
      - 2000 ps
+     - 1818.18 ps
    * - throughput
      - 960 Mpps
      - 1.0 Gpps
+     - 1.1 Gpps
    * - database
      - routed from the frozen netlist
      - timing ECO rounds on the routed A0 database
+     - timing ECO rounds on the routed B0 database
    * - function, pins, outline, scan chains, ``ID``
      - reference
      - the same as A0
+     - the same as A0
+   * - sign-off
+     - signed off
+     - signed off
+     - open: two bench runs fail under a 1 ns period from a fault of the
+       bench's RAM model (README, Status)
 
-B0 changes only cell sizes, threshold voltages and data-path buffers, within
-4% of each level's instances, and each round is proved equivalent to the
-frozen netlist. The register map, the scan patterns and the abstract's pins
-are therefore shared, and the ``ID`` register reads 0x4844_0A00 in both.
+B0 and C0 change only cell sizes, threshold voltages and data-path buffers,
+within 4% of each level's A0 instances for both together, and each round is
+proved equivalent to the frozen netlist. The register map, the scan patterns
+and the abstract's pins are therefore shared, and the ``ID`` register reads
+0x4844_0A00 in all three.
 
 Clocks
 ------
@@ -118,24 +130,28 @@ outside the block:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 31 15 18 18 18
 
    * - Interface
      - Outside
      - A0 (ps)
      - B0 (ps)
+     - C0 (ps)
    * - ``hdr_*`` inputs
      - 40%
      - 416.6
      - 400
+     - 363.6
    * - ``rpt_*`` outputs and ``rpt_ready``
      - 50%
      - 520.8
      - 500
+     - 454.5
    * - ``s_axi_*`` (``aclk`` period)
      - 45%
      - 937.4
      - 900
+     - 818.2
 
 The parser must sit next to the west edge, since it has 40% of the period.
 The mitigation engine is at the far end of the east edge and has half.
@@ -271,9 +287,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each revision and level,
-``build/handoff/<revision>/<level>/`` with ``A0`` or ``B0`` and ``hhd_slice`` or
-``hhd_top``. It builds whatever database is missing or out of date first, so on
-a clean checkout it runs the whole flow and both ECOs. ``make handoff-a0-top``
+``build/handoff/<revision>/<level>/`` with ``A0``, ``B0`` or ``C0`` and
+``hhd_slice`` or ``hhd_top``. It builds whatever database is missing or out of
+date first, so on a clean checkout it runs the whole flow and all the ECOs. ``make handoff-a0-top``
 and its like build one folder alone.
 
 .. list-table::
@@ -285,7 +301,8 @@ and its like build one folder alone.
      - Use
    * - ``<level>.gds``
      - The routed layout. The top's GDS holds the slice layout in its six
-       placements, and the B0 top holds the B0 slice.
+       placements, and the B0 and C0 tops hold the slice of their own
+       revision.
      - chip assembly, DRC and LVS
    * - ``<level>.lef``
      - The abstract: outline, pins and obstructions, M1 to M6 for the slice and
@@ -305,7 +322,8 @@ and its like build one folder alone.
      - flat timing of the block with its netlist
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - The block's constraints of each mode, written out plain by the layout
-       tool at the revision's period (1041.6 ps in A0, 1000 ps in B0, 10 ns in
+       tool at the revision's period (1041.6 ps in A0, 1000 ps in B0, 909.09 ps in
+       C0, 10 ns in
        ``shift``).
      - block timing with the netlist and SPEF, and the port budgets
    * - ``MANIFEST.tsv``
@@ -329,25 +347,29 @@ SPEF (``read_spef -path u_slice_N``). Note these limits of the views:
 * Every path through a RAM rests on its typical-only model, so the slack that
   the views carry there is an estimate.
 
-B0 timing ECO
--------------
+Timing ECO steppings
+--------------------
 
 B0 is built from the routed A0 databases by ``make slice-eco`` and then
-``make top-eco``, which run ``flow/eco.tcl`` with each level's settings in
-``flow/<level>/eco.tcl`` at 1000 ps. A round may swap thresholds, size cells and
-add data-path buffers. Registers, latches, clock gates, macros, the clock trees,
-the scan chains and the nets on the ports are held as they are. The script
-fails when more than 4% of a level's instances are added or moved, when SLVT
-exceeds 35% of its cells, or when any held cell or net has changed. The top's
-ECO times the top against the B0 slice views.
+``make top-eco``, and C0 from the routed B0 databases by ``make slice-c0`` and
+``make top-c0``. Each runs ``flow/eco.tcl`` with the level's settings in
+``flow/<level>/eco_b0.tcl`` or ``eco_c0.tcl`` at its period, and
+``flow/eco_final.tcl`` checks and writes the result. A round may swap
+thresholds, size cells and add data-path buffers. Registers, latches, clock
+gates, macros, the clock trees, the scan chains and the nets on the ports are
+held as they are. The final script fails when more than 4% of a level's A0
+instances are added or moved by B0 and C0 together, when SLVT exceeds 35% of
+its cells, or when any held cell or net has changed. The top's ECO times the
+top against the slice views of its own stepping.
 
-Each round's netlist and the B0 netlist are proved equal to the A0 layout
-netlist with ``scan_en`` held low (``make eco-a0-equivalence``). ``make
-eco-record`` then writes ``eco/rounds_hhd_slice.rst`` and
-``eco/rounds_hhd_top.rst``, one row per round with the moves allowed, setup WNS
-and TNS at SS, hold WNS and TNS at FF, the cells swapped, resized, added and
-moved, the SLVT share, the equivalence result and the sign-off verdict, each
-with its run. The rules and the checks are described in ``eco/README.rst``.
+Each round's netlist and each stepping's netlist are proved equal to the A0
+layout netlist with ``scan_en`` held low (``make eco-a0-equivalence``). ``make
+eco-record`` then writes ``eco/rounds_<level>_<stepping>.rst``, one row per
+round with the moves allowed, setup WNS and TNS at SS, hold WNS and TNS at FF,
+the cells swapped, resized, added and moved against A0, the SLVT share, the
+equivalence result and the sign-off verdict, each with its run. The rules and
+the checks are described in ``eco/README.rst``, and C0's plan and rounds in
+``runs/c0-eco.rst``.
 
 What was run
 ------------

@@ -28,7 +28,7 @@ Top ports
      - in
      - 1
      - 
-     - core clock, 1041.6 ps (A0) or 1000 ps (B0)
+     - core clock, 1041.6 ps (A0), 1000 ps (B0) or 909.09 ps (C0)
    * - ``rst_n``
      - in
      - 1
@@ -409,7 +409,7 @@ register file. Every other register is reset by ``rst_n`` only.
      - ``ID``
      - RO
      - 0x4844_0A00
-     - block identity and revision, the same in A0 and B0
+     - block identity and revision, the same in A0, B0 and C0
    * - 0x008
      - ``WINDOW_LENGTH``
      - RW

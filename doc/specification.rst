@@ -7,11 +7,13 @@ of a DDoS-scrubbing ASIC. Every core clock cycle it can take one IPv4 header
 count-min counters at 24 prefix-pair nodes, and at the end of each window it
 reports up to 16 heavy prefix pairs with their discounted byte counts to the
 mitigation engine. There is no backpressure on the header input, so the block
-sustains one header per cycle: 960 Mpps in revision A0 and 1.0 Gpps in B0.
+sustains one header per cycle: 960 Mpps in revision A0, 1.0 Gpps in B0 and
+1.1 Gpps in C0.
 
 The block is built in ASAP7 as a top level, ``hhd_top``, with six placements of
 one hardened partition, ``hhd_slice``. Revision A0 is closed at 960 MHz. B0 is a
-timing ECO on the routed A0 database that reaches 1.0 GHz with the same logic.
+timing ECO on the routed A0 database that reaches 1.0 GHz with the same logic,
+and C0 a further timing ECO on the routed B0 database that reaches 1.1 GHz.
 
 Ports, registers and the order of requests that meet on one resource are
 specified in Tavua-HHD interface. Here we give the behaviour behind them, the
@@ -38,7 +40,7 @@ use them.
      - one master, placed as ``u_slice_0`` (west) to ``u_slice_5`` (east)
    * - Core clock
      - ``clk``
-     - 1041.6 ps in A0, 1000 ps in B0
+     - 1041.6 ps in A0, 1000 ps in B0, 909.09 ps in C0
    * - AXI clock
      - ``aclk``
      - twice the core period, from the same source, rising on every other
@@ -935,83 +937,105 @@ address. Both are fixed to one cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
    * - Term (ps)
      - A0, 1041.6
      - B0, 1000
+     - C0, 909.09
    * - counter add, RAM read with derate
+     - 240
      - 240
      - 240
    * - counter add, RAM setup
      - 50
      - 50
+     - 50
    * - counter add, uncertainty
+     - 30
      - 30
      - 30
    * - counter add, OCV and skew
      - 10
      - 10
+     - 10
    * - counter add, left for logic and wire
      - 712
      - 670
+     - 579
    * - counter add, margin over 500 of logic and wire
      - 212
      - 170
+     - 79
    * - hash, early RAM clock
+     - 75
      - 75
      - 75
    * - hash, RAM setup, uncertainty, OCV and skew
      - 90
      - 90
+     - 90
    * - hash, left for logic and wire
      - 877
      - 835
+     - 744
    * - hash, margin over 650 expected
      - 227
      - 185
+     - 94
 
 Port budgets follow fixed shares of the period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Path
      - Share
      - A0 (ps)
      - B0 (ps)
+     - C0 (ps)
    * - slice output, flop to pin
      - 40%
      - 416.6
      - 400
+     - 363.6
    * - channel and skew between slices
      - 20%
      - 208.3
      - 200
+     - 181.8
    * - slice input, pin to flop
      - 40%
      - 416.6
      - 400
+     - 363.6
    * - header input, outside the block
      - 40%
      - 416.6
      - 400
+     - 363.6
    * - header input, port to input register
      - 60%
      - 625.0
      - 600
+     - 545.5
    * - report ports, outside the block
      - 50%
      - 520.8
      - 500
+     - 454.5
    * - AXI ports, outside the block (``aclk``)
      - 45%
      - 937.4
      - 900
+     - 818.2
 
 The slice's constraints therefore set 60% of the period (625.0 ps in A0) as
-input and output delay on every bus port.
+input and output delay on every bus port. The earliest delay on those ports is
+20 ps, the fastest clock-to-output of a neighbouring slice, and 2% of the
+period where that is less (18.1 ps in C0), the hold share that the slice's
+sign-off allows.
 
 Each slice port has a buffer of its own, held at the pin, so a slice output
 drives only the channel and its neighbour's pin stub and port buffer. The load
@@ -1053,23 +1077,27 @@ supply of 0.70 V, that is 7 mV and 14 mV.
 The RAM figures come from the requirements as a floor and from the macros'
 Liberty, which charges 1.345 pJ on each rising and falling clock edge whatever
 the enables do. A counter RAM with both clocks running every cycle draws
-4 x 1.345 pJ per cycle, 5.16 mW at 960 MHz and 5.38 mW at 1.0 GHz. Sign-off
+4 x 1.345 pJ per cycle, 5.16 mW at 960 MHz, 5.38 mW at 1.0 GHz and 5.92 mW at
+1.1 GHz. Sign-off
 takes the Liberty power at the workload's activity and raises no RAM below the
 floor. The figures rest on a typical-only model and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Per slice, one header per cycle (mW)
      - Floor
      - A0
      - B0
+     - C0
    * - 8 active counter RAMs
      - 32
      - 41.3
      - 43.0
+     - 47.3
    * - 8 idle counter RAMs, clocks gated
+     - 8
      - 8
      - 8
      - 8
@@ -1077,14 +1105,17 @@ floor. The figures rest on a typical-only model and are estimates.
      - 3
      - 3
      - 3
+     - 3
    * - total, counting
      - 43
      - 52.3
      - 54.0
+     - 58.3
    * - total, during a clear (idle bank at the active floor)
      - 67
      - 76.3
      - 78.0
+     - 82.3
 
 Without the bank clock gates the idle RAMs would draw the full clock power, and
 a slice's RAMs about 90 mW. The workload for power and IR includes a clear,
@@ -1158,8 +1189,24 @@ which replace the plan's estimates of 20,000 and 16,600.
      - Instances (routed A0)
      - 4% allowance
    * - ``hhd_slice``
-     - 34,326
-     - 1,373
+     - 34,534
+     - 1,381
    * - ``hhd_top`` own logic
-     - 21,293
-     - 851
+     - 21,475
+     - 859
+
+C0 timing ECO
+-------------
+
+C0 raises the clock from 1.0 GHz to 1.1 GHz (909.09 ps, ``aclk`` 1818.18 ps) by
+further timing ECO rounds on the routed B0 database, under the same rules. The
+4% allowance above is shared by B0 and C0, since both count against A0. The
+constraints are the A0 ones at the shorter period, so every port budget keeps
+its share (tables above).
+
+At 909.09 ps B0 misses by about 70 ps on the slice's counter adds and the top's
+reporter sums and counters, on paths of about 800 ps that are almost all cell
+delay and still mostly RVT. A swap from RVT to LVT, or from LVT to SLVT, makes a
+stage about 15% faster without moving it, so swaps on the worst stages close
+the gap, and sizing and buffers take what is left. The ID register keeps its
+value, because C0 changes no logic.
