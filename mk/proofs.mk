@@ -2,6 +2,10 @@
 # Each run is a task of one SBY file in tests/formal. A proof must pass, and each proof has a
 # bad-input run beside it that must fail, which shows that the proof can see a difference.
 # The sby files name their sources under build/proofs, so the folder is fixed.
+# The SMT runs use Z3, because the installed Yices can pass a false property on a wide sum, and
+# keep the state in bit vectors (--stbv), without which Z3 takes over 15 minutes on the top.
+# The bad inputs of the top and the reporter fail only after 68 and 85 steps, so they run on
+# ABC's bit-level BMC.
 
 PROOFS := build/proofs
 

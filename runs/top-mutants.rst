@@ -94,9 +94,11 @@ The proofs share a few rules:
   on ``clk``, which is what the gate does with ``scan_en`` low.
 - A unit that is cut away drives free values, which include every value the real
   unit can drive.
-- Every run uses smtbmc with Yices, except the reporter's bad input, which needs
-  85 steps and runs on abc bmc3. No property's cone holds a wide sum, which Yices
-  can get wrong. No run uses more than two processes.
+- The proofs run on smtbmc with Z3 (4.13.3). The top and the reporter hold
+  40-bit discount sums and 64-bit keys, and the installed Yices (2.7.0) can pass a
+  false property on sums that wide. The bad inputs of the reporter and the top
+  fail only after 85 and 68 steps and run on abc bmc3, which uses no SMT solver.
+  No run uses more than two processes.
 
 **Mutant 4.** The draw's netlist shows the source compare of entry 1 (levels 4
 and 3) stuck at 1, and only in the lookup that loads ``bound_node`` in
@@ -180,23 +182,57 @@ besides ``cand_push`` and the walk's own assertion. A reset shorter than 16 cycl
 was not examined, and the specification says a westward query can jump a
 one-cycle reset.
 
-=====================================  =============================  ===============  =====
-Run                                    Engine                         Result           Time
-=====================================  =============================  ===============  =====
-``node_levels``                        smtbmc Yices, induction 1      proved           1 s
-``node_levels``, any level             smtbmc Yices, induction 1      fails, step 0    1 s
-``reporter_levels``                    smtbmc Yices, induction 4      proved           6 s
-``reporter_levels``, entry 14          abc bmc3, BMC 90               fails, step 85   85 s
-``slice_ctrl_miter``                   smtbmc Yices, induction 4      proved           31 s
-``slice_ctrl_miter``, 1-cycle reset    smtbmc Yices, BMC 8            fails, step 4    20 s
-``threshold_reset``                    smtbmc Yices, induction 2      proved           1 s
-``threshold_reset``, reset cycle       smtbmc Yices, BMC 2            fails, step 0    2 s
-``top_answers``                        smtbmc Yices, induction 12     proved           82 s
-``top_answers``, found bit at 1        smtbmc Yices, BMC 70           fails, step 68   224 s
-=====================================  =============================  ===============  =====
+The proofs first ran on Yices and now run on Z3. The Yices column comes from the
+earlier sby files, run from a scratch copy beside other proof runs on the same
+machine. The Z3 column is one run of ``make mutant-proofs`` alone. Runs marked
+(bmc3) are on abc bmc3, where the reporter's bad input already was.
 
-The times come from one run of ``make mutant-proofs`` (454 s in all, commit
-8557494). The top proof closes with nine steps of induction.
+=====================  ============  ========  ============  ============
+Proof                  Task          Expected  Yices         Z3
+=====================  ============  ========  ============  ============
+``node_levels``        prove         PASS      PASS, 1 s     PASS, 1 s
+``node_levels``        any_level     FAIL      FAIL, 1 s     FAIL, 1 s
+``reporter_levels``    prove         PASS      PASS, 3 s     PASS, 7 s
+``reporter_levels``    wrong_entry   FAIL      FAIL, 65 s    FAIL, 87 s
+                                               (bmc3)        (bmc3)
+``slice_ctrl_miter``   prove         PASS      PASS, 24 s    PASS, 24 s
+``slice_ctrl_miter``   short_reset   FAIL      FAIL, 20 s    FAIL, 3 s
+``threshold_reset``    prove         PASS      PASS, 1 s     PASS, 2 s
+``threshold_reset``    same_cycle    FAIL      FAIL, 1 s     FAIL, 1 s
+``top_answers``        prove         PASS      PASS, 84 s    PASS, 62 s
+``top_answers``        wrong_push    FAIL      FAIL, 256 s   FAIL, 54 s
+                                                             (bmc3)
+=====================  ============  ========  ============  ============
+
+The runs on Z3 took 245 s in all (``make mutant-proofs``), against 454 s on Yices
+at commit 8557494. The bad inputs fail at the same steps as before (0, 85, 4, 0
+and 68), and the top proof still closes with nine steps of induction. The two
+engines agree on every run, so the Yices verdicts were not wrong here, but they
+are no longer relied on.
+
+Z3 with its default state encoding was far too slow, so the SMT runs keep the
+state in bit vectors (``smtbmc --stbv z3``). We also tried abc pdr, with Z3 for
+the witness. The other settings gave these runs:
+
+=============================  ======================  ==================  ===================
+Run                            smtbmc z3               abc pdr             smtbmc --stbv z3
+=============================  ======================  ==================  ===================
+``reporter_levels`` prove      PASS, 427 s             stopped, 500 s      PASS, 7 s
+``slice_ctrl_miter`` prove     PASS, 968 s             PASS, 62 s          PASS, 24 s
+``top_answers`` prove          stopped, 1986 s         PASS, 350 s         PASS, 62 s
+``reporter_levels``, BMC 90    stopped at step 4,      not run             stopped at step 45,
+                               540 s                                       1061 s
+``top_answers``, BMC 70        stopped at step 5,      not run             stopped at step 53,
+                               973 s                                       1068 s
+=============================  ======================  ==================  ===================
+
+A stopped run had given no verdict when it was ended. Neither bad input on
+smtbmc came near its failing step within 15 minutes, and ``skip 60`` did not help
+the top's (step 63 at 1044 s), so both stay on abc bmc3. SymbiYosys can't convert
+the top's bmc3 witness either, so that run also gives its verdict without a
+trace. Note that no bad input of the top or the reporter runs on Z3 itself. What
+shows that those two proofs can see a difference is the bmc3 run on the same
+model.
 
 Result
 ------
