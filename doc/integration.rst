@@ -240,20 +240,23 @@ replaced by the figure of the sign-off power run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - RAM power of the block (mW)
      - Floor
      - A0
      - B0
+     - C0
    * - counting
      - 258
      - 314
      - 324
+     - 350
    * - during a clear
      - 402
      - 458
      - 468
+     - 494
 
 Scan
 ----
@@ -374,17 +377,22 @@ the checks are described in ``eco/README.rst``, and C0's plan and rounds in
 What was run
 ------------
 
-``make handoff`` built all four folders at 10:05 on commit adfc20f from the
-final A0 databases at the 6:1 outline and the B0 databases made from them (eleven
-files and a manifest each). None of the views has been read by a chip flow.
+``make handoff`` built all six folders on the build of release 1.1 (commit
+01d5efe), at 22:24 with the checkout at 8bbe6c9, whose hand-off scripts are
+those of 01d5efe, in 155 s: eleven files and a manifest each. None of the views has
+been read by a chip flow.
 
 Open items
 ----------
 
-Release 1.0 (commit 6aa6c8c) passed a release run of every level of A0 and B0
+Release 1.1 (commit 01d5efe) passed a release run of every level of A0 and B0
 from one clean checkout (``make release``), and its hand-off folders were built
-from that build. The views to take are those of ``make handoff`` on that commit.
-The items still open, none of which fails sign-off, are listed with their
+from that build. The views to take are those of ``make handoff`` on that
+commit. C0 closes timing at 909.09 ps at both levels and passes its layout,
+power, IR and equivalence checks, but is not signed off: two bench runs (and
+on the top's netlists a third) fail under a 1 ns period from a fault of the
+bench's counter RAM model, which stays as it is while the clock is raised. The
+other items still open, none of which fails sign-off, are listed with their
 figures in the README's status section: the bench's run time, sign-off's DRC by
 sampled windows, and three top mutants that sign-off's draw counts as survivors
 and that formal proofs show to be equivalent.

@@ -75,6 +75,25 @@ slice's netlist and parasitics in all six places, meets setup by 45.8 ps at SS
 and hold by 10.0 ps at FF in both modes (``make flat-timing``, commit
 7b6a24f's script on the layouts of commit c1b9633).
 
+ECO runs
+--------
+
+These rows are ECO runs at the steppings' clocks, by the layout tool's
+extraction after routing, with counts of cells against A0.
+
+==========================================  =====  ======  ===========  =========  =========  =========================================
+Run                                         Level  Period  WNS (ps)     Hold (ps)  SLVT       Changes against A0
+==========================================  =====  ======  ===========  =========  =========  =========================================
+B0, rounds end at a round without a move    slice  1000    +19.9        +10.3      17         56 swapped, :doc:`../eco/README`
+B0                                          top    1000    +22.7        +13.3      0          none
+C0 trial, two rounds aiming 20 ps           slice  909.09  +15.4, +18.5 +10.3      472        1,158 swapped, 183 resized, 4 moved
+C0, one round aiming 25 ps                  slice  909.09  +17.9        +10.3      507        1,248 swapped, 186 resized, 4 moved
+C0, one round aiming 15 ps                  top    909.09  +13.4        +13.3      104        182 swapped, 35 resized, 3 moved
+==========================================  =====  ======  ===========  =========  =========  =========================================
+
+The C0 rounds start from -71.0 ps (slice) and -68.2 ps (top) at 909.09 ps, and
+:doc:`c0-eco` gives the plan and the figures.
+
 Records
 -------
 
@@ -108,6 +127,9 @@ Records
 - :doc:`bench-time`: the bench's run time and CI's.
 - :doc:`drc-draws`: sign-off's DRC on further window draws of both levels.
 - :doc:`release-1.0`: release 1.0, four release runs from one clean checkout.
+- :doc:`c0-eco`: the C0 timing ECO at 909.09 ps, its plan from B0's paths, and
+  the bench fault below a 1 ns period.
+- :doc:`release-1.1`: release 1.1, six whole runs from one clean checkout.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
 ``top_placed.png`` the placed top with its six slices.

@@ -113,6 +113,34 @@ check but one. It failed four groups of items:
 A partial run of ``signoff/hhd_top_c0.toml`` on the same build (frozen,
 parasitics, electrical, slack, corners and the timing checks) passed.
 
+Sign-off of the release build
+-----------------------------
+
+The release run of commit 01d5efe (:doc:`release-1.1`) built the same C0
+rounds from a clean checkout, and its whole runs read:
+
+=======================  ==================  ==================
+Figure                   C0 slice            C0 top
+=======================  ==================  ==================
+setup, SS                +27.7 ps            +19.2 ps
+hold, FF                 +10.1 ps            +10.3 ps
+static drop, VDD / VSS   0.74% / 0.77%       1.14% / 1.26%
+power on the workload    84.7 mW             512.9 mW
+bench throughput         1100.1 Mpps         1100.1 Mpps
+frozen against A0        0 changes           0 changes
+verdict                  OPEN                FAIL, then OPEN
+=======================  ==================  ==================
+
+The drop adds up to 2.03% on VSS, against 3%. Both runs passed every timing,
+electrical, layout, DRC, LVS, equivalence and frozen check. The slice was open
+on the bench fault's items. The top also failed the netlist runs of the
+``saturate`` case on the same fault, which the pending list did not name yet
+(below). The slice's input and output slews at the top stay inside the limits
+(``electrical`` passes at both levels), and hold at FF did not move in either
+level although 611 cells became SLVT. Flat timing of the release build at
+909.09 ps met setup by +13.4 ps and hold by +10.4 ps, in both modes and all six
+placements.
+
 Bench fault below 1 ns
 ----------------------
 
@@ -142,8 +170,14 @@ reaches the counts. A scratch copy of the model outside the repository with
 1000 ps in the four-state simulator, and the unchanged model fails both at
 909.09 ps there too.
 
+On the top's netlists the fault also reaches the ``saturate`` case's counts.
+A scratch copy of the project with the ``$realtime`` model passed every netlist
+run of the top's C0 build (``signoff run --only gatesim``, 22 items), so that
+failure is the same fault.
+
 The bench is frozen for the clock raise, so the model is not changed here. The
-two runs and the checks that need them (coverage, mutants and the netlist
-runs) stand in ``signoff/pending`` for both C0 levels, and C0's whole runs are
-judged without the release bars. No stepping faster than 1000 ps can pass the
-bench until the model times its collision check in the simulator's precision.
+failing runs and the checks that need every run to pass (coverage, mutants and
+the netlist runs) stand in ``signoff/pending`` for the C0 levels, and C0's
+whole runs are judged without the release bars. No stepping faster than
+1000 ps can pass the bench until the model times its collision check in the
+simulator's precision.

@@ -31,6 +31,22 @@ hhd_slice-b0,setup_slack_ns,0.028217
 hhd_slice-b0,synth_cells,31041
 hhd_slice-b0,timed_endpoints,31656
 hhd_slice-b0,wire_length_um,312632
+hhd_slice-c0,bench_cycles,40960
+hhd_slice-c0,bench_throughput_mpps,1100.11
+hhd_slice-c0,bench_traffic_end_ns,38063.5
+hhd_slice-c0,bench_traffic_start_ns,830.826
+hhd_slice-c0,cell_area_um2,5282.73
+hhd_slice-c0,core_area_um2,21513.9
+hhd_slice-c0,die_area_um2,21592
+hhd_slice-c0,excepted_endpoints,0
+hhd_slice-c0,exceptions,2
+hhd_slice-c0,hold_slack_ns,0.010052
+hhd_slice-c0,period_ns,0.90909
+hhd_slice-c0,power_mw,84.668
+hhd_slice-c0,setup_slack_ns,0.027697
+hhd_slice-c0,synth_cells,31041
+hhd_slice-c0,timed_endpoints,31656
+hhd_slice-c0,wire_length_um,312700
 hhd_top,bench_cycles,40960
 hhd_top,bench_throughput_mpps,960.06
 hhd_top,bench_traffic_end_ns,43616
@@ -63,3 +79,19 @@ hhd_top-b0,setup_slack_ns,0.027151
 hhd_top-b0,synth_cells,16949
 hhd_top-b0,timed_endpoints,30080
 hhd_top-b0,wire_length_um,166498
+hhd_top-c0,bench_cycles,40960
+hhd_top-c0,bench_throughput_mpps,1100.11
+hhd_top-c0,bench_traffic_end_ns,38063.5
+hhd_top-c0,bench_traffic_start_ns,830.826
+hhd_top-c0,cell_area_um2,3757.47
+hhd_top-c0,core_area_um2,151246
+hhd_top-c0,die_area_um2,151760
+hhd_top-c0,excepted_endpoints,8
+hhd_top-c0,exceptions,3
+hhd_top-c0,hold_slack_ns,0.010282
+hhd_top-c0,period_ns,0.90909
+hhd_top-c0,power_mw,512.932
+hhd_top-c0,setup_slack_ns,0.019157
+hhd_top-c0,synth_cells,16949
+hhd_top-c0,timed_endpoints,30080
+hhd_top-c0,wire_length_um,166502

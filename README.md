@@ -8,7 +8,8 @@ up to 16 heavy prefix pairs with their discounted byte counts to the mitigation
 engine. It is built in ASAP7 as a top level, `hhd_top`, with six placements of one
 hardened partition, `hhd_slice`, each holding 16 counter register files and one
 candidate RAM (102 macros). Revision A0 closes at 960 MHz; revision B0 is a timing
-ECO on the routed A0 database at 1.0 GHz.
+ECO on the routed A0 database at 1.0 GHz, and revision C0 a further timing ECO on
+the routed B0 database at 1.1 GHz.
 
 ![Routed top level at 952.7 x 159.3 um, six slices between the west and east ends](runs/top_routed.png)
 
@@ -17,39 +18,47 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-Release 1.0 is commit 6aa6c8c. From a clean checkout of it, `make release`
-(`make signoff` with `--release` on each whole run) rebuilt both levels to GDS
-and gave `SIGNOFF PASS` on all four configurations, one at a time, on
-2026-12-25 between 12:46 and 14:49, with the project's own checks, the B0 ECOs
-and their equivalence with A0 in the same command (`runs/release-1.0.rst`). A0
-and B0 are signed off at both levels. The commits after the release add the
-mutant proofs, a CI step for them and records, and drop a project row from the
-pending list; none changes the RTL, the testbench, the constraints, the flow or
-a sign-off configuration. Figures below name the run that gave them; the run records are
+Release 1.1 is commit 01d5efe, with one pending row added after its run
+(8bbe6c9). From a clean checkout of it, `make release` rebuilt both levels to
+GDS and gave `SIGNOFF PASS` with the release bars on all four A0 and B0
+configurations, one at a time, on 2026-12-25 between 19:16 and 22:13, with the
+project's own checks and the B0 and C0 ECOs in the same command
+(`runs/release-1.1.rst`). A0 and B0 are signed off at both levels. C0 closes
+timing at 1.1 GHz but is not signed off: its runs are open on a fault of the
+frozen bench. Figures below name the run that gave them; the run records are
 in `runs/`.
 
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release run of
-  13:10: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the top's M7
-  straps, 76.1 mW.
-- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, release run of 13:46,
-  with the slice's run of 13:10 found for the same GDS: +68.8 ps setup and
-  +10.3 ps hold through the slice views, DRC and LVS clean, 1.13% static drop
-  (1.80% with the slice) at 461 mW.
+  19:44: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the top's M7
+  straps, 76.1 mW. Its layout equals release 1.0's byte for byte.
+- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, release run of 20:22,
+  with the slice's run found for the same GDS: +68.8 ps setup and +10.3 ps hold
+  through the slice views, DRC and LVS clean, 1.13% static drop (1.80% with the
+  slice) at 461 mW. Its layout equals release 1.0's.
 - **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, release run of
-  14:13: one ECO round of 56 threshold swaps (17 SLVT, 0.05%), no cell added or
-  moved, proved equal to the A0 netlist; +28.2 ps setup, +10.1 ps hold, 1000 Mpps
-  (`eco/rounds_hhd_slice.rst`).
+  20:47: one ECO round of 56 threshold swaps (17 SLVT), no cell added or moved,
+  proved equal to the A0 netlist; +28.4 ps setup, +10.1 ps hold, 1000 Mpps. The
+  rounds now end at a round without a move, so B0 is that first round
+  (`eco/rounds_hhd_slice_b0.rst`, `eco/README.rst`).
 - **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, release run of
-  14:48: it meets 1000 ps as routed in A0, so no ECO round changes it; +27.2 ps
+  21:17: it meets 1000 ps as routed in A0, so no round changes it; +27.2 ps
   setup, +10.3 ps hold, 1.17% static drop (1.87% with the slice), 1000 Mpps.
+- **C0 slice (1.1 GHz): open.** `SIGNOFF OPEN hhd_slice-c0`, run of 21:38: one
+  round on B0 (1,248 swapped, 186 resized, 4 moved, 507 SLVT or 1.5%), +27.7 ps
+  setup, +10.1 ps hold, 0.77% static drop, 84.7 mW, 1100.1 Mpps. Open: two
+  bench runs and the checks that need them (`eco/rounds_hhd_slice_c0.rst`,
+  `runs/c0-eco.rst`).
+- **C0 top (1.1 GHz): open.** `SIGNOFF OPEN hhd_top-c0`, run of 22:48 on the
+  release build, after a first run failed on a netlist run of the same bench
+  fault that the pending list lacked (`runs/release-1.1.rst`). One round on B0 (182 swapped, 35
+  resized, 3 moved, 104 SLVT), +19.2 ps setup, +10.3 ps hold, 1.26% static
+  drop (2.03% with the slice), 512.9 mW, 1100.1 Mpps.
 - **Own checks** in the same command pass: scan shift through all eight chains
-  of both levels, no unknown control output after reset, flat timing of A0
-  (+45.8 ps setup at SS, +10.0 ps hold at FF) and of B0 at 1000 ps (+19.6 ps,
-  +10.4 ps), both modes and all six placements, the clock report, the Vt share
-  and a header's latency to the counter writes (slice 5 on edge 8 of the 9
-  allowed).
-- **Layouts.** The release build's layouts equal those of the earlier whole runs
-  byte for byte (`runs/release-1.0.rst`, `runs/clean-rebuild.rst`).
+  of both levels, no unknown control output after reset, flat timing in both
+  modes and all six placements of A0 (+45.8 / +10.0 ps), B0 at 1000 ps
+  (+19.9 / +10.4 ps) and C0 at 909.09 ps (+13.4 / +10.4 ps), the clock report,
+  the Vt share, the header latency (slice 5 on edge 8 of 9), and equivalence of
+  every ECO round with A0.
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
   and is the block's fixed height for chip integration.
@@ -58,16 +67,26 @@ in `runs/`.
   row count).
 - **RTL frozen** at commit 370104a.
 
-Open items, none of which fails sign-off:
+Open items:
 
-- The bench's eleven runs take 54 to 56 s together in the release runs, against
-  the 40 s that sign-off advises (`signoff/pending`, `runs/bench-time.rst`).
+- **C0 is not signed off**, because of a fault in the frozen bench. The counter
+  RAM model (`tb/models/fakeregfile_128x64.v`) flags a read and a write of one
+  word on the same edge by `$time`, which counts whole nanoseconds in the
+  model's default unit. Under a 1 ns period two edges in a row can read as one,
+  so a read in the cycle after a write returns X. The `seeds` and
+  `window_change` replays fail at 909.09 ps on the RTL and netlists, and the
+  top's netlists also fail `saturate`. A scratch copy of the model on
+  `$realtime` passes them all. The bench may not change for the clock raise, so
+  the items stand in `signoff/pending` and C0's runs are judged without the
+  release bars (`runs/c0-eco.rst`). C0's timing, layout, power, IR and
+  equivalence checks pass.
+- The bench's eleven runs take 51 to 56 s together, against the 40 s that
+  sign-off advises (`signoff/pending`, `runs/bench-time.rst`).
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
-  three on the top, the release runs' and others after them, found no
-  violation (`runs/drc-draws.rst`), but no deck run over a whole layout was
-  completed.
-- Top mutants 4, 7 and 19 still count as survivors in sign-off's draw. They were
-  proved equivalent with formal tools after the release (`make mutant-proofs`,
+  three on the top found no violation (`runs/drc-draws.rst`), but no deck run
+  over a whole layout was completed.
+- Top mutants 4, 7 and 19 still count as survivors in sign-off's draw. Formal
+  proofs, now on Z3, show them equivalent (`make mutant-proofs`,
   `runs/top-mutants.rst`), with a few steps argued by reading.
 
 ## Targets and results
@@ -75,30 +94,33 @@ Open items, none of which fails sign-off:
 Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 "own" (the project's scripts).
 
-| Target | Limit | A0 slice | A0 top | B0 slice | B0 top |
-|---|---|---|---|---|---|
-| clock | 1041.6 ps A0, 1000 ps B0 | met | met | met | met |
-| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (through slice views) | +28.2 ps | +27.2 ps |
-| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps |
-| flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.6 / +10.4 ps |
-| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | 1.17% (sum 1.87%) |
-| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) |
-| throughput (bench) | >= 960 / 1000 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps |
-| SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% |
-| added or moved in ECO | <= 4% | | | 0 (56 swapped) | 0 |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% |
-| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% |
-| router, DRC, LVS | clean | clean | clean | clean | clean |
-| utilization | 52% | 52.6% | | | |
-| die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same |
-| die ratio (own) | about 6:1 | | 5.98:1 | | |
-| cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own |
-| macros | 102 | 17 per slice | 102 | 102 | 102 |
+| Target | Limit | A0 slice | A0 top | B0 slice | B0 top | C0 slice | C0 top |
+|---|---|---|---|---|---|---|---|
+| clock | 1041.6, 1000, 909.09 ps | met | met | met | met | met | met |
+| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (slice views) | +28.4 ps | +27.2 ps | +27.7 ps | +19.2 ps |
+| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps |
+| flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.9 / +10.4 ps | | +13.4 / +10.4 ps |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | 1.17% (sum 1.87%) | 0.77% | 1.26% (sum 2.03%) |
+| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) | 84.7 mW | 513 mW (block) |
+| leakage, TT | | 2.198 mW | | 2.198 mW | | 2.203 mW | |
+| throughput (bench) | >= 960 / 1000 / 1100 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps | 1100.1 Mpps | 1100.1 Mpps |
+| bench, all runs | pass | pass | pass | pass | pass | 2 of 11 fail (bench fault) | 2 of 11 fail (bench fault) |
+| SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% | 1.5% | 0.5% |
+| added or moved in ECO | <= 4% of A0 | | | 0 (56 swapped) | 0 | 4 (0.01%) | 3 (0.01%) |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | open | open |
+| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | open | open |
+| router, DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
+| utilization | 52% | 52.6% | | | | | |
+| die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same | same | same |
+| die ratio (own) | about 6:1 | | 5.98:1 | | | | |
+| cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 34,517 | 21,469 own |
+| macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 |
 
-All four columns come from the release runs of commit 6aa6c8c (slice 13:10,
-top 13:46, B0 slice 14:13, B0 top 14:48; `runs/release-1.0.rst`), the own
-figures from the same `make release`. Every figure that passes through an SRAM
-rests on its typical-only view and is an estimate.
+All columns come from the whole runs of the release build of commit 01d5efe
+(A0 slice 19:44, A0 top 20:22, B0 slice 20:47, B0 top 21:17, C0 slice 21:38,
+C0 top 22:48; `runs/release-1.1.rst`), the own figures from the same build.
+Every figure that passes through an SRAM rests on its typical-only view and is
+an estimate.
 
 ## Building
 
@@ -108,10 +130,11 @@ rests on its typical-only view and is an estimate.
 | `make slice-final slice-views` | the slice from RTL to GDS, then its LEF and Liberty views for the top |
 | `make top-final` | the top from RTL to GDS, merged with the slice |
 | `make slice-eco top-eco` | the B0 timing ECO on each routed A0 database |
-| `make signoff` | every level to GDS, `signoff run` on each A0 level in turn, the project's own checks (`make checks`), then the B0 ECOs, their sign-off, flat timing and equivalence with A0, and the round records |
-| `make release` | the same as `make signoff`, with the release bars on each whole run |
+| `make slice-c0 top-c0` | the C0 timing ECO on each routed B0 database |
+| `make signoff` | every level to GDS, `signoff run` on each A0 level in turn, the project's own checks (`make checks`), then the B0 and C0 ECOs, their sign-off, flat timing and equivalence with A0, and the round records |
+| `make release` | the same as `make signoff`, with the release bars on each whole run of A0 and B0; C0's runs, which carry open items, are judged without them |
 | `make mutant-proofs` | formal proofs that three surviving top mutants are equivalent (`runs/top-mutants.rst`) |
-| `make handoff` | the hand-off views of A0 and B0 at both levels (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of A0, B0 and C0 at both levels (`doc/integration.rst`) |
 | `make cases` | regenerates the testbench's cases from the reference model |
 
 The build folder is `build/`; nothing in it is committed.
@@ -133,7 +156,7 @@ The build folder is `build/`; nothing in it is committed.
 | `tests/cases/` | cases generated by the model for the testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout scripts, one per stage, with per-level settings |
-| `eco/` | the B0 timing ECO notes and its per-round record |
+| `eco/` | the B0 and C0 timing ECO notes and their per-round records |
 | `scripts/`, `mk/` | the project's own checks (floorplan, scan shift, unknown outputs, flat timing, clock report, threshold-voltage share) and CI |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
