@@ -4,7 +4,8 @@ Release 1.1
 Release 1.1 is commit 01d5efe, with one pending row added after its run
 (commit 8bbe6c9). It adds C0, the 1.1 GHz stepping, and changes B0's rounds. It
 was cloned into an empty folder with an empty build folder, and ``make
-release`` was run once there, from 19:16 to 22:13. That one command rebuilt
+release`` was run once there, from 19:16 to 22:13, when it stopped with exit 2
+at the top's C0 run. That one command rebuilt
 both levels of A0 to GDS, signed off A0 and B0 at both levels with the release
 bars, ran the project's own checks, built both B0 and both C0 ECOs, and ran the
 C0 levels' whole runs without the release bars, since C0 carries open items.
@@ -42,19 +43,19 @@ counter RAM model's collision check on whole-nanosecond ``$time``, which fails
 two replay runs under a 1 ns period (:doc:`c0-eco`). On the top's netlists it
 also failed the ``saturate`` replay, which the pending list did not name, so
 the top's C0 run failed. A scratch copy of the project with the model timed by
-``$realtime`` passed every netlist run of the top's C0 (``--only gatesim``,
-22 items, the only failures being the pending rows that then matched nothing).
-Commit 8bbe6c9 adds that item to ``signoff/pending``, and the top's C0 run was
-repeated on the same build at 22:48: OPEN, with the record check passing 18 of
-18 figures against the rows that the first run wrote. ``levels`` is open at the top because the slice's
-C0 run is open, as sign-off provides.
+``$realtime`` passed all 22 netlist items of the top's C0 (``--only
+gatesim``); its only failures were the two pending rows that then matched
+nothing. Commit 8bbe6c9 adds that item to ``signoff/pending``, and the top's C0
+run was repeated on the same build at 22:48: OPEN, with the record check
+passing 18 of 18 figures against the rows that the first run wrote. ``levels``
+is open at the top because the slice's C0 run is open, as sign-off provides.
 
 The C0 runs ran with ``--record``, since ``runs/signoff.csv`` had no C0 rows;
 the rows they wrote are committed. make stopped at the failed top run, so the
-rest of ``make signoff`` (C0 flat timing, Vt share, equivalence with A0, and
-the round records) was run in the same folder at the same commit right after,
-by ``make flat-timing-c0 vt-share-c0 slice-c0-equivalence c0-a0-equivalence``
-and ``make eco-record``, all with exit 0.
+rest of ``make signoff`` was run in the same folder: C0 flat timing, Vt share
+and equivalence with A0 at commit 01d5efe right after (``make flat-timing-c0
+vt-share-c0 slice-c0-equivalence c0-a0-equivalence``, exit 0), and the round
+records after the repeated top run, at 8bbe6c9 (``make eco-record``, exit 0).
 
 Figures
 -------

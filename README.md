@@ -22,8 +22,11 @@ Release 1.1 is commit 01d5efe, with one pending row added after its run
 (8bbe6c9). From a clean checkout of it, `make release` rebuilt both levels to
 GDS and gave `SIGNOFF PASS` with the release bars on all four A0 and B0
 configurations, one at a time, on 2026-12-25 between 19:16 and 22:13, with the
-project's own checks and the B0 and C0 ECOs in the same command
-(`runs/release-1.1.rst`). A0 and B0 are signed off at both levels. C0 closes
+project's own checks and the B0 and C0 ECOs in the same command. It stopped
+with exit 2 at the top's C0 run, which failed on a bench item that the pending
+list lacked; the remaining C0 checks and the round records were then run in
+the same folder, and the top's C0 run was repeated there after the row was
+added (`runs/release-1.1.rst`). A0 and B0 are signed off at both levels. C0 closes
 timing at 1.1 GHz but is not signed off: its runs are open on a fault of the
 frozen bench. Figures below name the run that gave them; the run records are
 in `runs/`.
@@ -53,7 +56,7 @@ in `runs/`.
   fault that the pending list lacked (`runs/release-1.1.rst`). One round on B0 (182 swapped, 35
   resized, 3 moved, 104 SLVT), +19.2 ps setup, +10.3 ps hold, 1.26% static
   drop (2.03% with the slice), 512.9 mW, 1100.1 Mpps.
-- **Own checks** in the same command pass: scan shift through all eight chains
+- **Own checks** of the release build pass: scan shift through all eight chains
   of both levels, no unknown control output after reset, flat timing in both
   modes and all six placements of A0 (+45.8 / +10.0 ps), B0 at 1000 ps
   (+19.9 / +10.4 ps) and C0 at 909.09 ps (+13.4 / +10.4 ps), the clock report,
