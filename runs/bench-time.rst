@@ -115,3 +115,8 @@ proofs as a step beside the layout steps) passed ``bash .ci/run`` with an empty
 ``HOME`` and the default ``CI_CORES`` of 12 in 947 s: 10 passed, 0 failed. The
 longest steps were the top's function checks (418 s) and the mutant proofs
 (426 s), which run side by side.
+
+With the proofs on Z3, a clean clone of commit 592072f passed ``bash .ci/run``
+with an empty ``HOME`` and the default 12 cores in 884 s: 10 passed, 0 failed.
+The mutant proofs took 187 s and the top's function checks 398 s. The machine
+was otherwise idle but for the end of one sign-off run.
