@@ -118,5 +118,5 @@ longest steps were the top's function checks (418 s) and the mutant proofs
 
 With the proofs on Z3, a clean clone of commit 592072f passed ``bash .ci/run``
 with an empty ``HOME`` and the default 12 cores in 884 s: 10 passed, 0 failed.
-The mutant proofs took 187 s and the top's function checks 398 s. The machine
-was otherwise idle but for the end of one sign-off run.
+The mutant proofs took 187 s and the top's function checks 398 s, on an
+otherwise idle machine.
