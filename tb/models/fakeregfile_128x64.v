@@ -10,13 +10,15 @@ module fakeregfile_128x64 (
   input      [63:0] wmask_in,
   output     [63:0] rdata_out
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   reg [63:0] mem [0:127];
   reg [63:0] read_word;
   reg [6:0]  read_address;
   reg [6:0]  write_address;
-  time       read_time;
-  time       write_time;
+  realtime   read_time;
+  realtime   write_time;
   reg        written;
 
   initial begin
@@ -29,7 +31,7 @@ module fakeregfile_128x64 (
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       write_address <= waddr_in;
-      write_time <= $time;
+      write_time <= $realtime;
       written <= 1'b1;
     end
   end
@@ -38,7 +40,7 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       read_word <= mem[raddr_in];
       read_address <= raddr_in;
-      read_time <= $time;
+      read_time <= $realtime;
     end
   end
 
@@ -59,6 +61,7 @@ module fakeregfile_128x64 (
 `endif
 
   // A word read on the edge that writes it gives X, whichever half is written.
+  // Edges are told apart by $realtime in the model's own unit, so that no period rounds two into one.
   assign rdata_out = (written && read_time == write_time && read_address == write_address) ? 64'bx : read_word;
 
 endmodule
