@@ -142,7 +142,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/proofs.mk
 
-.PHONY: ci signoff release signoff-slice signoff-top cases model-test handoff
+.PHONY: ci signoff release signoff-slice signoff-top cases model-test model-collision handoff
 
 # CI: function checks, the slice through global placement, equivalence, early sign-off
 ci:
@@ -153,6 +153,48 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+
+# COUNTER RAM MODEL: ITS COLLISION CHECK
+# A directed run of the model alone (tests/models/regfile_collision_tb.sv) at A0's,
+# B0's and C0's periods, in the four-state simulator and in Verilator (two-state, as
+# sign-off runs the bench), each with the timescale that sign-off gives the model.
+# The model must pass at every period. Two bad inputs must fail: the model as it was
+# before its edge times took $$realtime (rebuilt by tests/models/whole_ns.sed and held
+# to that file's SHA-256), at 909.09 ps, and a model that never gives X, at any period.
+REGFILE_CHECK := $(BUILD)/checks/regfile_collision
+REGFILE_PERIODS := 1.0416 1.0 0.90909
+REGFILE_WHOLE_NS_SHA256 := ef4618235fbe58d1f847d42a31326aaa9457696e8bab180df49eb97bb446fd72
+REGFILE_SOURCES := tests/models/regfile_model.sv tests/models/regfile_collision_tb.sv
+# $(1): model folder, $(2): period in ns, $(3): log, $(4): pass or fail, as expected
+define regfile_run
+if $(call simulate,regfile_collision_tb,,$(1),$(REGFILE_SOURCES) +period_ns=$(2),$(3).4state.log); \
+  then four=pass; else four=fail; fi; \
+test -x $(1).obj/sim || verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -DTWO_STATE --x-assign unique --x-initial unique --Mdir $(1).obj -o sim \
+  --top-module regfile_collision_tb -I$(1) $(REGFILE_SOURCES) > $(1).build.log 2>&1 \
+  || { echo "FAIL model-collision: $(1).build.log"; exit 1; }; \
+if $(1).obj/sim +verilator+seed+1 +period_ns=$(2) > $(3).2state.log 2>&1; then two=pass; else two=fail; fi; \
+grep -q 'regfile collision: \(PASS\|FAIL\)' $(3).4state.log || four=error; \
+grep -q 'regfile collision: \(PASS\|FAIL\)' $(3).2state.log || two=error; \
+echo "model-collision: $(notdir $(1)) at $(2) ns: four-state $$four ($$(grep -c MISS $(3).4state.log) misses), two-state $$two ($$(grep -c MISS $(3).2state.log) misses), expected $(4)"; \
+[ $$four = $(4) ] && [ $$two = $(4) ] || { echo "FAIL model-collision: $(notdir $(1)) at $(2) ns"; failed=1; };
+endef
+
+model-collision:
+	@rm -rf $(REGFILE_CHECK) && mkdir -p $(REGFILE_CHECK)/model $(REGFILE_CHECK)/whole_ns $(REGFILE_CHECK)/no_collision
+	@cp tb/models/fakeregfile_128x64.v $(REGFILE_CHECK)/model/
+	@sed -f tests/models/whole_ns.sed tb/models/fakeregfile_128x64.v > $(REGFILE_CHECK)/whole_ns/fakeregfile_128x64.v
+	@sed -f tests/models/no_collision.sed tb/models/fakeregfile_128x64.v > $(REGFILE_CHECK)/no_collision/fakeregfile_128x64.v
+	@echo "$(REGFILE_WHOLE_NS_SHA256)  $(REGFILE_CHECK)/whole_ns/fakeregfile_128x64.v" | sha256sum -c --quiet \
+	  || { echo "FAIL model-collision: the rebuilt earlier model is not the one before the fix"; exit 1; }
+	@cmp -s tb/models/fakeregfile_128x64.v $(REGFILE_CHECK)/no_collision/fakeregfile_128x64.v \
+	  && { echo "FAIL model-collision: tests/models/no_collision.sed changed nothing"; exit 1; }; \
+	failed=0; \
+	$(foreach period,$(REGFILE_PERIODS),$(call regfile_run,$(REGFILE_CHECK)/model,$(period),$(REGFILE_CHECK)/model_$(period),pass)) \
+	$(call regfile_run,$(REGFILE_CHECK)/whole_ns,0.90909,$(REGFILE_CHECK)/whole_ns_0.90909,fail) \
+	$(call regfile_run,$(REGFILE_CHECK)/whole_ns,1.0,$(REGFILE_CHECK)/whole_ns_1.0,pass) \
+	$(call regfile_run,$(REGFILE_CHECK)/no_collision,1.0416,$(REGFILE_CHECK)/no_collision_1.0416,fail) \
+	[ $$failed = 0 ] && echo "model-collision: passed" || { echo "FAIL model-collision"; exit 1; }
 
 # Whole sign-off of every level, one run at a time, then the own checks.
 # SIGNOFF_FLAGS=--release makes each whole run a release run (make release).

@@ -69,6 +69,7 @@ needs() {
 # CI_CORES, and the layout runs beside them at the Makefile's thread count.
 function_group() {
   step model_selftest make model-test
+  step model_collision make model-collision
   signoff_step top_function run signoff/hhd_top.toml -j "$cores" \
     --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_top_function
   signoff_step slice_function run signoff/hhd_slice.toml -j "$cores" \
@@ -104,7 +105,7 @@ fi
 
 # COUNT
 # A step that left no line (its group died) is a failure as well.
-expected="model_selftest top_function slice_function slice_flow slice_floorplan_check slice_equivalence
+expected="model_selftest model_collision top_function slice_function slice_flow slice_floorplan_check slice_equivalence
   top_synth mutant_proofs slice_early top_early"
 passed_count=0
 failed_count=0
