@@ -209,9 +209,10 @@ signoff-top: top-final power-sources
 signoff: signoff-slice signoff-top checks signoff-b0 signoff-c0
 	$(MAKE) eco-record
 
-# A release: the same sequence, with the release bars on each whole run
+# A release: the same sequence, with the release bars on each whole run, each of
+# which writes its figures to runs/signoff.csv
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # TIMING ECO STEPPINGS
 # B0 runs the core clock at 1000 ps and C0 at 909.09 ps. Each level's B0 starts
@@ -312,13 +313,9 @@ signoff-b0: slice-eco top-eco
 	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top_b0.toml
 	$(MAKE) flat-timing-b0 vt-share-b0 slice-b0-equivalence b0-a0-equivalence
 
-# C0 carries open items (signoff/pending), so its runs leave out the release bars, and
-# its first whole run records its figures in runs/signoff.csv.
-SIGNOFF_FLAGS_C0 ?= $(filter-out --release,$(SIGNOFF_FLAGS)) \
-  $(if $(shell grep -qs '^hhd_slice-c0,' runs/signoff.csv || echo none),--record)
 signoff-c0: slice-c0 top-c0
-	signoff run $(SIGNOFF_FLAGS_C0) signoff/hhd_slice_c0.toml
-	signoff run $(SIGNOFF_FLAGS_C0) signoff/hhd_top_c0.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/hhd_slice_c0.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top_c0.toml
 	$(MAKE) flat-timing-c0 vt-share-c0 slice-c0-equivalence c0-a0-equivalence
 
 b0-a0-equivalence: slice-b0-a0-equivalence top-b0-a0-equivalence
