@@ -209,10 +209,11 @@ signoff-top: top-final power-sources
 signoff: signoff-slice signoff-top checks signoff-b0 signoff-c0
 	$(MAKE) eco-record
 
-# A release: the same sequence, with the release bars on each whole run, each of
-# which writes its figures to runs/signoff.csv
+# A release: the same sequence, with the release bars on each whole run. Each run
+# compares its figures with runs/signoff.csv, which sign-off writes only in runs
+# of their own (--record), never in a release run.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # TIMING ECO STEPPINGS
 # B0 runs the core clock at 1000 ps and C0 at 909.09 ps. Each level's B0 starts
