@@ -36,7 +36,7 @@ Group                          Ends    WNS     TNS      Latency         Launch  
 =============================  ======  ======  =======  ==============  ===========  ===================  ====
 reporter discount sums         119     -64.0   -3,591   447.2 / 392.2   85.5 flop    311 / 529 / 0 (20)   2.7
 reporter statistics counters   92      -67.5   -2,041   449.2 / 393.2   119.6 flop   343 / 438 / 0 (20)   3.7
-west end: headers, timer, root 25      -68.2   -755     446.8 / 391.6   112.7 flop   621 / 188 / 0 (21)   2.7
+west: headers, timer, root     25      -68.2   -755     446.8 / 391.6   112.7 flop   621 / 188 / 0 (21)   2.7
 =============================  ======  ======  =======  ==============  ===========  ===================  ====
 
 The paths that the plan expected to bind at the top meet 909.09 ps as B0 stands:
@@ -144,40 +144,96 @@ placements.
 Bench fault below 1 ns
 ----------------------
 
-The runs ``replay`` of the cases ``seeds`` and ``window_change`` fail at
-909.09 ps on the RTL, in both simulators and on both netlists, and pass at
-1000 ps::
+In the first release run of C0 (commit 01d5efe), the runs ``replay`` of the
+cases ``seeds`` and ``window_change`` failed at 909.09 ps on the RTL, in both
+simulators and on both netlists, and passed at 1000 ps::
 
   BENCH FAIL at clk edge 7509 (6826.1 ns): window 0 record: expected 732abbec
   ca320cb0 (4,4) count 00023309 flags 00, seen 39de5c8e 62df3d99 (4,4) count
   7072162c flags 00
 
-We ran ``seeds`` at several periods in the bench's Verilator build: it passes at 2.0, 1.5, 1.1, 1.0416, 1.01
-and 1.0 ns and fails at 0.99, 0.95, 0.92, 0.91, 0.90909, 0.9, 0.8, 0.5 and
+We ran ``seeds`` at several periods in the bench's Verilator build: it passed at 2.0, 1.5, 1.1, 1.0416, 1.01
+and 1.0 ns and failed at 0.99, 0.95, 0.92, 0.91, 0.90909, 0.9, 0.8, 0.5 and
 0.25 ns, each time at another edge. A copy of the bench that prints the ports
 every cycle showed the same inputs at 1.0 and 0.95 ns up to the first
 difference, a record valid on edge 5956, so the design saw the same stimulus
 and answered differently.
 
-The cause is the counter RAM's model in the bench
+The cause was the counter RAM's model in the bench
 (``tb/models/fakeregfile_128x64.v``). It gives X for a read of the word that the
-same edge writes, and tells the edge by ``$time``. The model has no time unit
-of its own, so it takes the default of 1 ns, and ``$time`` returns whole
+same edge writes, and told the edge by ``$time``. The model had no time unit
+of its own, so it took the default of 1 ns, and ``$time`` returned whole
 nanoseconds. Under a 1 ns period two edges in a row can round to the same
-nanosecond, so a read in the cycle after a write also returns X, and the X
-reaches the counts. A scratch copy of the model outside the repository with
-``$realtime`` in place of ``$time`` passes both runs at 909.09 ps and at
-1000 ps in the four-state simulator, and the unchanged model fails both at
-909.09 ps there too.
+nanosecond, so a read in the cycle after a write also returned X, and the X
+reached the counts. On the top's netlists the fault also reached the
+``saturate`` case's counts.
 
-On the top's netlists the fault also reaches the ``saturate`` case's counts.
-A scratch copy of the project with the ``$realtime`` model passed every netlist
-run of the top's C0 build (``signoff run --only gatesim``, 22 items), so that
-failure is the same fault.
+The fix
+-------
 
-The bench is frozen for the clock raise, so the model is not changed here. The
-failing runs and the checks that need every run to pass (coverage, mutants and
-the netlist runs) stand in ``signoff/pending`` for the C0 levels, and C0's
-whole runs are judged without the release bars. No stepping faster than
-1000 ps can pass the bench until the model times its collision check in the
-simulator's precision.
+Commit 8a9cf89 changes only how the model times its collision check: the two
+edge times are ``realtime`` variables set from ``$realtime``, and the model
+declares ``timeunit 1ns`` and ``timeprecision 1ps`` itself, so that it no longer
+depends on the build's default unit. Nothing else in the model, the bench or
+the cases changed.
+
+We read every file of ``tb/`` in full (``hhd_tb.sv``, both monitors, the clock
+gate model, both macro models, ``bench.f`` and ``run_bench.sh``) for other uses
+of ``$time`` or of time variables that compare edges. There are none. The bench
+and both monitors tell edges apart by counters (``edge_count``,
+``edge_number``). ``$realtime`` appears only in failure messages and in the
+workload's throughput figure, which reads two ``realtime`` variables. The bench
+declares its own unit (1 ns, precision 100 fs) and steps its clock by
+``#(period_ns / 2.0)``. The RAM model ``fakeram_256x128.v`` and the clock gate
+model hold no times.
+
+``make model-collision`` (commit 15d1e74) runs the model alone
+(``tests/models/regfile_collision_tb.sv``), behind the ``timescale`` of 1ns/1ps
+that sign-off's bench gives it, in the four-state simulator and in Verilator.
+For each of 32 words it writes and reads the word on one edge (X expected),
+reads it on the next edge (the written word), writes its upper half, and reads
+it one edge after that write (the merged word), and it reads a word written
+one edge before at another address. 128 checks a period. Results, from the run
+of 2026-12-25 on commit 15d1e74 (four-state and Verilator alike):
+
+=================================================  ==========  ==========  ==========
+Model                                              1041.6 ps   1000 ps     909.09 ps
+=================================================  ==========  ==========  ==========
+fixed (``$realtime``, own unit)                    pass        pass        pass
+unchanged (``$time``, rebuilt by                                pass        6 of 128
+``tests/models/whole_ns.sed``, SHA-256 equal to                             missed
+the file before the fix)
+never X (``tests/models/no_collision.sed``)        32 of 128
+                                                   missed
+=================================================  ==========  ==========  ==========
+
+The unchanged model's six misses at 909.09 ps are reads one edge after a write
+that read X, three of them of the word just written and three of another
+word; the model that never gives X misses every same-edge check. The target
+fails unless each line comes out as the table shows.
+
+Before and after, on the C0 configurations (``signoff run --only
+design,bench`` and ``--only gatesim``, each with its own ``--out``; after: on
+the release 1.1 build folder, checkout at the content of commit c2eb646,
+2026-12-25 23:49 to 2026-12-26 00:10):
+
+=================================  ============================  ==============================
+Run                                Before (release run of        After (partial runs)
+                                   01d5efe, 21:38 and 22:48)
+=================================  ============================  ==============================
+slice, bench ``seeds``             FAIL, edge 7509               pass
+slice, bench ``window_change``     FAIL, edge 23038              pass
+slice, netlist runs of both        FAIL (synth and final, every  pass
+                                   start state)
+top, bench ``seeds``               FAIL, edge 7509               pass
+top, bench ``window_change``       FAIL, edge 23038              pass
+top, netlist runs of both and of   FAIL (synth and final, every  pass
+``saturate``                       start state)
+bench, all items                   12 of 14 (slice), 13 of 15    14 of 14, 15 of 15
+                                   (top)
+gatesim, all items                 18 of 22 (slice), 16 of 22    22 of 22, 22 of 22
+                                   (top)
+=================================  ============================  ==============================
+
+The seven C0 rows that the fault had put in ``signoff/pending`` are removed
+(commit c2eb646), and C0's whole runs now carry the release bars.
