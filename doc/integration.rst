@@ -40,8 +40,7 @@ Revisions
    * - sign-off
      - signed off
      - signed off
-     - open: two bench runs fail under a 1 ns period from a fault of the
-       bench's RAM model (README, Status)
+     - signed off
 
 B0 and C0 change only cell sizes, threshold voltages and data-path buffers,
 within 4% of each level's A0 instances for both together, and each round is
@@ -378,21 +377,17 @@ What was run
 ------------
 
 ``make handoff`` built all six folders on the build of release 1.1 (commit
-01d5efe), at 22:24 with the checkout at 8bbe6c9, whose hand-off scripts are
-those of 01d5efe, in 155 s: eleven files and a manifest each. None of the views has
-been read by a chip flow.
+3cf2502), with the checkout at that commit, on 2026-12-26 from 03:12 to 03:15,
+in 200 s: eleven files and a manifest each, every manifest naming commit
+3cf2502. None of the views has been read by a chip flow.
 
 Open items
 ----------
 
-Release 1.1 (commit 01d5efe) passed a release run of every level of A0 and B0
-from one clean checkout (``make release``), and its hand-off folders were built
-from that build. The views to take are those of ``make handoff`` on that
-commit. C0 closes timing at 909.09 ps at both levels and passes its layout,
-power, IR and equivalence checks, but is not signed off: two bench runs (and
-on the top's netlists a third) fail under a 1 ns period from a fault of the
-bench's counter RAM model, which stays as it is while the clock is raised. The
-other items still open, none of which fails sign-off, are listed with their
-figures in the README's status section: the bench's run time, sign-off's DRC by
-sampled windows, and three top mutants that sign-off's draw counts as survivors
-and that formal proofs show to be equivalent.
+Release 1.1 (commit 3cf2502) passed a release run of every level of A0, B0 and
+C0 from one clean checkout (``make release``, exit 0), and its hand-off folders
+were built from that build. The views to take are those of ``make handoff`` on
+that commit. The items still open, none of which fails sign-off, are listed
+with their figures in the README's status section: the bench's run time,
+sign-off's DRC by sampled windows, and three top mutants that sign-off's draw
+counts as survivors and that formal proofs show to be equivalent.

@@ -127,9 +127,10 @@ Records
 - :doc:`bench-time`: the bench's run time and CI's.
 - :doc:`drc-draws`: sign-off's DRC on further window draws of both levels.
 - :doc:`release-1.0`: release 1.0, four release runs from one clean checkout.
-- :doc:`c0-eco`: the C0 timing ECO at 909.09 ps, its plan from B0's paths, and
-  the bench fault below a 1 ns period.
-- :doc:`release-1.1`: release 1.1, six whole runs from one clean checkout.
+- :doc:`c0-eco`: the C0 timing ECO at 909.09 ps, its plan from B0's paths, the
+  bench fault below a 1 ns period and its fix.
+- :doc:`release-1.1`: release 1.1, six release runs from one clean checkout, and
+  the first attempt that failed.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
 ``top_placed.png`` the placed top with its six slices.

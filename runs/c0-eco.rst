@@ -116,8 +116,10 @@ parasitics, electrical, slack, corners and the timing checks) passed.
 Sign-off of the release build
 -----------------------------
 
-The release run of commit 01d5efe (:doc:`release-1.1`) built the same C0
-rounds from a clean checkout, and its whole runs read:
+Release 1.1, made from commit 3cf2502 (:doc:`release-1.1`), built the same C0
+rounds from a clean checkout, byte for byte in DEF and netlist as the first
+attempt's build of commit 01d5efe, and its whole runs with the release bars
+read:
 
 =======================  ==================  ==================
 Figure                   C0 slice            C0 top
@@ -127,19 +129,22 @@ hold, FF                 +10.1 ps            +10.3 ps
 static drop, VDD / VSS   0.74% / 0.77%       1.14% / 1.26%
 power on the workload    84.7 mW             512.9 mW
 bench throughput         1100.1 Mpps         1100.1 Mpps
+bench, netlist runs      14 of 14, 22 of 22  15 of 15, 22 of 22
+mutants, all / control   90% / 80%           90% / 100%
+lines / branches         99.4% / 99.3%       99.6% / 99.0%
 frozen against A0        0 changes           0 changes
-verdict                  OPEN                FAIL, then OPEN
+verdict                  PASS (02:29)        PASS (03:07)
 =======================  ==================  ==================
 
-The drop adds up to 2.03% on VSS, against 3%. Both runs passed every timing,
-electrical, layout, DRC, LVS, equivalence and frozen check. The slice was open
-on the bench fault's items. The top also failed the netlist runs of the
-``saturate`` case on the same fault, which the pending list did not name yet
-(below). The slice's input and output slews at the top stay inside the limits
-(``electrical`` passes at both levels), and hold at FF did not move in either
-level although 611 cells became SLVT. Flat timing of the release build at
-909.09 ps met setup by +13.4 ps and hold by +10.4 ps, in both modes and all six
-placements.
+The drop adds up to 2.03% on VSS, against 3%. The slice's input and output
+slews at the top stay inside the limits (``electrical`` passes at both levels),
+and hold at FF did not move in either level although 611 cells became SLVT.
+Flat timing of the release build at 909.09 ps met setup by +13.4 ps and hold
+by +10.4 ps, in both modes and all six placements.
+
+The first attempt's runs (01d5efe, 2026-12-25) gave the same timing, layout,
+power and IR figures, but were OPEN on the slice (21:38) and FAILED, then OPEN
+on the top (22:13 and 22:48), on the bench fault below.
 
 Bench fault below 1 ns
 ----------------------

@@ -18,50 +18,49 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-Release 1.1 is commit 01d5efe, with one pending row added after its run
-(8bbe6c9). From a clean checkout of it, `make release` rebuilt both levels to
-GDS and gave `SIGNOFF PASS` with the release bars on all four A0 and B0
-configurations, one at a time, on 2026-12-25 between 19:16 and 22:13, with the
-project's own checks and the B0 and C0 ECOs in the same command. It stopped
-with exit 2 at the top's C0 run, which failed on a bench item that the pending
-list lacked; the remaining C0 checks and the round records were then run in
-the same folder, and the top's C0 run was repeated there after the row was
-added (`runs/release-1.1.rst`). A0 and B0 are signed off at both levels. C0 closes
-timing at 1.1 GHz but is not signed off: its runs are open on a fault of the
-frozen bench. Figures below name the run that gave them; the run records are
-in `runs/`.
+Release 1.1 is commit 3cf2502. From a clean checkout of it with an empty build
+folder, one `make release` rebuilt both levels to GDS and gave `SIGNOFF PASS`
+with the release bars on all six configurations, A0, B0 and C0 at both levels,
+one at a time, with the project's own checks, the B0 and C0 ECOs and the round
+records in the same command, on 2026-12-26 from 00:07 to 03:09, and ended with
+exit 0 (`runs/release-1.1.rst`). All three revisions are signed off at both
+levels. It replaces a first attempt from commit 01d5efe, which stopped at the
+top's C0 run on a fault of the bench's counter RAM model, since fixed
+(`runs/c0-eco.rst`). Figures below name the run that gave them; the run records
+are in `runs/`.
 
-- **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release run of
-  19:44: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the top's M7
-  straps, 76.1 mW. Its layout equals release 1.0's byte for byte.
-- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, release run of 20:22,
-  with the slice's run found for the same GDS: +68.8 ps setup and +10.3 ps hold
-  through the slice views, DRC and LVS clean, 1.13% static drop (1.80% with the
-  slice) at 461 mW. Its layout equals release 1.0's.
-- **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, release run of
-  20:47: one ECO round of 56 threshold swaps (17 SLVT), no cell added or moved,
-  proved equal to the A0 netlist; +28.4 ps setup, +10.1 ps hold, 1000 Mpps. The
-  rounds now end at a round without a move, so B0 is that first round
-  (`eco/rounds_hhd_slice_b0.rst`, `eco/README.rst`).
-- **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, release run of
-  21:17: it meets 1000 ps as routed in A0, so no round changes it; +27.2 ps
-  setup, +10.3 ps hold, 1.17% static drop (1.87% with the slice), 1000 Mpps.
-- **C0 slice (1.1 GHz): open.** `SIGNOFF OPEN hhd_slice-c0`, run of 21:38: one
-  round on B0 (1,248 swapped, 186 resized, 4 moved, 507 SLVT or 1.5%), +27.7 ps
-  setup, +10.1 ps hold, 0.77% static drop, 84.7 mW, 1100.1 Mpps. Open: two
-  bench runs and the checks that need them (`eco/rounds_hhd_slice_c0.rst`,
-  `runs/c0-eco.rst`).
-- **C0 top (1.1 GHz): open.** `SIGNOFF OPEN hhd_top-c0`, run of 22:48 on the
-  release build, after a first run failed on a netlist run of the same bench
-  fault that the pending list lacked (`runs/release-1.1.rst`). One round on B0 (182 swapped, 35
-  resized, 3 moved, 104 SLVT), +19.2 ps setup, +10.3 ps hold, 1.26% static
-  drop (2.03% with the slice), 512.9 mW, 1100.1 Mpps.
+- **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release run
+  ending 00:28: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the
+  top's M7 straps, 76.1 mW. Its layout equals release 1.0's byte for byte.
+- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, release run ending
+  00:59, with the slice's run found for the same GDS: +68.8 ps setup and
+  +10.3 ps hold through the slice views, DRC and LVS clean, 1.13% static drop
+  (1.80% with the slice) at 461 mW. Its layout equals release 1.0's.
+- **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, release run
+  ending 01:28: one ECO round of 56 threshold swaps (17 SLVT), no cell added or
+  moved, proved equal to the A0 netlist; +28.4 ps setup, +10.1 ps hold,
+  1000 Mpps (`eco/rounds_hhd_slice_b0.rst`, `eco/README.rst`).
+- **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, release run
+  ending 02:02: it meets 1000 ps as routed in A0, so no round changes it;
+  +27.2 ps setup, +10.3 ps hold, 1.17% static drop (1.87% with the slice),
+  1000 Mpps.
+- **C0 slice (1.1 GHz): signed off.** `SIGNOFF PASS hhd_slice-c0`, release run
+  ending 02:29: one round on B0 (1,248 swapped, 186 resized, 4 moved, 507 SLVT
+  or 1.5%), +27.7 ps setup, +10.1 ps hold, 0.77% static drop, 84.7 mW,
+  1100.1 Mpps, every bench and netlist run passing
+  (`eco/rounds_hhd_slice_c0.rst`, `runs/c0-eco.rst`).
+- **C0 top (1.1 GHz): signed off.** `SIGNOFF PASS hhd_top-c0`, release run
+  ending 03:07: one round on B0 (182 swapped, 35 resized, 3 moved, 104 SLVT),
+  +19.2 ps setup, +10.3 ps hold, 1.26% static drop (2.03% with the slice),
+  512.9 mW, 1100.1 Mpps.
 - **Own checks** of the release build pass: scan shift through all eight chains
   of both levels, no unknown control output after reset, flat timing in both
   modes and all six placements of A0 (+45.8 / +10.0 ps), B0 at 1000 ps
   (+19.9 / +10.4 ps) and C0 at 909.09 ps (+13.4 / +10.4 ps), the clock report,
   the Vt share, the header latency (slice 5 on edge 8 of 9), and equivalence of
-  every ECO round with A0.
+  every ECO round with A0. The counter RAM model's directed run
+  (`make model-collision`) passes at 1041.6, 1000 and 909.09 ps, and fails
+  as it must on the model as it was before its fix.
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
   and is the block's fixed height for chip integration.
@@ -72,19 +71,9 @@ in `runs/`.
 
 Open items:
 
-- **C0 is not signed off**, because of a fault in the frozen bench. The counter
-  RAM model (`tb/models/fakeregfile_128x64.v`) flags a read and a write of one
-  word on the same edge by `$time`, which counts whole nanoseconds in the
-  model's default unit. Under a 1 ns period two edges in a row can read as one,
-  so a read in the cycle after a write returns X. The `seeds` and
-  `window_change` replays fail at 909.09 ps on the RTL and netlists, and the
-  top's netlists also fail `saturate`. A scratch copy of the model on
-  `$realtime` passes them all. The bench may not change for the clock raise, so
-  the items stand in `signoff/pending` and C0's runs are judged without the
-  release bars (`runs/c0-eco.rst`). C0's timing, layout, power, IR and
-  equivalence checks pass.
-- The bench's eleven runs take 51 to 56 s together, against the 40 s that
-  sign-off advises (`signoff/pending`, `runs/bench-time.rst`).
+- The bench's eleven runs take 48 to 55 s of processor time together in the
+  release runs, against the 40 s that sign-off advises (`signoff/pending`,
+  `runs/bench-time.rst`).
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
   three on the top found no violation (`runs/drc-draws.rst`), but no deck run
   over a whole layout was completed.
@@ -107,11 +96,11 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) | 84.7 mW | 513 mW (block) |
 | leakage, TT | | 2.198 mW | | 2.198 mW | | 2.203 mW | |
 | throughput (bench) | >= 960 / 1000 / 1100 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps | 1100.1 Mpps | 1100.1 Mpps |
-| bench, all runs | pass | pass | pass | pass | pass | 2 of 11 fail (bench fault) | 2 of 11 fail (bench fault) |
+| bench, all runs | pass | pass | pass | pass | pass | pass | pass |
 | SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% | 1.5% | 0.5% |
 | added or moved in ECO | <= 4% of A0 | | | 0 (56 swapped) | 0 | 4 (0.01%) | 3 (0.01%) |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | open | open |
-| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | open | open |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% |
+| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% |
 | router, DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
 | utilization | 52% | 52.6% | | | | | |
 | die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same | same | same |
@@ -119,9 +108,10 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 34,517 | 21,469 own |
 | macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 |
 
-All columns come from the whole runs of the release build of commit 01d5efe
-(A0 slice 19:44, A0 top 20:22, B0 slice 20:47, B0 top 21:17, C0 slice 21:38,
-C0 top 22:48; `runs/release-1.1.rst`), the own figures from the same build.
+All columns come from the whole release runs of the release build of commit
+3cf2502 on 2026-12-26 (ending A0 slice 00:28, A0 top 00:59, B0 slice 01:28, B0
+top 02:02, C0 slice 02:29, C0 top 03:07; `runs/release-1.1.rst`), the own
+figures from the same build.
 Every figure that passes through an SRAM rests on its typical-only view and is
 an estimate.
 
@@ -129,16 +119,17 @@ an estimate.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model self-tests, the testbench, coverage and mutants through sign-off, the slice through global placement with its checks, equivalence of the placed slice, early sign-off of both levels |
+| `bash .ci/run` (runs `make ci`) | the test command: model self-tests, the counter RAM model's directed run, the testbench, coverage and mutants through sign-off, the slice through global placement with its checks, equivalence of the placed slice, early sign-off of both levels |
 | `make slice-final slice-views` | the slice from RTL to GDS, then its LEF and Liberty views for the top |
 | `make top-final` | the top from RTL to GDS, merged with the slice |
 | `make slice-eco top-eco` | the B0 timing ECO on each routed A0 database |
 | `make slice-c0 top-c0` | the C0 timing ECO on each routed B0 database |
 | `make signoff` | every level to GDS, `signoff run` on each A0 level in turn, the project's own checks (`make checks`), then the B0 and C0 ECOs, their sign-off, flat timing and equivalence with A0, and the round records |
-| `make release` | the same as `make signoff`, with the release bars on each whole run of A0 and B0; C0's runs, which carry open items, are judged without them |
+| `make release` | the same as `make signoff`, with the release bars on each whole run of A0, B0 and C0 |
 | `make mutant-proofs` | formal proofs that three surviving top mutants are equivalent (`runs/top-mutants.rst`) |
 | `make handoff` | the hand-off views of A0, B0 and C0 at both levels (`doc/integration.rst`) |
 | `make cases` | regenerates the testbench's cases from the reference model |
+| `make model-collision` | the directed run of the counter RAM model's same-edge check at A0's, B0's and C0's periods, with two bad models that must fail (`runs/c0-eco.rst`) |
 
 The build folder is `build/`; nothing in it is committed.
 
@@ -157,6 +148,7 @@ The build folder is `build/`; nothing in it is committed.
 | `tb/` | the top-level testbench and the macro models |
 | `model/` | the reference model, its self-tests and the case generator |
 | `tests/cases/` | cases generated by the model for the testbench |
+| `tests/models/` | the counter RAM model's directed run and the two bad models it must reject |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout scripts, one per stage, with per-level settings |
 | `eco/` | the B0 and C0 timing ECO notes and their per-round records |
