@@ -120,3 +120,18 @@ With the proofs on Z3, a clean clone of commit 592072f passed ``bash .ci/run``
 with an empty ``HOME`` and the default 12 cores in 884 s: 10 passed, 0 failed.
 The mutant proofs took 187 s and the top's function checks 398 s, on an
 otherwise idle machine.
+
+With the counter RAM model's directed run as an eleventh step
+(``make model-collision``, 67 s), a clean clone of commit 3261d22 passed ``bash
+.ci/run`` with an empty ``HOME`` and the default 12 cores in 1097 s on
+2026-12-26: 11 passed, 0 failed. The top's function checks took 498 s, the
+slice's 315 s and the mutant proofs 289 s. The machine was not idle: the
+release build's hand-off views (8 layout threads) ran beside CI's first
+3 minutes. No idle run of this commit was made, so how much of the rise from
+884 s that load explains is not known. The new step runs in the function
+group, the longer of the two, ahead of the top's function checks, so its 67 s
+add to the wall time.
+
+The release runs of commit 3cf2502 put the bench's processor time at 47.6 to
+55.1 s for the six configurations (``rtl_simulation_s``), against the 51.3 s
+above and sign-off's 40 s; ``bench_seconds`` stays in ``signoff/pending``.
