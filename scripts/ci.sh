@@ -69,20 +69,20 @@ needs() {
 # CI_CORES, and the layout runs beside them at the Makefile's thread count.
 function_group() {
   step model_selftest make model-test
-  step model_collision make model-collision
   signoff_step top_function run signoff/hhd_top.toml -j "$cores" \
     --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff_top_function
   signoff_step slice_function run signoff/hhd_slice.toml -j "$cores" \
     --only "${CI_SLICE_CHECKS:-lock,design,mutants}" --out build/ci/signoff_slice_function
 }
 
-# SLICE THROUGH GLOBAL PLACEMENT, THE TOP'S NETLIST AND THE MUTANT PROOFS
+# SLICE THROUGH GLOBAL PLACEMENT, THE TOP'S NETLIST, THE MUTANT PROOFS AND THE RAM MODEL'S RUN
 layout_group() {
   step slice_flow make ci-flow
   needs slice_floorplan_check slice_flow && step slice_floorplan_check make check-floorplan
   needs slice_equivalence slice_flow && step slice_equivalence make ci-equivalence
   step top_synth make ci-top-synth
   step mutant_proofs make mutant-proofs
+  step model_collision make model-collision
 }
 
 start=$SECONDS
