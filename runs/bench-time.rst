@@ -135,3 +135,9 @@ add to the wall time.
 The release runs of commit 3cf2502 put the bench's processor time at 47.6 to
 55.1 s for the six configurations (``rtl_simulation_s``), against the 51.3 s
 above and sign-off's 40 s; ``bench_seconds`` stays in ``signoff/pending``.
+
+With that step moved to the layout group, after the mutant proofs (commit
+6a55c17), a clean clone of 6a55c17 passed ``bash .ci/run`` with an empty
+``HOME`` and the default 12 cores in 928 s on an otherwise idle machine: 11
+passed, 0 failed. The top's function checks took 454 s, the slice's 265 s, the
+mutant proofs 237 s and the model's run 60 s.
