@@ -37,74 +37,77 @@ all: slice top
 # (LEVEL stands for the level's settings folder)
 STAGE_FILES_floorplan = flow/floorplan.tcl flow/LEVEL/floorplan.tcl flow/LEVEL/pins.tcl flow/LEVEL/straps.tcl
 STAGE_FILES_power = flow/power.tcl flow/LEVEL/power.tcl flow/LEVEL/straps.tcl
-STAGE_FILES_scan = flow/scan.tcl flow/stitch.tcl flow/LEVEL/scan.tcl
-STAGE_FILES_place = flow/place.tcl flow/LEVEL/place.tcl
-STAGE_FILES_cts = flow/cts.tcl flow/LEVEL/cts.tcl flow/LEVEL/trees.tcl
+STAGE_FILES_scan = flow/scan.tcl flow/stitch.tcl flow/LEVEL/scan.tcl flow/spares.tcl flow/fixed_spots.tcl
+STAGE_FILES_place = flow/place.tcl flow/LEVEL/place.tcl flow/revision_cells.tcl flow/fixed_spots.tcl
+STAGE_FILES_cts = flow/cts.tcl flow/LEVEL/cts.tcl flow/LEVEL/trees.tcl flow/LEVEL/aclk_replica.tcl
 STAGE_FILES_route = flow/route.tcl flow/LEVEL/route.tcl
 STAGE_FILES_finish = flow/finish.tcl
 STAGE_FILES_stream = flow/stream.py
 
-# $(1): level, $(2): short name for the targets
+# $(1): level, $(2): short name for the targets, $(3): name of its folder and
+# constraints, $(4): RTL folder, $(5): slice views for the top, $(6): revision
+# after A0, whose settings the stages add to the level's (flow/LEVEL/REVISION)
 define level_flow
-$(1)_DIR := $(BUILD)/$(1)
-$(1)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC=constraints/$(1).func.sdc \
-  SLICE_LEF=$(BUILD)/hhd_slice/views/hhd_slice.lef SLICE_LIB_DIR=$(BUILD)/hhd_slice/views
-$(1)_SDC := constraints/$(1).func.sdc constraints/$(1).budgets.sdc
-$(1)_STEP = mkdir -p $$($(1)_DIR)/logs && $$($(1)_ENV) $$(LAYOUT) flow/$$(1).tcl > $$($(1)_DIR)/logs/$$(1).log 2>&1 \
-  || (tail -30 $$($(1)_DIR)/logs/$$(1).log; false)
+$(3)_DIR := $(BUILD)/$(3)
+$(3)_ENV = LEVEL=$(1) BUILD_DIR=$$($(3)_DIR) SDC=constraints/$(3).func.sdc \
+  SLICE_LEF=$(5)/hhd_slice.lef SLICE_LIB_DIR=$(5)$(if $(6), REVISION=$(6))
+$(3)_SDC := constraints/$(3).func.sdc constraints/$(1).budgets.sdc
+$(3)_STEP = mkdir -p $$($(3)_DIR)/logs && $$($(3)_ENV) $$(LAYOUT) flow/$$(1).tcl > $$($(3)_DIR)/logs/$$(1).log 2>&1 \
+  || (tail -30 $$($(3)_DIR)/logs/$$(1).log; false)
 
-$(STAMPS)/$(1)_synth: FORCE
-	@$(STAMP) $$@ $$(call design_files,$(1)) $$($(1)_SDC) tools/synth.tcl
-$(STAMPS)/$(1)_%: FORCE
-	@$(STAMP) $$@ $$(wildcard $$(subst LEVEL,$(1),$$(STAGE_FILES_$$*))) flow/libraries.tcl $$($(1)_SDC)
+$(STAMPS)/$(3)_synth: FORCE
+	@$(STAMP) $$@ $$(call design_files,$(1)) $$($(3)_SDC) tools/synth.tcl $(if $(6),revisions/$(6)_revision_id.patch)
+$(STAMPS)/$(3)_%: FORCE
+	@$(STAMP) $$@ $$(wildcard $$(subst LEVEL,$(1),$$(STAGE_FILES_$$*)) $(if $(6),flow/$(1)/$(6)/$$*.tcl)) \
+	  flow/libraries.tcl $$($(3)_SDC)
 
-$$($(1)_DIR)/1_synth/synth.v: $(STAMPS)/$(1)_synth
+$$($(3)_DIR)/1_synth/synth.v: $(STAMPS)/$(3)_synth | $(4)/hhd_pkg.sv
 	mkdir -p $$(@D)
-	$$(SYNTHESIS) $(1) constraints/$(1).func.sdc $$(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/$(1).sv > $$(@D)/synth.log 2>&1 \
-	  || (tail -20 $$(@D)/synth.log; false)
+	SLICE_LIB_DIR=$(5) RTL_DIR=$(4) $$(SYNTHESIS) $(1) constraints/$(3).func.sdc $$(@D) $(4)/hhd_pkg.sv $(4)/$(1).sv \
+	  > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
 	grep -E 'FLOW-04[012]' $$(@D)/synth.log
 
-$$($(1)_DIR)/1_synth/by_unit/cells_by_unit.rpt: $$($(1)_DIR)/1_synth/synth.v
+$$($(3)_DIR)/1_synth/by_unit/cells_by_unit.rpt: $$($(3)_DIR)/1_synth/synth.v
 	mkdir -p $$(@D)
-	SYNTH_BY_UNIT=1 $$(SYNTHESIS) $(1) constraints/$(1).func.sdc $$(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/$(1).sv \
-	  > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
+	SLICE_LIB_DIR=$(5) RTL_DIR=$(4) SYNTH_BY_UNIT=1 $$(SYNTHESIS) $(1) constraints/$(3).func.sdc $$(@D) \
+	  $(4)/hhd_pkg.sv $(4)/$(1).sv > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
 
-$(1)_FLOW := flow/libraries.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC)
-$$($(1)_DIR)/2_floorplan/floorplan.odb: $$($(1)_DIR)/1_synth/synth.v $(STAMPS)/$(1)_floorplan
-	$$(call $(1)_STEP,floorplan)
-$$($(1)_DIR)/2_floorplan/power.odb: $$($(1)_DIR)/2_floorplan/floorplan.odb $(STAMPS)/$(1)_power
-	$$(call $(1)_STEP,power)
-$$($(1)_DIR)/2_floorplan/scan.odb: $$($(1)_DIR)/2_floorplan/power.odb $(STAMPS)/$(1)_scan
-	$$(call $(1)_STEP,scan)
-$$($(1)_DIR)/3_place/placed.odb: $$($(1)_DIR)/2_floorplan/scan.odb $(STAMPS)/$(1)_place
-	$$(call $(1)_STEP,place)
-$$($(1)_DIR)/4_cts/cts.odb: $$($(1)_DIR)/3_place/placed.odb $(STAMPS)/$(1)_cts
-	$$(call $(1)_STEP,cts)
-$$($(1)_DIR)/5_route/routed.odb: $$($(1)_DIR)/4_cts/cts.odb $(STAMPS)/$(1)_route
-	$$(call $(1)_STEP,route)
-$$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/5_route/routed.odb $(STAMPS)/$(1)_finish
-	$$(call $(1)_STEP,finish)
-$$($(1)_DIR)/final/final.gds: $$($(1)_DIR)/final/final.odb $(STAMPS)/$(1)_stream
-	$$(KLAYOUT) -zz -rd def_file=$$($(1)_DIR)/final/final.def -rd out=$$@ -rd level=$(1) \
-	  -rd slice_gds=$(BUILD)/hhd_slice/final/final.gds -r flow/stream.py > $$($(1)_DIR)/logs/stream.log 2>&1
+$$($(3)_DIR)/2_floorplan/floorplan.odb: $$($(3)_DIR)/1_synth/synth.v $(STAMPS)/$(3)_floorplan
+	$$(call $(3)_STEP,floorplan)
+$$($(3)_DIR)/2_floorplan/power.odb: $$($(3)_DIR)/2_floorplan/floorplan.odb $(STAMPS)/$(3)_power
+	$$(call $(3)_STEP,power)
+$$($(3)_DIR)/2_floorplan/scan.odb: $$($(3)_DIR)/2_floorplan/power.odb $(STAMPS)/$(3)_scan
+	$$(call $(3)_STEP,scan)
+$$($(3)_DIR)/3_place/placed.odb: $$($(3)_DIR)/2_floorplan/scan.odb $(STAMPS)/$(3)_place
+	$$(call $(3)_STEP,place)
+$$($(3)_DIR)/4_cts/cts.odb: $$($(3)_DIR)/3_place/placed.odb $(STAMPS)/$(3)_cts
+	$$(call $(3)_STEP,cts)
+$$($(3)_DIR)/5_route/routed.odb: $$($(3)_DIR)/4_cts/cts.odb $(STAMPS)/$(3)_route
+	$$(call $(3)_STEP,route)
+$$($(3)_DIR)/final/final.odb: $$($(3)_DIR)/5_route/routed.odb $(STAMPS)/$(3)_finish
+	$$(call $(3)_STEP,finish)
+$$($(3)_DIR)/final/final.gds: $$($(3)_DIR)/final/final.odb $(STAMPS)/$(3)_stream
+	$$(KLAYOUT) -zz -rd def_file=$$($(3)_DIR)/final/final.def -rd out=$$@ -rd level=$(1) \
+	  -rd slice_gds=$(5)/../final/final.gds -rd slice_lef=$(5)/hhd_slice.lef -r flow/stream.py \
+	  > $$($(3)_DIR)/logs/stream.log 2>&1
 
-$(2)-synth: $$($(1)_DIR)/1_synth/synth.v
-$(2)-units: $$($(1)_DIR)/1_synth/by_unit/cells_by_unit.rpt
-$(2)-floorplan: $$($(1)_DIR)/2_floorplan/scan.odb
-$(2)-place: $$($(1)_DIR)/3_place/placed.odb
-$(2)-cts: $$($(1)_DIR)/4_cts/cts.odb
-$(2)-route: $$($(1)_DIR)/5_route/routed.odb
-$(2)-final: $$($(1)_DIR)/final/final.gds
-$(2)-picture: $$($(1)_DIR)/3_place/placed.odb
-	LEVEL=$(1) DEF=$$($(1)_DIR)/3_place/placed.def IMAGE=$$($(1)_DIR)/3_place/placed.png \
-	  SLICE_LEF=$(BUILD)/hhd_slice/views/hhd_slice.lef $$(IMAGE) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
-$(2)-check: $$($(1)_DIR)/3_place/placed.odb
-	$$($(1)_ENV) $$(LAYOUT) scripts/check_floorplan.tcl
+$(2)-synth: $$($(3)_DIR)/1_synth/synth.v
+$(2)-units: $$($(3)_DIR)/1_synth/by_unit/cells_by_unit.rpt
+$(2)-floorplan: $$($(3)_DIR)/2_floorplan/scan.odb
+$(2)-place: $$($(3)_DIR)/3_place/placed.odb
+$(2)-cts: $$($(3)_DIR)/4_cts/cts.odb
+$(2)-route: $$($(3)_DIR)/5_route/routed.odb
+$(2)-final: $$($(3)_DIR)/final/final.gds
+$(2)-picture: $$($(3)_DIR)/3_place/placed.odb
+	LEVEL=$(1) DEF=$$($(3)_DIR)/3_place/placed.def IMAGE=$$($(3)_DIR)/3_place/placed.png \
+	  SLICE_LEF=$(5)/hhd_slice.lef $$(IMAGE) flow/picture.tcl > $$($(3)_DIR)/logs/picture.log 2>&1
+$(2)-check: $$($(3)_DIR)/3_place/placed.odb
+	$$($(3)_ENV) $$(LAYOUT) scripts/check_floorplan.tcl
 .PHONY: $(2)-synth $(2)-units $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-picture $(2)-check
 endef
 
-$(eval $(call level_flow,hhd_slice,slice))
-$(eval $(call level_flow,hhd_top,top))
+$(eval $(call level_flow,hhd_slice,slice,hhd_slice,$(RTL_DIR),$(BUILD)/hhd_slice/views,))
+$(eval $(call level_flow,hhd_top,top,hhd_top,$(RTL_DIR),$(BUILD)/hhd_slice/views,))
 
 slice: slice-final slice-views
 top: top-final
@@ -340,6 +343,40 @@ eco-record:
 
 .PHONY: slice-eco top-eco slice-c0 top-c0 flat-timing-b0 vt-share-b0 flat-timing-c0 vt-share-c0 signoff-b0 signoff-c0
 .PHONY: b0-a0-equivalence c0-a0-equivalence eco-a0-equivalence eco-record
+
+# REVISION D0
+# A full-layer revision at C0's period, with spare cells, its ID in tie cells,
+# clock-path limits, an aclk tree that tracks clk and chains ordered by clock
+# gate. Its RTL is the frozen RTL with revisions/d0_revision_id.patch applied to
+# a copy, and its stages add the settings of flow/LEVEL/d0 to the level's.
+D0_RTL := $(BUILD)/rtl_d0
+$(STAMPS)/rtl_d0: FORCE
+	@$(STAMP) $@ $(wildcard $(RTL_DIR)/*.sv) revisions/d0_revision_id.patch
+$(D0_RTL)/hhd_pkg.sv: $(STAMPS)/rtl_d0
+	rm -rf $(D0_RTL) && mkdir -p $(D0_RTL) && cp $(RTL_DIR)/*.sv $(D0_RTL)/
+	patch -s -d $(D0_RTL) -p1 < revisions/d0_revision_id.patch
+	touch $@
+d0-rtl: $(D0_RTL)/hhd_pkg.sv
+.PHONY: d0-rtl
+
+D0_SLICE_VIEW_DIR := $(BUILD)/hhd_slice_d0/views
+$(eval $(call level_flow,hhd_slice,slice-d0,hhd_slice_d0,$(D0_RTL),$(D0_SLICE_VIEW_DIR),d0))
+$(eval $(call level_flow,hhd_top,top-d0,hhd_top_d0,$(D0_RTL),$(D0_SLICE_VIEW_DIR),d0))
+
+# The slice's views of D0, one session for each corner as for A0
+D0_SLICE_VIEWS := $(foreach corner,SS TT FF,$(D0_SLICE_VIEW_DIR)/hhd_slice_$(corner).lib)
+$(D0_SLICE_VIEW_DIR)/hhd_slice_%.lib: $(hhd_slice_d0_DIR)/final/final.odb $(STAMPS)/slice_views
+	mkdir -p $(@D)
+	$(hhd_slice_d0_ENV) NO_PORT_DRIVERS=1 CORNERS="$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) $*" \
+	  $(LAYOUT) flow/views.tcl > $(hhd_slice_d0_DIR)/logs/views_$*.log 2>&1 \
+	  || (tail -30 $(hhd_slice_d0_DIR)/logs/views_$*.log; false)
+$(D0_SLICE_VIEW_DIR)/hhd_slice.lef: $(D0_SLICE_VIEW_DIR)/hhd_slice_SS.lib
+slice-d0-views: $(D0_SLICE_VIEWS)
+$(hhd_top_d0_DIR)/1_synth/synth.v: $(D0_SLICE_VIEWS) $(D0_SLICE_VIEW_DIR)/hhd_slice.lef
+$(hhd_top_d0_DIR)/final/final.gds: $(hhd_slice_d0_DIR)/final/final.gds
+slice-d0: slice-d0-final slice-d0-views
+top-d0: top-d0-final
+.PHONY: slice-d0-views slice-d0 top-d0
 
 # The top's netlist for CI's early check, with the slice as a box before any slice layout.
 CI_TOP_SYNTH := $(BUILD)/ci/hhd_top_synth

@@ -7,9 +7,14 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 source flow/$level/cts.tcl
+revision_settings cts
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_slew $clock_slew -max_skew $clock_skew
+if {![info exists cts_options]} {
+  set cts_options {}
+}
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_slew $clock_slew -max_skew $clock_skew \
+  {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # A level whose clocks must arrive together matches its trees here, before repair.

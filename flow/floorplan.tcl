@@ -5,6 +5,7 @@ set scan_free 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
+revision_settings floorplan
 source flow/$level/floorplan.tcl
 
 file mkdir $build/2_floorplan

@@ -49,3 +49,14 @@ foreach vt $thresholds {
   }
 }
 set_dont_use $barred
+
+# REVISION SETTINGS
+# A revision after A0 adds its own settings to the level's, stage by stage
+# (flow/LEVEL/REVISION/STAGE.tcl). Without REVISION every stage runs as for A0.
+proc revision_settings {stage} {
+  if {![info exists ::env(REVISION)]} return
+  set settings flow/$::level/$::env(REVISION)/$stage.tcl
+  if {[file exists $settings]} {
+    uplevel #0 [list source $settings]
+  }
+}

@@ -7,6 +7,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 source flow/$level/place.tcl
+revision_settings place
 
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, so that the level's timing
@@ -41,6 +42,12 @@ if {$buffers_at_pins} {
   }
   puts "$moved port buffers moved to their pins"
 }
+
+# A revision with its ID in tie cells puts them beside their loads.
+if {[info exists revision_cells]} {
+  source flow/revision_cells.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

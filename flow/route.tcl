@@ -7,6 +7,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 source flow/$level/route.tcl
+revision_settings route
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

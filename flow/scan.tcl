@@ -37,6 +37,12 @@ puts "$swapped flops swapped for scan flops"
 # The chains are stitched in placement order, so the cells get rough places first.
 global_placement -skip_io -density 0.6
 
+# A revision with spare cells places them now, so that they join the chains.
+revision_settings scan
+if {[info exists spare_regions]} {
+  source flow/spares.tcl
+}
+
 source flow/stitch.tcl
 source flow/$level/scan.tcl
 

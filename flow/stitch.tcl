@@ -49,6 +49,18 @@ proc stitch_chain {name flops start end ending column} {
     dict lappend roots [clock_root [lindex $entry 0]] $entry
   }
 
+  # With scan_order "gate" the flops behind one clock gate follow each other too,
+  # so that a chain leaves each gate's branch of the tree once.
+  if {[info exists ::scan_order] && $::scan_order eq "gate"} {
+    dict for {root group} $roots {
+      set gates {}
+      foreach entry $group {
+        dict lappend gates [[[lindex $entry 0] findITerm CLK] getNet] $entry
+      }
+      dict set roots $root [concat {*}[dict values $gates]]
+    }
+  }
+
   set previous $start
   set latches 0
   set last_root ""

@@ -1,5 +1,5 @@
 # Streams a level's DEF to GDS with the cells' own layout.
-# Run as: klayout -zz -rd def_file=DEF -rd out=GDS -rd level=LEVEL [-rd slice_gds=GDS] -r flow/stream.py
+# Run as: klayout -zz -rd def_file=DEF -rd out=GDS -rd level=LEVEL [-rd slice_gds=GDS -rd slice_lef=LEF] -r flow/stream.py
 import os
 import pya
 
@@ -15,7 +15,7 @@ lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
 lefs += [os.path.join(platform, "lef", "%s.lef" % memory) for memory in ("fakeregfile_128x64", "fakeram_256x128")]
 if level == "hhd_top":
-    lefs.append(os.path.join("build", "hhd_slice", "views", "hhd_slice.lef"))
+    lefs.append(globals().get("slice_lef") or os.path.join("build", "hhd_slice", "views", "hhd_slice.lef"))
 config.lef_files = [os.path.abspath(path) for path in lefs]
 config.read_lef_with_def = False
 

@@ -43,6 +43,10 @@ set height [expr {$rows * $row_height + 2 * $row_margin}]
 # An even number of sites keeps every slice corner of the row on the 0.108 um grid.
 set sites [expr {2 * int(ceil($needed / $height / $site_width / 2))}]
 set width [expr {$sites * $site_width}]
+# A later revision keeps the released outline, whatever its own cells come to.
+if {[info exists released_outline]} {
+  lassign $released_outline width height
+}
 set middle_band [expr {$height - 2 * $counter_height}]
 puts [format "outline %.3f x %.3f um (height %.2f um solved): cells %.0f um2, macros %.0f um2, middle band %.2f um" \
   $width $height $ideal $cell_area $macro_area $middle_band]

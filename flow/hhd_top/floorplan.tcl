@@ -82,6 +82,9 @@ for {set index 1} {$index < $axi_count} {incr index} {
 set axi_width [expr {ceil(($x + 0.1 + $pin_keepout) / 0.108) * 0.108}]
 set west_width [expr {max([end_width west], $axi_width)}]
 set east_width [end_width east]
+if {[info exists released_ends]} {
+  lassign $released_ends west_width east_width
+}
 puts [format "AXI pins: %d over %.2f um of the north edge, west end %.2f um" $axi_count $x $west_width]
 
 # OUTLINE

@@ -1,3 +1,9 @@
+# A revision with aclk_tree "replica" builds aclk's way in as a copy of clk's trunk.
+if {[info exists aclk_tree] && $aclk_tree eq "replica"} {
+  source flow/hhd_top/aclk_replica.tcl
+  return
+}
+
 # AXI CLOCK DELAY
 # aclk clocks only the AXI block, so its own tree is short, while clk reaches the
 # west end over the trunk and behind the slices' insertion delay. Every transfer

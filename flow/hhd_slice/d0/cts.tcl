@@ -1,0 +1,4 @@
+# CLOCK TREE
+# The constraints hold every clock path to 90 ps at SS. A0's tree, built to 75 ps,
+# came out at 81 ps at SS after extraction, so D0's aims lower.
+set clock_slew 65

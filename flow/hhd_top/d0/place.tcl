@@ -1,0 +1,2 @@
+# REVISION ID
+set revision_cells {*u_revision*}
