@@ -16,6 +16,8 @@ CHECK_TOP_FINAL ?= $(BUILD)/hhd_top/final/final.v
 CHECK_SLICE_SPEF ?= $(BUILD)/signoff/hhd_slice/parasitics
 CHECK_TOP_SPEF ?= $(BUILD)/signoff/hhd_top/parasitics
 CHECK_SDC ?= constraints
+# A revision with constraints of its own names them by a suffix (_d0).
+CHECK_SDC_SUFFIX ?=
 
 .PHONY: checks scan-shift xcheck clock-report vt-share flat-timing
 
@@ -76,7 +78,9 @@ xcheck-$(2)-$(3):
 .PHONY: xcheck-$(2)-$(3)
 endef
 
-RTL_SOURCES = $(RTL_DIR)/ $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/$(1).sv
+# A revision whose RTL is a patched copy names its folder.
+CHECK_RTL_DIR ?= $(RTL_DIR)
+RTL_SOURCES = $(CHECK_RTL_DIR)/ $(CHECK_RTL_DIR)/hhd_pkg.sv $(CHECK_RTL_DIR)/$(1).sv
 slice_stage = $(if $(shell grep -qs '^module hhd_slice' $(1) || echo missing),$(2))
 $(eval $(call xcheck,hhd_slice,slice,rtl,$(call RTL_SOURCES,hhd_slice),SLICE))
 $(eval $(call xcheck,hhd_top,top,rtl,$(call RTL_SOURCES,hhd_top),))
@@ -93,7 +97,7 @@ flat-timing:
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  reports=$(CHECKS)/flat_timing/$$mode/$$corner; mkdir -p $$reports; \
-	  MODE=$$mode CORNER=$$corner REPORT_DIR=$$reports SDC=$(CHECK_SDC)/hhd_top.$$mode.sdc \
+	  MODE=$$mode CORNER=$$corner REPORT_DIR=$$reports SDC=$(CHECK_SDC)/hhd_top$(CHECK_SDC_SUFFIX).$$mode.sdc \
 	    TOP_NETLIST=$(CHECK_TOP_FINAL) SLICE_NETLIST=$(CHECK_SLICE_FINAL) \
 	    TOP_SPEF=$(CHECK_TOP_SPEF)/$$corner.spef SLICE_SPEF=$(CHECK_SLICE_SPEF)/$$corner.spef \
 	    $(TIMING) scripts/flat_timing.tcl > $$reports/timing.log 2>&1 || failed=1; \
@@ -104,13 +108,18 @@ flat-timing:
 	exit $$failed
 
 # CLOCK REPORT
+# Clock tree slew at every corner in both modes, and at the top the clock skew of
+# every path between aclk and clk registers. CROSSING_SKEW_LIMIT (ps) holds that
+# skew at SS and FF where it is set; without it the skew is only reported.
+CROSSING_SKEW_LIMIT ?=
 # $(1): level, $(2): short name, $(3): netlist and parasitics
 define clock_report
 clock-report-$(2):
 	@failed=0; \
-	for mode in func shift; do for corner in SS FF; do \
+	for mode in func shift; do for corner in SS TT FF; do \
 	  reports=$(CHECKS)/$(1)/clocks/$$$$mode/$$$$corner; mkdir -p $$$$reports; rm -f $$$$reports/clock.rpt; \
-	  LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner REPORT_DIR=$$$$reports SDC=$(CHECK_SDC)/$(1).$$$$mode.sdc $(3) \
+	  LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner REPORT_DIR=$$$$reports SDC=$(CHECK_SDC)/$(1)$(CHECK_SDC_SUFFIX).$$$$mode.sdc $(3) \
+	    CROSSING_SKEW_LIMIT=$(CROSSING_SKEW_LIMIT) \
 	    $(TIMING) scripts/clock_report.tcl > $$$$reports/clock.log 2>&1 || failed=1; \
 	  if [ -f $$$$reports/clock.rpt ]; then cat $$$$reports/clock.rpt; fi; \
 	  grep -E '^FAIL' $$$$reports/clock.log; \
@@ -125,6 +134,29 @@ $(eval $(call clock_report,hhd_slice,slice,NETLIST=$(CHECK_SLICE_FINAL) SPEF=$(C
 $(eval $(call clock_report,hhd_top,top,NETLIST=$(CHECK_TOP_FINAL) SPEF=$(CHECK_TOP_SPEF)/$$$$corner.spef \
   SLICE_NETLIST=$(CHECK_SLICE_FINAL) SLICE_SPEF=$(CHECK_SLICE_SPEF)/$$$$corner.spef))
 clock-report: clock-report-slice clock-report-top
+
+# SHIFT-ONLY HOLD CELLS
+# The hold cells of each level's final netlist, split into those that serve scan
+# shift alone and the rest. With a reference count for a level (such as A0's
+# shift-only figure), its shift-only cells may be at most SHIFT_HOLD_SHARE of it.
+SHIFT_HOLD_SLICE_REFERENCE ?=
+SHIFT_HOLD_TOP_REFERENCE ?=
+SHIFT_HOLD_SHARE ?= 0.5
+# $(1): level, $(2): short name, $(3): netlist, $(4): variable with the reference
+define shift_hold
+shift-hold-$(2):
+	@$(call need,$(3),shift hold $(1))
+	@mkdir -p $(CHECKS)/$(1)/shift_hold
+	@python3 scripts/shift_hold.py --top $(1) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+	  --list $(CHECKS)/$(1)/shift_hold/hold_cells.txt \
+	  $$(if $$($(4)),--reference $$($(4)) --share $$(SHIFT_HOLD_SHARE)) $(3)
+.PHONY: shift-hold-$(2)
+endef
+
+$(eval $(call shift_hold,hhd_slice,slice,$(CHECK_SLICE_FINAL),SHIFT_HOLD_SLICE_REFERENCE))
+$(eval $(call shift_hold,hhd_top,top,$(CHECK_TOP_FINAL),SHIFT_HOLD_TOP_REFERENCE))
+shift-hold: shift-hold-slice shift-hold-top
+.PHONY: shift-hold
 
 # THRESHOLD SHARE
 vt-share-slice:

@@ -314,6 +314,11 @@ if {$level eq "hhd_top" && $blocks != 48} {
   fail "chains pass $blocks slices, not 8 times 6"
 }
 
+# SPARE CELLS
+if {[info exists ::env(SPARE_REACH)]} {
+  source scripts/spare_cells.tcl
+}
+
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] {
     puts "FAIL: $failure"
