@@ -1,5 +1,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
+# Largest distance from a design cell to a spare group, in um (specification, Spare cells)
+SPARE_REACH ?= 25
 BUILD := build
 RTL_DIR := rtl
 SLICE_LIB_DIR := $(BUILD)/hhd_slice/views
@@ -39,7 +41,7 @@ STAGE_FILES_floorplan = flow/floorplan.tcl flow/LEVEL/floorplan.tcl flow/LEVEL/p
 STAGE_FILES_power = flow/power.tcl flow/LEVEL/power.tcl flow/LEVEL/straps.tcl
 STAGE_FILES_scan = flow/scan.tcl flow/stitch.tcl flow/LEVEL/scan.tcl flow/spares.tcl flow/fixed_spots.tcl
 STAGE_FILES_place = flow/place.tcl flow/LEVEL/place.tcl flow/revision_cells.tcl flow/fixed_spots.tcl
-STAGE_FILES_cts = flow/cts.tcl flow/LEVEL/cts.tcl flow/LEVEL/trees.tcl flow/LEVEL/aclk_replica.tcl
+STAGE_FILES_cts = flow/cts.tcl flow/LEVEL/cts.tcl flow/LEVEL/trees.tcl flow/LEVEL/aclk_replica.tcl flow/restitch.tcl
 STAGE_FILES_route = flow/route.tcl flow/LEVEL/route.tcl
 STAGE_FILES_finish = flow/finish.tcl
 STAGE_FILES_stream = flow/stream.py
@@ -102,8 +104,13 @@ $(2)-picture: $$($(3)_DIR)/3_place/placed.odb
 	LEVEL=$(1) DEF=$$($(3)_DIR)/3_place/placed.def IMAGE=$$($(3)_DIR)/3_place/placed.png \
 	  SLICE_LEF=$(5)/hhd_slice.lef $$(IMAGE) flow/picture.tcl > $$($(3)_DIR)/logs/picture.log 2>&1
 $(2)-check: $$($(3)_DIR)/3_place/placed.odb
-	$$($(3)_ENV) $$(LAYOUT) scripts/check_floorplan.tcl
+	$$($(3)_ENV) $(if $(6),SPARE_REACH=$$(SPARE_REACH) SLICE_DEF=$(5)/../final/final.def) $$(LAYOUT) scripts/check_floorplan.tcl
+$(2)-spares: $$($(3)_DIR)/final/final.odb
+	$$($(3)_ENV) CHECK_DB=$$< SPARE_REACH=$$(SPARE_REACH) $$(LAYOUT) scripts/spare_cells.tcl
+$(2)-signal-layers: $$($(3)_DIR)/final/final.odb
+	python3 scripts/signal_layers.py --lowest M2 $$($(3)_DIR)/final/final.def
 .PHONY: $(2)-synth $(2)-units $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-picture $(2)-check
+.PHONY: $(2)-spares $(2)-signal-layers
 endef
 
 $(eval $(call level_flow,hhd_slice,slice,hhd_slice,$(RTL_DIR),$(BUILD)/hhd_slice/views,))
@@ -199,24 +206,44 @@ model-collision:
 	$(call regfile_run,$(REGFILE_CHECK)/no_collision,1.0416,$(REGFILE_CHECK)/no_collision_1.0416,fail) \
 	[ $$failed = 0 ] && echo "model-collision: passed" || { echo "FAIL model-collision"; exit 1; }
 
-# Whole sign-off of every level, one run at a time, then the own checks.
+# Whole sign-off of every level. A whole run takes the machine, so each waits for
+# the lock and they run one at a time, while layouts of the other chain go on.
 # SIGNOFF_FLAGS=--release makes each whole run a release run (make release).
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_FLAGS)
 signoff-slice: slice-final slice-views power-sources
-	signoff run $(SIGNOFF_FLAGS) signoff/hhd_slice.toml
+	$(SIGNOFF_RUN) signoff/hhd_slice.toml
 
 signoff-top: top-final power-sources
-	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top.toml
+	$(SIGNOFF_RUN) signoff/hhd_top.toml
 
-# A0 of each level, its own checks, then B0 and C0 of each level and the round records
-signoff: signoff-slice signoff-top checks signoff-b0 signoff-c0
+# The released revisions in order: A0 of each level and its own checks, then B0
+# and C0 of each level, the round records, and their layouts against release 1.1
+signoff-released:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) checks
+	$(MAKE) signoff-b0
+	$(MAKE) signoff-c0
 	$(MAKE) eco-record
+	$(MAKE) released-layouts
 
-# A release: the same sequence, with the release bars on each whole run. Each run
+# Every revision: the released chain and D0's beside it
+signoff:
+	$(MAKE) -j2 signoff-released signoff-d0
+
+# A release: the same, with the release bars on each whole run. Each run
 # compares its figures with runs/signoff.csv, which sign-off writes only in runs
 # of their own (--record), never in a release run.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# RELEASED LAYOUTS
+# A0, B0 and C0 rebuild byte for byte: their netlists and DEFs must match the
+# checksums of release 1.1 (runs/release-1.1.rst).
+released-layouts: slice-final top-final slice-eco top-eco slice-c0 top-c0
+	sha256sum -c runs/release-1.1.sha256
+.PHONY: signoff-released released-layouts
 
 # TIMING ECO STEPPINGS
 # B0 runs the core clock at 1000 ps and C0 at 909.09 ps. Each level's B0 starts
@@ -313,13 +340,13 @@ vt-share-c0: slice-c0 top-c0
 	$(MAKE) vt-share CHECK_SLICE_FINAL=$(C0_SLICE_DIR)/final/final.v CHECK_TOP_FINAL=$(C0_TOP_DIR)/final/final.v
 
 signoff-b0: slice-eco top-eco
-	signoff run $(SIGNOFF_FLAGS) signoff/hhd_slice_b0.toml
-	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top_b0.toml
+	$(SIGNOFF_RUN) signoff/hhd_slice_b0.toml
+	$(SIGNOFF_RUN) signoff/hhd_top_b0.toml
 	$(MAKE) flat-timing-b0 vt-share-b0 slice-b0-equivalence b0-a0-equivalence
 
 signoff-c0: slice-c0 top-c0
-	signoff run $(SIGNOFF_FLAGS) signoff/hhd_slice_c0.toml
-	signoff run $(SIGNOFF_FLAGS) signoff/hhd_top_c0.toml
+	$(SIGNOFF_RUN) signoff/hhd_slice_c0.toml
+	$(SIGNOFF_RUN) signoff/hhd_top_c0.toml
 	$(MAKE) flat-timing-c0 vt-share-c0 slice-c0-equivalence c0-a0-equivalence
 
 b0-a0-equivalence: slice-b0-a0-equivalence top-b0-a0-equivalence
@@ -377,6 +404,41 @@ $(hhd_top_d0_DIR)/final/final.gds: $(hhd_slice_d0_DIR)/final/final.gds
 slice-d0: slice-d0-final slice-d0-views
 top-d0: top-d0-final
 .PHONY: slice-d0-views slice-d0 top-d0
+
+# D0 SIGN-OFF
+# Both levels' whole runs, then the project's checks on D0's layouts, with the
+# clock-path and crossing limits and the shift hold cells held to half of A0's.
+# D0's supply feed points come from its own grid and must match the committed lists.
+# A0's hold cells on shift-only paths, counted on release 1.1 (runs/d0-scan.rst)
+A0_SHIFT_HOLD_SLICE := 143
+A0_SHIFT_HOLD_TOP := 2123
+D0_CHECKS = CHECKS=$(BUILD)/checks/d0 CHECK_SDC_SUFFIX=_d0 CHECK_RTL_DIR=$(D0_RTL) CROSSING_SKEW_LIMIT=10 \
+  CHECK_SLICE_SYNTH=$(hhd_slice_d0_DIR)/1_synth/synth.v CHECK_TOP_SYNTH=$(hhd_top_d0_DIR)/1_synth/synth.v \
+  CHECK_SLICE_FINAL=$(hhd_slice_d0_DIR)/final/final.v CHECK_TOP_FINAL=$(hhd_top_d0_DIR)/final/final.v \
+  CHECK_SLICE_SPEF=$(BUILD)/signoff/hhd_slice-d0/parasitics CHECK_TOP_SPEF=$(BUILD)/signoff/hhd_top-d0/parasitics \
+  SHIFT_HOLD_SLICE_REFERENCE=$(A0_SHIFT_HOLD_SLICE) SHIFT_HOLD_TOP_REFERENCE=$(A0_SHIFT_HOLD_TOP)
+
+power-sources-d0: $(hhd_top_d0_DIR)/2_floorplan/power.odb
+	mkdir -p $(SOURCES_DIR)/d0
+	$(hhd_top_d0_ENV) TOP_DB=$< OUT_DIR=$(SOURCES_DIR)/d0 $(LAYOUT) scripts/power_sources.tcl \
+	  > $(SOURCES_DIR)/d0/sources.log 2>&1 || (tail -20 $(SOURCES_DIR)/d0/sources.log; false)
+	diff -q $(SOURCES_DIR)/d0/hhd_slice.sources.toml signoff/hhd_slice.sources.toml
+	diff -q $(SOURCES_DIR)/d0/hhd_top.sources.toml signoff/hhd_top.sources.toml
+
+slice-d0-equivalence: $(hhd_slice_d0_DIR)/final/final.odb
+	RTL_DIR=$(D0_RTL) tools/equivalence.sh hhd_slice $(hhd_slice_d0_DIR)/final/final.v \
+	  $(hhd_slice_d0_DIR)/1_synth/stages $(hhd_slice_d0_DIR)/equivalence
+
+checks-d0: slice-d0 top-d0
+	$(MAKE) $(D0_CHECKS) scan-shift xcheck flat-timing clock-report vt-share header-latency shift-hold
+	$(MAKE) slice-d0-spares top-d0-spares slice-d0-signal-layers top-d0-signal-layers slice-d0-equivalence
+
+signoff-d0:
+	$(MAKE) slice-d0 top-d0 power-sources-d0
+	$(SIGNOFF_RUN) signoff/hhd_slice_d0.toml
+	$(SIGNOFF_RUN) signoff/hhd_top_d0.toml
+	$(MAKE) checks-d0
+.PHONY: power-sources-d0 slice-d0-equivalence checks-d0 signoff-d0
 
 # The top's netlist for CI's early check, with the slice as a box before any slice layout.
 CI_TOP_SYNTH := $(BUILD)/ci/hhd_top_synth

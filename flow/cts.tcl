@@ -22,6 +22,11 @@ if {[file exists flow/$level/trees.tcl]} {
   source flow/$level/trees.tcl
 }
 
+# A revision may order its chains anew by the tree's leaves.
+if {[info exists scan_by_arrival] && $scan_by_arrival} {
+  source flow/restitch.tcl
+}
+
 # The port budgets count from the registers' mean clock arrival, which exists only
 # now, so the constraints are read again.
 set ::clock_tree_built 1

@@ -2,10 +2,11 @@
 # aclk must track clk on every crossing path at every corner, so it reaches the
 # AXI block through the same cells at the same spacing as clk's trunk to the
 # west end. Wire and cell delays then scale alike from SS to FF. The trunk is
-# read from the built clk tree: the stages on the way to the AXI block's clk
-# registers whose output wire is long. Their copies run from the aclk pin down
-# the west end and along the strip, and a few local buffers, the kind that
-# clk's own tree uses in the west end, then meet the crossing registers at SS.
+# read from the built clk tree: the stages on the way to the clk registers that
+# meet aclk ones, up to the last whose output wire is long. Their copies run
+# from the aclk pin down the west end and along the strip, and a few local
+# buffers, the kind that clk's own tree uses in the west end, then meet the
+# crossing registers at SS.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_clock [[$block findBTerm clk] getNet]
@@ -48,10 +49,10 @@ proc distance {a b} {
 }
 
 # CROSSING REGISTERS
-# The clk and aclk registers of the AXI block that exchange data, found by the
-# timing graph in both directions.
+# The clk registers that exchange data with aclk registers, found by the timing
+# graph in both directions from each aclk register.
 set axi_registers {}
-set core_registers {}
+set core_names {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
@@ -59,23 +60,23 @@ foreach inst [$block getInsts] {
   set clock [get_name [lindex $clocks 0]]
   if {$clock eq "aclk"} {
     lappend axi_registers $inst
-  } elseif {[string match u_axi* [$inst getName]]} {
-    lappend core_registers $inst
+  } elseif {$clock eq "clk"} {
+    dict set core_names [$inst getName] $inst
   }
 }
-set axi_names [lmap inst $axi_registers {$inst getName}]
-set crossing_core {}
-foreach inst $core_registers {
+set crossing {}
+foreach inst $axi_registers {
   set name [$inst getName]
-  set sources [get_cells -quiet -of_objects [all_fanin -to [get_pins $name/D] -startpoints_only -flat]]
-  set sinks [get_cells -quiet -of_objects [all_fanout -from [get_pins $name/QN] -endpoints_only -flat]]
+  set sources [get_fanin -to [get_pins $name/D] -startpoints_only -only_cells]
+  set sinks [get_fanout -from [get_pins $name/QN] -endpoints_only -only_cells]
   foreach cell [concat $sources $sinks] {
-    if {[get_full_name $cell] in $axi_names} {
-      lappend crossing_core $inst
-      break
+    set other [get_full_name $cell]
+    if {[dict exists $core_names $other]} {
+      dict set crossing $other [dict get $core_names $other]
     }
   }
 }
+set crossing_core [dict values $crossing]
 if {[llength $crossing_core] == 0 || [llength $axi_registers] == 0} {
   error "no crossing between aclk and clk registers found"
 }
@@ -99,8 +100,7 @@ proc report_arrivals {label} {
   }
   return $gaps
 }
-puts "[llength $crossing_core] clk and [llength $axi_registers] aclk registers of the AXI block"
-report_arrivals "before the replica"
+puts "[llength $crossing_core] clk registers exchange data with [llength $axi_registers] aclk registers"
 
 # TRUNK
 # The clk path to the crossing register nearest their mean arrival at SS stands
@@ -116,44 +116,107 @@ foreach inst $crossing_core {
 set stages [clock_stages $representative]
 set trunk {}
 set wires {}
+set last_long -1
 for {set index 0} {$index < [llength $stages] - 1} {incr index} {
   set here [[lindex $stages $index] getLocation]
   set next [[lindex $stages [expr {$index + 1}]] getLocation]
-  set wire [distance $here $next]
-  if {$wire < $long_wire} break
   lappend trunk [lindex $stages $index]
-  lappend wires $wire
+  lappend wires [distance $here $next]
+  if {[lindex $wires end] >= $long_wire} {
+    set last_long $index
+  }
 }
+set trunk [lrange $trunk 0 $last_long]
+set wires [lrange $wires 0 $last_long]
 if {[llength $trunk] == 0} {
   error "clk reaches the AXI block without a long trunk wire"
 }
-foreach inst $trunk wire $wires {
-  puts [format "clk trunk: %s %s, %.1f um to the next stage" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$wire / double($dbu)}]]
-}
 
-# The copies go down the west end from the aclk pin and east along the strip,
-# each a trunk wire from the one before, and the last drives aclk's own tree.
+# Each stage's copy adds what the stage adds to clk, so the copies stop at the
+# last stage that still leaves aclk early at SS, and local buffers take the rest.
+proc input_arrival {inst} {
+  get_property [get_pins [$inst getName]/[[[clock_input $inst] getMTerm] getName]] arrival_max_rise
+}
+set gap [dict get [report_arrivals "before the replica"] SS]
+set start [input_arrival [lindex $stages 0]]
+set copied 0
+for {set index 0} {$index < [llength $trunk]} {incr index} {
+  set added [expr {[input_arrival [lindex $stages [expr {$index + 1}]]] - $start}]
+  puts [format "clk trunk: %s %s, %.1f um to the next stage, %.1f ps from the root at SS" \
+    [[lindex $trunk $index] getName] [[[lindex $trunk $index] getMaster] getName] \
+    [expr {[lindex $wires $index] / double($dbu)}] $added]
+  if {$added <= $gap} {
+    set copied [expr {$index + 1}]
+  }
+}
+if {$copied == 0} {
+  error "the first stage of clk's trunk alone takes aclk past clk"
+}
+set trunk [lrange $trunk 0 $copied-1]
+set wires [lrange $wires 0 $copied-1]
+
+# The copies run from the aclk pin down the west end, east along the strip and
+# back, each a trunk wire from the one before, and the last drives aclk's own
+# tree. The way back starts at a copy, so that every wire between copies is as
+# long as its original, and the turn is put where the whole way matches the
+# trunk. Each copy's net takes the rule of its original.
 set root [lindex [clock_stages [lindex $axi_registers 0]] 0]
+lassign [$root getLocation] root_x root_y
 set pin_box [[lindex [[$block findBTerm aclk] getBPins] 0] getBBox]
 set strip_y [expr {[[[$block findInst u_slice_0] getBBox] yMin] / 2}]
-set x [$pin_box xMin]
-set y [expr {[$pin_box yMin] - $dbu}]
-set places [list [list $x $y]]
-foreach wire [lrange $wires 0 end-1] {
-  set down [expr {min($wire, $y - $strip_y)}]
-  set y [expr {$y - $down}]
-  set x [expr {$x + $wire - $down}]
-  lappend places [list $x $y]
+set pin_x [$pin_box xMin]
+set pin_y [expr {[$pin_box yMin] - $dbu}]
+set descent [expr {$pin_y - $strip_y}]
+set total 0
+foreach wire $wires {
+  incr total $wire
 }
+set turn_length [expr {($total + ($root_x - $pin_x) - ($root_y - $strip_y) + $descent) / 2.0}]
+set along 0
+set turn_copy 0
+set best {}
+for {set index 0} {$index < [llength $wires]} {incr index} {
+  if {$along > $descent && ($best eq {} || abs($along - $turn_length) < $best)} {
+    set best [expr {abs($along - $turn_length)}]
+    set turn_copy $index
+  }
+  incr along [lindex $wires $index]
+}
+set places {}
+set along 0
+set turn_x {}
+for {set index 0} {$index < [llength $trunk]} {incr index} {
+  if {$along <= $descent} {
+    lappend places [list $pin_x [expr {$pin_y - $along}]]
+  } elseif {$turn_copy == 0 || $index <= $turn_copy} {
+    lappend places [list [expr {$pin_x + $along - $descent}] $strip_y]
+    set turn_x [expr {$pin_x + $along - $descent}]
+  } else {
+    lappend places [list [expr {$turn_x - ($along - $turn_length_at)}] $strip_y]
+  }
+  if {$index == $turn_copy} {
+    set turn_length_at $along
+  }
+  incr along [lindex $wires $index]
+}
+set copies {}
 for {set index [expr {[llength $trunk] - 1}]} {$index >= 0} {incr index -1} {
   lassign [lindex $places $index] x y
-  insert_buffer -net aclk -buffer_cell [[[lindex $trunk $index] getMaster] getName] \
+  set copy [insert_buffer -net aclk -buffer_cell [[[lindex $trunk $index] getMaster] getName] \
     -buffer_name aclk_trunk -net_name aclk_trunk \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set copies [linsert $copies 0 [$block findInst [get_full_name $copy]]]
 }
-puts [format "aclk trunk: %d copies, the last at (%.1f, %.1f), %.1f um from aclk's own tree" [llength $trunk] \
-  [expr {[lindex $places end 0] / double($dbu)}] [expr {[lindex $places end 1] / double($dbu)}] \
+foreach copy $copies original $trunk {
+  set rule [[[$original findITerm Y] getNet] getNonDefaultRule]
+  set net [[$copy findITerm Y] getNet]
+  $net setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+}
+puts [format "aclk trunk: %d copies over %.1f um, turning at copy %d, the last %.1f um from aclk's own tree" \
+  [llength $copies] [expr {$total / double($dbu)}] $turn_copy \
   [expr {[distance [lindex $places end] [$root getLocation]] / double($dbu)}]]
 set gaps [report_arrivals "after the replica"]
 

@@ -9,3 +9,8 @@ set cts_options {-distance_between_buffers 100}
 # aclk follows a replica of clk's trunk (flow/hhd_top/aclk_replica.tcl) in place
 # of A0's buffer chain.
 set aclk_tree replica
+
+# SCAN ORDER
+# Inside each gate's run of a chain the tree's leaves follow each other from the
+# latest clock to the earliest (flow/restitch.tcl).
+set scan_by_arrival 1

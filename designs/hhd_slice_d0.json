@@ -1,0 +1,96 @@
+{
+  "top": "hhd_slice",
+  "files": [
+    "build/rtl_d0/hhd_pkg.sv",
+    "build/rtl_d0/hhd_clock_gate.sv",
+    "build/rtl_d0/hhd_counter_ram.sv",
+    "build/rtl_d0/hhd_candidate_ram.sv",
+    "build/rtl_d0/hhd_counter_lane.sv",
+    "build/rtl_d0/hhd_insert_queue.sv",
+    "build/rtl_d0/hhd_crossing.sv",
+    "build/rtl_d0/hhd_node.sv",
+    "build/rtl_d0/hhd_candidate_table.sv",
+    "build/rtl_d0/hhd_query_engine.sv",
+    "build/rtl_d0/hhd_slice_ctrl.sv",
+    "build/rtl_d0/hhd_slice_stats.sv",
+    "build/rtl_d0/hhd_slice.sv"
+  ],
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "model/hhd_model.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_throughput_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.90909,
+      "target_ns": 0.90909
+    }
+  ],
+  "reset": {
+    "port": "rst_in_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hhd_tb",
+    "files": [
+      "build/rtl_d0/hhd_clk_phase.sv",
+      "build/rtl_d0/hhd_reload.sv",
+      "build/rtl_d0/hhd_axi_slave.sv",
+      "build/rtl_d0/hhd_revision_id.sv",
+      "build/rtl_d0/hhd_axi_regs.sv",
+      "build/rtl_d0/hhd_window_timer.sv",
+      "build/rtl_d0/hhd_root_counter.sv",
+      "build/rtl_d0/hhd_west.sv",
+      "build/rtl_d0/hhd_reporter_regs.sv",
+      "build/rtl_d0/hhd_candidate_queue.sv",
+      "build/rtl_d0/hhd_heavy_set.sv",
+      "build/rtl_d0/hhd_discount.sv",
+      "build/rtl_d0/hhd_walk.sv",
+      "build/rtl_d0/hhd_record_out.sv",
+      "build/rtl_d0/hhd_reporter.sv",
+      "build/rtl_d0/hhd_top.sv",
+      "tb/hhd_tb_axi_monitor.sv",
+      "tb/hhd_tb_report_monitor.sv",
+      "tb/hhd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=replay +case=lattice +seed=11",
+      "+test=replay +case=directed +seed=12",
+      "+test=replay +case=seeds +seed=13",
+      "+test=replay +case=window_change +seed=14",
+      "+test=replay +case=saturate +seed=15",
+      "+test=registers +seed=21",
+      "+test=stall +seed=22",
+      "+test=core_reset +seed=23",
+      "+test=axi_reset +seed=24",
+      "+test=reset_mix +seed=25"
+    ]
+  },
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hhd_slice_d0.func.sdc",
+      "constraints/hhd_slice_d0.shift.sdc"
+    ]
+  }
+}
