@@ -41,7 +41,7 @@ STAGE_FILES_floorplan = flow/floorplan.tcl flow/LEVEL/floorplan.tcl flow/LEVEL/p
 STAGE_FILES_power = flow/power.tcl flow/LEVEL/power.tcl flow/LEVEL/straps.tcl
 STAGE_FILES_scan = flow/scan.tcl flow/stitch.tcl flow/LEVEL/scan.tcl flow/spares.tcl flow/fixed_spots.tcl
 STAGE_FILES_place = flow/place.tcl flow/LEVEL/place.tcl flow/revision_cells.tcl flow/fixed_spots.tcl
-STAGE_FILES_cts = flow/cts.tcl flow/LEVEL/cts.tcl flow/LEVEL/trees.tcl flow/LEVEL/aclk_replica.tcl flow/restitch.tcl
+STAGE_FILES_cts = flow/cts.tcl flow/LEVEL/cts.tcl flow/LEVEL/trees.tcl flow/LEVEL/aclk_replica.tcl flow/LEVEL/aclk_pairs.tcl flow/restitch.tcl
 STAGE_FILES_route = flow/route.tcl flow/LEVEL/route.tcl
 STAGE_FILES_finish = flow/finish.tcl
 STAGE_FILES_stream = flow/stream.py
@@ -133,15 +133,6 @@ slice-views: $(SLICE_VIEWS)
 .PHONY: slice-views
 
 $(hhd_top_DIR)/1_synth/synth.v: $(SLICE_VIEWS) $(hhd_slice_DIR)/views/hhd_slice.lef
-
-# CHECKS
-# The slice through global placement, held to its constraints, macros and supplies.
-ci-flow: $(hhd_slice_DIR)/3_place/placed.odb
-	$(hhd_slice_ENV) $(LAYOUT) flow/checks.tcl
-check-floorplan: slice-check
-ci-equivalence: $(hhd_slice_DIR)/3_place/placed.odb
-	tools/equivalence.sh hhd_slice $(hhd_slice_DIR)/3_place/placed.v $(hhd_slice_DIR)/1_synth/stages \
-	  $(hhd_slice_DIR)/equivalence
 
 clean:
 	rm -rf $(BUILD)/hhd_slice $(BUILD)/hhd_top
@@ -400,9 +391,36 @@ $(D0_SLICE_VIEW_DIR)/hhd_slice_%.lib: $(hhd_slice_d0_DIR)/final/final.odb $(STAM
 $(D0_SLICE_VIEW_DIR)/hhd_slice.lef: $(D0_SLICE_VIEW_DIR)/hhd_slice_SS.lib
 slice-d0-views: $(D0_SLICE_VIEWS)
 $(hhd_top_d0_DIR)/1_synth/synth.v: $(D0_SLICE_VIEWS) $(D0_SLICE_VIEW_DIR)/hhd_slice.lef
-$(hhd_top_d0_DIR)/final/final.gds: $(hhd_slice_d0_DIR)/final/final.gds
 slice-d0: slice-d0-final slice-d0-views
-top-d0: top-d0-final
+
+# AXI CLOCK TRIM
+# The layout tool reads the clk trunk too far from sign-off's extraction for the
+# crossing skew, so the routed D0 top is trimmed as an ECO on sign-off's own
+# parasitics of it (flow/hhd_top/aclk_trim.tcl), and sign-off reads the trimmed
+# layout. The parasitics come from a sign-off run of the parasitics alone on the
+# untrimmed layout, through a run-time copy of the configuration that names it.
+D0_TRIM_DIR := $(hhd_top_d0_DIR)/trim
+D0_ROUTED := $(D0_TRIM_DIR)/routed
+$(STAMPS)/hhd_top_d0_trim: FORCE
+	@$(STAMP) $@ flow/hhd_top/aclk_trim.tcl flow/hhd_top/aclk_pairs.tcl flow/hhd_top/route.tcl flow/libraries.tcl \
+	  $(hhd_top_d0_SDC)
+$(D0_ROUTED)/parasitics/SS.spef: $(hhd_top_d0_DIR)/final/final.odb
+	rm -rf $(D0_ROUTED) && mkdir -p $(D0_ROUTED)/parasitics
+	sed 's#build/hhd_top_d0/trim/final/#build/hhd_top_d0/final/#' signoff/hhd_top_d0.toml > $(D0_ROUTED)/hhd_top_d0.toml
+	signoff run $(D0_ROUTED)/hhd_top_d0.toml -j 4 --only parasitics --out $(D0_ROUTED)/signoff > $(D0_ROUTED)/signoff.log 2>&1
+	grep -q '^PASS  parasitics' $(D0_ROUTED)/signoff.log || (tail -20 $(D0_ROUTED)/signoff.log; false)
+	cp $(D0_ROUTED)/signoff/parasitics/SS.spef $(D0_ROUTED)/signoff/parasitics/TT.spef \
+	  $(D0_ROUTED)/signoff/parasitics/FF.spef $(D0_ROUTED)/parasitics/
+$(D0_TRIM_DIR)/final/final.odb: $(D0_ROUTED)/parasitics/SS.spef $(STAMPS)/hhd_top_d0_trim
+	mkdir -p $(D0_TRIM_DIR)/logs
+	$(hhd_top_d0_ENV) SPEF_DIR=$(D0_ROUTED)/parasitics TRIM_DIR=$(D0_TRIM_DIR) $(LAYOUT) flow/hhd_top/aclk_trim.tcl \
+	  > $(D0_TRIM_DIR)/logs/finish.log 2>&1 || (tail -30 $(D0_TRIM_DIR)/logs/finish.log; false)
+	grep '^aclk trim:' $(D0_TRIM_DIR)/logs/finish.log
+$(D0_TRIM_DIR)/final/final.gds: $(D0_TRIM_DIR)/final/final.odb $(hhd_slice_d0_DIR)/final/final.gds $(STAMPS)/hhd_top_d0_stream
+	$(KLAYOUT) -zz -rd def_file=$(D0_TRIM_DIR)/final/final.def -rd out=$@ -rd level=hhd_top \
+	  -rd slice_gds=$(hhd_slice_d0_DIR)/final/final.gds -rd slice_lef=$(D0_SLICE_VIEW_DIR)/hhd_slice.lef -r flow/stream.py \
+	  > $(D0_TRIM_DIR)/logs/stream.log 2>&1
+top-d0: $(D0_TRIM_DIR)/final/final.gds
 .PHONY: slice-d0-views slice-d0 top-d0
 
 # D0 SIGN-OFF
@@ -414,7 +432,7 @@ A0_SHIFT_HOLD_SLICE := 143
 A0_SHIFT_HOLD_TOP := 2123
 D0_CHECKS = CHECKS=$(BUILD)/checks/d0 CHECK_SDC_SUFFIX=_d0 CHECK_RTL_DIR=$(D0_RTL) CROSSING_SKEW_LIMIT=10 \
   CHECK_SLICE_SYNTH=$(hhd_slice_d0_DIR)/1_synth/synth.v CHECK_TOP_SYNTH=$(hhd_top_d0_DIR)/1_synth/synth.v \
-  CHECK_SLICE_FINAL=$(hhd_slice_d0_DIR)/final/final.v CHECK_TOP_FINAL=$(hhd_top_d0_DIR)/final/final.v \
+  CHECK_SLICE_FINAL=$(hhd_slice_d0_DIR)/final/final.v CHECK_TOP_FINAL=$(D0_TRIM_DIR)/final/final.v \
   CHECK_SLICE_SPEF=$(BUILD)/signoff/hhd_slice-d0/parasitics CHECK_TOP_SPEF=$(BUILD)/signoff/hhd_top-d0/parasitics \
   SHIFT_HOLD_SLICE_REFERENCE=$(A0_SHIFT_HOLD_SLICE) SHIFT_HOLD_TOP_REFERENCE=$(A0_SHIFT_HOLD_TOP)
 
@@ -431,7 +449,9 @@ slice-d0-equivalence: $(hhd_slice_d0_DIR)/final/final.odb
 
 checks-d0: slice-d0 top-d0
 	$(MAKE) $(D0_CHECKS) scan-shift xcheck flat-timing clock-report vt-share header-latency shift-hold
-	$(MAKE) slice-d0-spares top-d0-spares slice-d0-signal-layers top-d0-signal-layers slice-d0-equivalence
+	$(MAKE) slice-d0-spares slice-d0-signal-layers slice-d0-equivalence
+	$(hhd_top_d0_ENV) CHECK_DB=$(D0_TRIM_DIR)/final/final.odb SPARE_REACH=$(SPARE_REACH) $(LAYOUT) scripts/spare_cells.tcl
+	python3 scripts/signal_layers.py --lowest M2 $(D0_TRIM_DIR)/final/final.def
 
 signoff-d0:
 	$(MAKE) slice-d0 top-d0 power-sources-d0
@@ -440,12 +460,23 @@ signoff-d0:
 	$(MAKE) checks-d0
 .PHONY: power-sources-d0 slice-d0-equivalence checks-d0 signoff-d0
 
-# The top's netlist for CI's early check, with the slice as a box before any slice layout.
-CI_TOP_SYNTH := $(BUILD)/ci/hhd_top_synth
-$(CI_TOP_SYNTH)/synth.v: $(STAMPS)/hhd_top_synth
+# CI CHECKS
+# D0, the revision under work: its slice through global placement, held to its
+# constraints, macros and supplies, its floorplan and scan targets and its
+# spare cells, and proved equal to its RTL.
+ci-flow: $(hhd_slice_d0_DIR)/3_place/placed.odb
+	$(hhd_slice_d0_ENV) $(LAYOUT) flow/checks.tcl
+check-floorplan: slice-d0-check
+ci-equivalence: $(hhd_slice_d0_DIR)/3_place/placed.odb
+	RTL_DIR=$(D0_RTL) tools/equivalence.sh hhd_slice $(hhd_slice_d0_DIR)/3_place/placed.v \
+	  $(hhd_slice_d0_DIR)/1_synth/stages $(hhd_slice_d0_DIR)/equivalence
+
+# D0's top netlist for CI's early check, with the slice as a box before any slice layout.
+CI_TOP_SYNTH := $(BUILD)/ci/hhd_top_d0_synth
+$(CI_TOP_SYNTH)/synth.v: $(STAMPS)/hhd_top_d0_synth | $(D0_RTL)/hhd_pkg.sv
 	mkdir -p $(@D)
-	SLICE_AS_BOX=1 $(SYNTHESIS) hhd_top constraints/hhd_top.func.sdc $(@D) $(RTL_DIR)/hhd_pkg.sv $(RTL_DIR)/hhd_top.sv \
-	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	SLICE_AS_BOX=1 RTL_DIR=$(D0_RTL) $(SYNTHESIS) hhd_top constraints/hhd_top_d0.func.sdc $(@D) $(D0_RTL)/hhd_pkg.sv \
+	  $(D0_RTL)/hhd_top.sv > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 ci-top-synth: $(CI_TOP_SYNTH)/synth.v
 .PHONY: ci-top-synth
 

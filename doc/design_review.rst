@@ -259,3 +259,79 @@ count). That change was reviewed against the budgets and the floorplan scripts.
        precedence over the cell estimate, which is only an estimate. Cells
        are counted as placed. ``ROWS`` = 1 is recorded as rejected.
      - the specification's section Size and row count
+
+Review of revision D0
+---------------------
+
+Revision D0 (see the specification, Revision D0) was reviewed in the same way,
+against the requirements and its plan alone, with cases worked through
+ordinary operation, mode changes and the budgets. It also recomputed the
+budgets and port shares at 909.09 ps, the areas, the slice's spare count, the
+90 ps clock-path limit on a repeated trunk and the tie-cell ID, and found them
+right. Each finding below is fixed in the plan, and the last column names the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Every pin of the spare and tie cells is on M1, which the kit also
+       routes. An M1 wire from a spare input or an ID bit to its tie cell
+       would have to be cut in the metal-only revision D1, so D1's M1 would
+       differ from D0's and the comparison of the base layers would fail on
+       exactly the nets that D1 changes. The flow already routes signals from
+       M2 up, so the fault was latent.
+     - serious
+     - M2 is D0's lowest signal layer at both levels (slice M2 to M6, top M2
+       to M7).
+     - the signal-layer check on each routed D0 DEF
+       (``scripts/signal_layers.py``), which fails on any signal wire on M1,
+       and D1's comparison of the layers through M1 with D0's
+   * - D2
+     - The top's standard-cell area is a 952.7 x 10 um strip, five 8 um
+       channels and two narrow ends. Spare groups at about 1% of its cells
+       (18 groups) leave the channels and ends over 100 um from a group, and
+       a 25 um reach over the whole area takes about 42 groups, 2.5% of its
+       cells.
+     - medium
+     - Groups go where each level's logic is. The slice has 20 on a lattice
+       of five by four. The top has a column in each end and one at each
+       channel head, and none along the strip between them. Spare cells are
+       counted apart, within the locked cell ceilings.
+     - ``make check-floorplan`` and the spare-cell report in
+       ``make signoff`` (groups, cells, fixed and tied, largest distance from
+       a design cell to a group, spare share)
+   * - D3
+     - Spare placement, the scan order by gate group and the tracked ``aclk``
+       tree change what the placement, scan and clock stages do. If A0 runs
+       the same code, its chains and netlist change, and the B0 and C0 ECO
+       scripts, which name A0's instances, no longer apply.
+     - medium
+     - D0's constraints and changed stages are its own, or take D0 settings
+       under which A0's run is exactly as before.
+     - make's comparison of the A0, B0 and C0 netlist and DEF checksums with
+       those of release 1.1
+   * - D4
+     - The spare group listed a MUX2, which the kit does not have.
+     - minor
+     - An AO22 with the group's inverter on its select serves as the 2:1
+       multiplexer.
+     - the group's cell list in the spare-cell report
+   * - D5
+     - With 200 west-end ``clk`` registers at 0 ps, 40 that exchange data with
+       the AXI block at +20 ps and the ``aclk`` registers at +5 ps, the mean
+       arrivals differ by 1.7 ps while the crossing paths see 15 ps. With hold
+       uncertainty and OCV on about 210 ps of unshared insertion at FF that
+       is about 44 ps, and hold padding returns.
+     - minor
+     - The target is the clock skew on every path from ``aclk`` to ``clk``
+       and from ``clk`` to ``aclk``, at most 10 ps at SS and at FF, rather
+       than a mean arrival.
+     - the clock report (``clock-report-*``), which lists the worst skew of
+       those paths at each corner and fails above 10 ps in D0

@@ -3,50 +3,73 @@ Integration notes
 
 Tavua-HHD is one hard block, ``hhd_top``, placed between the flow cache above
 it and the policer below. Headers come from the parser at its west edge and
-records go to the mitigation engine at its east edge. We deliver three
-revisions of the same design: A0 at 960 MHz, B0 at 1.0 GHz and C0 at 1.1 GHz.
+records go to the mitigation engine at its east edge. We deliver four
+revisions of the same design: A0 at 960 MHz, B0 at 1.0 GHz, C0 at 1.1 GHz, and
+D0, a new layout at 1.1 GHz that later revisions can change in metal alone.
 
 Revisions
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - Item
      - A0
      - B0
      - C0
+     - D0
    * - ``clk`` period
      - 1041.6 ps
      - 1000 ps
+     - 909.09 ps
      - 909.09 ps
    * - ``aclk`` period
      - 2083.2 ps
      - 2000 ps
      - 1818.18 ps
+     - 1818.18 ps
    * - throughput
      - 960 Mpps
      - 1.0 Gpps
+     - 1.1 Gpps
      - 1.1 Gpps
    * - database
      - routed from the frozen netlist
      - timing ECO rounds on the routed A0 database
      - timing ECO rounds on the routed B0 database
-   * - function, pins, outline, scan chains, ``ID``
+     - routed from its own netlist, with spare cells
+   * - function, pins, outline
      - reference
      - the same as A0
      - the same as A0
+     - the same as A0
+   * - scan chains
+     - reference
+     - the same as A0
+     - the same as A0
+     - its own order, with the spare flops
+   * - ``ID``
+     - 0x4844_0A00
+     - 0x4844_0A00
+     - 0x4844_0A00
+     - 0x4844_0D00
    * - sign-off
      - signed off
      - signed off
      - signed off
+     - not yet signed off
 
 B0 and C0 change only cell sizes, threshold voltages and data-path buffers,
 within 4% of each level's A0 instances for both together, and each round is
 proved equivalent to the frozen netlist. The register map, the scan patterns
-and the abstract's pins are therefore shared, and the ``ID`` register reads
-0x4844_0A00 in all three.
+and the abstract's pins are therefore shared by A0, B0 and C0.
+
+D0 is built again from the frozen RTL with one patch, which takes the low half
+of ``ID`` from tie cells. It keeps A0's pins, outline and macro places, is built
+to close at C0's period without an ECO, and adds spare cells at both levels for later
+metal-only revisions (Metal-only changes below). Its netlists, scan chains and
+timing models are its own, so D0's views must not be mixed with C0's.
 
 Clocks
 ------
@@ -129,27 +152,31 @@ outside the block:
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 15 18 18 18
+   :widths: 28 12 15 15 15 15
 
    * - Interface
      - Outside
      - A0 (ps)
      - B0 (ps)
      - C0 (ps)
+     - D0 (ps)
    * - ``hdr_*`` inputs
      - 40%
      - 416.6
      - 400
+     - 363.6
      - 363.6
    * - ``rpt_*`` outputs and ``rpt_ready``
      - 50%
      - 520.8
      - 500
      - 454.5
+     - 454.5
    * - ``s_axi_*`` (``aclk`` period)
      - 45%
      - 937.4
      - 900
+     - 818.2
      - 818.2
 
 The parser must sit next to the west edge, since it has 40% of the period.
@@ -235,26 +262,30 @@ The RAM power is below, per block, at one header per cycle. The requirements'
 figures (4 mW per active and 1 mW per idle counter RAM, 3 mW per candidate
 RAM) are a floor, and the macros' Liberty, which is typical-only, gives more
 for the active banks. These figures are estimates. The block's total power is
-replaced by the figure of the sign-off power run.
+replaced by the figure of the sign-off power run. D0 runs the same RAMs in the
+same way at C0's frequency, so its figures are C0's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 35 13 13 13 13 13
 
    * - RAM power of the block (mW)
      - Floor
      - A0
      - B0
      - C0
+     - D0
    * - counting
      - 258
      - 314
      - 324
      - 350
+     - 350
    * - during a clear
      - 402
      - 458
      - 468
+     - 494
      - 494
 
 Scan
@@ -283,16 +314,19 @@ gate takes ``scan_en`` as its test enable.
 Inside a slice a chain holds 806 flops (804 on chain 7). Chains 0 to 6 invert
 from ``scan_in`` to ``scan_out`` and chain 7 does not. These figures come from the
 scan shift check (``make scan-shift``) on the final A0 netlists of commit
-c1b9633, which shifted 256 bits through every chain with none wrong.
+c1b9633, which shifted 256 bits through every chain with none wrong. D0 orders
+its chains by clock gate and adds the spare flops, so its chain lengths differ
+from these.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each revision and level,
-``build/handoff/<revision>/<level>/`` with ``A0``, ``B0`` or ``C0`` and
+``build/handoff/<revision>/<level>/`` with ``A0``, ``B0``, ``C0`` or ``D0`` and
 ``hhd_slice`` or ``hhd_top``. It builds whatever database is missing or out of
-date first, so on a clean checkout it runs the whole flow and all the ECOs. ``make handoff-a0-top``
-and its like build one folder alone.
+date first, so on a clean checkout it runs the whole flow, all the ECOs and
+D0's layouts. ``make handoff-a0-top``, ``make handoff-d0-slice`` and their like
+build one folder alone.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +337,7 @@ and its like build one folder alone.
      - Use
    * - ``<level>.gds``
      - The routed layout. The top's GDS holds the slice layout in its six
-       placements, and the B0 and C0 tops hold the slice of their own
+       placements, and the B0, C0 and D0 tops hold the slice of their own
        revision.
      - chip assembly, DRC and LVS
    * - ``<level>.lef``
@@ -312,8 +346,9 @@ and its like build one folder alone.
      - chip floorplan and routing
    * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-       0 C), one layout-tool session a corner, from the ``func`` constraints at
-       the revision's period without port drivers.
+       0 C), one layout-tool session a corner, from the revision's ``func``
+       constraints at its period without port drivers. The top's models are
+       timed against the slice models of the same revision.
      - chip timing, setup at SS and hold at FF
    * - ``<level>.v``
      - The final netlist. It includes the fill, decap and tap cells, which have
@@ -325,9 +360,15 @@ and its like build one folder alone.
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - The block's constraints of each mode, written out plain by the layout
        tool at the revision's period (1041.6 ps in A0, 1000 ps in B0, 909.09 ps in
-       C0, 10 ns in
-       ``shift``).
+       C0 and D0, 10 ns in ``shift``). D0's are its own, with the 90 ps limit on
+       clock-path transitions.
      - block timing with the netlist and SPEF, and the port budgets
+   * - ``<level>_spares.txt`` (D0)
+     - One line for each spare group (name, centre in um, orientation, cells
+       and masters), and at the top one line for each ``ID`` bit (cells,
+       centre, orientation, which cell drives the bit). It is written from the
+       final database by the spare-cell check, which must pass.
+     - metal-only changes
    * - ``MANIFEST.tsv``
      - Every file with its hash, the database or constraints it came from, the
        log of the run that built it, and the commit.
@@ -373,6 +414,66 @@ equivalence result and the sign-off verdict, each with its run. The rules and
 the checks are described in ``eco/README.rst``, and C0's plan and rounds in
 ``runs/c0-eco.rst``.
 
+Metal-only changes
+------------------
+
+D0 is the base for revisions that change metal alone, D1 first. Every layer
+through M1 and V0 must stay as D0 has it (Tavua-HHD specification, section
+Lowest signal layer). D0 routes signals on M2 and above and reaches every pin
+by V1, so a change uses cells that are already placed and rewires them from V1
+up. A change inside the slice changes its master, and so lands in all six
+placements.
+
+Each level has spare groups at a regular pitch over its standard-cell area,
+placed and fixed before the design's cells. A group is 11 cells in one row: two
+NAND2x1, two NOR2x1, two INVx2, a BUFx2, an AOI22x1, an AO22x1 and an SDFHx1,
+all RVT, and a TIELOx1 that holds every input low. The outputs are open. The
+AO22x1 with one of the inverters on its select serves as a 2:1 multiplexer. The
+flop is clocked by the level's ungated ``clk`` and is already in its region's
+scan chain. Instances are named ``spare_<n>_<role>`` (``spare_7_aoi22``, for
+example), and the tie net of each group is ``spare_<n>_low``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 12 28
+
+   * - Level
+     - Lattice
+     - Groups
+     - Cells per group
+     - Reach (from any design cell)
+   * - ``hhd_slice``
+     - four columns by four rows over the counter lanes, and a column of nine
+       in the strip east of the counter RAMs
+     - 25
+     - 11
+     - 25 um
+   * - ``hhd_top``
+     - a column of four in the west end, a column of five in the east end, and
+       one under each of the five channels
+     - 14
+     - 11
+     - 25 um outside the south strip
+
+The exact positions are in ``<level>_spares.txt`` of the D0 hand-off, which
+``make handoff-d0-slice`` and ``make handoff-d0-top`` generate from the final
+databases. Between the channels the south strip holds only repeaters and ties,
+so it has no groups beyond those under the channels, and the reach is not held
+there. The spare-cell check fails the hand-off where a group is missing, not
+fixed or not tied, where a design cell is out of reach, or where an ``ID`` bit
+is not driven by exactly one cell of its pair.
+
+The low 16 bits of ``ID`` come from 16 pairs of tie cells in the top,
+``u_axi.u_revision/g_bit[<bit>].u_high`` (TIEHIx1) and ``.u_low`` (TIELOx1),
+placed side by side beside the AXI read multiplexer in the west end. The bit's
+net is on one cell of each pair. To change a bit, the net is cut from that
+cell's pin and connected to the other cell's, which changes V1 and M2 only.
+D0's 0x0D00 has bits 8, 10 and 11 on ``u_high``, and 0x0D01 would move bit 0
+from ``u_low`` to ``u_high``. The spare list of the top gives each pair's place
+and which cell carries the net. Equivalence checking sees every bit as a
+constant, so a new value must be matched by the value in the RTL that the
+revision's netlist is checked against.
+
 What was run
 ------------
 
@@ -380,6 +481,36 @@ What was run
 3cf2502), with the checkout at that commit, on 2026-12-26 from 03:12 to 03:15,
 in 200 s: eleven files and a manifest each, every manifest naming commit
 3cf2502. None of the views has been read by a chip flow.
+
+``make handoff-d0-slice`` and ``make handoff-d0-top`` built D0's two folders on
+2026-12-26 at 05:19 and 05:24, in 20 s and 40 s, from the D0 layouts finished at
+05:11 (slice) and 05:14 (top). The checkout was at commit c44a6dc with the D0
+hand-off rules not yet committed, so the manifests name c44a6dc+changes. Each
+folder has twelve files and a manifest. The spare-cell check passed at both
+levels on the final databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Spare groups
+     - Spare cells
+     - Largest distance from a design cell
+   * - ``hhd_slice``
+     - 25
+     - 275 (0.78%)
+     - 24.567 um
+   * - ``hhd_top``
+     - 14
+     - 154 (0.77%)
+     - 22.094 um outside the south strip, 79.000 um in it
+
+The top's list has all 16 ``ID`` bits, and their cells give 0x0D00. D0 had not
+been through sign-off when its folders were built. The A0 slice and top, B0
+slice and C0 slice folders were built into a scratch folder before and after
+the D0 rules were added, and every file was the same byte for byte apart from
+the manifests' time, commit and log paths.
 
 Open items
 ----------

@@ -408,8 +408,8 @@ register file. Every other register is reset by ``rst_n`` only.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4844_0A00
-     - block identity and revision, the same in A0, B0 and C0
+     - by revision
+     - block identity and revision (see Revision ID)
    * - 0x008
      - ``WINDOW_LENGTH``
      - RW
@@ -494,7 +494,7 @@ register file. Every other register is reset by ``rst_n`` only.
 
 Every other address, including 0x020 to 0x024 (kept for a third seed row), is
 unmapped. Count registers saturate at 2^32 - 1, except ``HEADERS`` and
-``WINDOWS``. The ID is "HD" followed by 0x0A00.
+``WINDOWS``.
 
 ``STATUS`` bit 0 is set from a core reset at least until the reload ends and
 is clear once the window timer runs. Bit 1 is set from a core reset until the
@@ -505,6 +505,41 @@ the header in the west end's input register.
 A seed is written as two registers, and each takes effect at its own boundary.
 Both halves should be written in one window to avoid a window that counts with
 a mixed seed.
+
+Revision ID
+~~~~~~~~~~~
+
+``ID`` is a constant. Bits 31:16 read 0x4844 ("HD") in every revision, and bits
+15:0 name the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Revision
+     - ``ID``
+     - Bits 15:0 come from
+   * - A0
+     - 0x4844_0A00
+     - a constant in the read multiplexer
+   * - B0
+     - 0x4844_0A00
+     - a constant in the read multiplexer, as A0
+   * - C0
+     - 0x4844_0A00
+     - a constant in the read multiplexer, as A0
+   * - D0
+     - 0x4844_0D00
+     - one pair of tie cells for each bit
+
+B0 and C0 are timing ECOs that change no logic, so ``ID`` does not tell them
+from A0.
+
+From D0 on, each of bits 15:0 is driven by one cell of a pair, a TIEHI and a
+TIELO placed side by side. A metal-only revision changes a bit by moving its net
+from one cell of the pair to the other, which changes only V1 and M2, so it can
+set bits 15:0 to any value. Bits 31:16 change only with a full-layer revision.
+D1, the first metal-only revision on D0, is planned to read 0x4844_0D01.
 
 Slice ports
 -----------

@@ -14,6 +14,8 @@ The block is built in ASAP7 as a top level, ``hhd_top``, with six placements of
 one hardened partition, ``hhd_slice``. Revision A0 is closed at 960 MHz. B0 is a
 timing ECO on the routed A0 database that reaches 1.0 GHz with the same logic,
 and C0 a further timing ECO on the routed B0 database that reaches 1.1 GHz.
+D0 is a full-layer revision that closes at 1.1 GHz as built and is prepared for
+metal-only revisions (Revision D0).
 
 Ports, registers and the order of requests that meet on one resource are
 specified in Tavua-HHD interface. Here we give the behaviour behind them, the
@@ -40,7 +42,7 @@ use them.
      - one master, placed as ``u_slice_0`` (west) to ``u_slice_5`` (east)
    * - Core clock
      - ``clk``
-     - 1041.6 ps in A0, 1000 ps in B0, 909.09 ps in C0
+     - 1041.6 ps in A0, 1000 ps in B0, 909.09 ps in C0 and D0
    * - AXI clock
      - ``aclk``
      - twice the core period, from the same source, rising on every other
@@ -1210,3 +1212,280 @@ delay and still mostly RVT. A swap from RVT to LVT, or from LVT to SLVT, makes a
 stage about 15% faster without moving it, so swaps on the worst stages close
 the gap, and sizing and buffers take what is left. The ID register keeps its
 value, because C0 changes no logic.
+
+Revision D0
+-----------
+
+A0 is taped out, and B0 and C0 are ECOs on its routed database. None of them
+can take a change in metal alone, because the block has no spare cells and the
+ID register's revision field is a constant folded into the read multiplexer. D0
+is the next full-layer revision. It keeps A0's function, outline, pins, macros
+and macro places, and adds what later metal-only revisions need: spare
+cells, a revision field built from tie cells, and M2 as the lowest signal
+layer. It also takes in what A0 taught us about the clock trees and the scan
+order. D0 closes at C0's 909.09 ps as built, without an ECO, so every speed
+grade can be cut from it. A metal-only revision, D1, is planned to follow.
+
+A0, B0 and C0 stay as released. Their netlists and DEFs rebuild byte for byte,
+and make compares their checksums with those of release 1.1. D0's RTL is the
+frozen RTL with one patch, which make applies to a copy. D0 has constraints of
+its own, and the stages whose behaviour changes (spare cells, scan order and
+clock trees) take D0 settings that leave A0's run as it was (review finding D3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - D0
+   * - clocks
+     - ``clk`` 909.09 ps, ``aclk`` 1818.18 ps, ``shift`` at 10 ns as before
+   * - function
+     - A0's, except the ``ID`` register's revision field (Revision ID)
+   * - limits
+     - each level's locked limits, with C0's period and throughput goals (at
+       most 0.90909 ns, at least 1,100 Mpps)
+   * - outline, pins, macros
+     - A0's (die 952.668 x 159.300 um, slice 144.612 x 149.310 um, 102 macros
+       in A0's places)
+   * - cells
+     - A0's design closed at 909.09 ps, plus the spare and ID cells, within
+       each level's locked cell ceiling
+   * - SLVT
+     - at most 35% of cells, as little as closure needs
+   * - signal layers
+     - slice M2 to M6, top M2 to M7
+
+Revision ID
+~~~~~~~~~~~
+
+The high half of ``ID`` is still the constant "HD". The low half comes from
+``hhd_revision_id``, a wrapper of 16 bit cells inside the AXI register block
+(``hhd_axi_regs``). A bit cell is a TIEHIx1 and a TIELOx1 side by side, and the
+bit's net is on the cell that gives that bit of the package constant
+``ID_VALUE``. Both cells of every pair are kept through synthesis, and the
+pairs are placed beside the AXI block's read multiplexer.
+
+A metal-only revision changes a bit by moving its net to the other cell of the
+pair, which changes V1 and M2 only. Equivalence checking still sees every bit as
+a constant. The value of each revision is given in Tavua-HHD interface, section
+Revision ID.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level has groups of spare cells for metal-only changes. A group holds two
+NAND2x1, two NOR2x1, two INVx2, one BUFx2, one AOI22x1, one AO22x1 and one
+SDFHx1, all RVT, and a TIELOx1 that ties every input of the logic cells and the
+flop's D. It takes about 4.5 um of one row (1.22 um2). The AO22x1 with one of
+the inverters on its select serves as a 2:1 multiplexer, because the kit has no
+MUX2 (review finding D4). The flop is clocked by the level's ungated ``clk`` and
+sits in its region's scan chain.
+
+The groups are placed at a regular pitch over the standard-cell area and fixed
+before the design's cells are placed, so placement flows round them. A group
+whose lattice point falls on a macro takes the free row space nearest to it.
+The logic cells' outputs are left open. The spare flops keep the block full
+scan and give a later change a flop with its clock in place.
+
+The count follows from each level's geometry and a reach of about 25 um, the
+largest distance from a design cell to the nearest group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 10 20
+
+   * - Level
+     - Where
+     - Groups
+     - Cells
+     - Largest distance, placed D0
+   * - ``hhd_slice``
+     - a lattice of four columns, one to each node column, by four rows over
+       the lanes, and a column of nine east of the lanes
+     - 25
+     - 275
+     - 24.6 um
+   * - ``hhd_top``
+     - a column of four in the west end, a column of five in the east end, and
+       one in the strip below each of the five channels
+     - 14
+     - 154
+     - 22.1 um outside the strip
+
+East of the slice's lanes the candidate RAM leaves only a 4 um strip of port
+registers, narrower than a group. A first lattice of five columns by four rows
+(20 groups) pushed the groups beside the RAM into the channel west of it and
+left those registers 29.7 um from a group, so that column has nine rows, close
+enough in height to reach across the RAM's width (run record D0 spare cells).
+The slice's 275 cells are 0.78% of its cells and the top's 154 are 0.82% of its
+own. The top's logic lies in its two ends and at the channel heads. Between the
+channel heads the strip holds only repeaters and the ``slice_id`` ties, so it
+gets no groups, and a cell there can be up to 79 um from a group. The reach is
+therefore held in the ends and at the channel heads, and the strip's cells are
+reported apart (review finding D2).
+Spare cells are reported apart from the design's cells and do not count against
+the cell estimate.
+
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels' D0 constraints set ``set_max_transition -clock_path 90`` (ps) on
+every clock in both modes. We take the figure from the period first, as 10% of
+909.09 ps (90.9 ps) rounded down to 90 ps.
+
+The kit's sequential library (RVT, SS, 0.63 V, 100 C) indexes the clock pin's
+transition from 5 to 320 ps, and the clock pins allow 320 ps, so the limit comes
+from what a slow clock costs inside that range. The figures below are read from
+the tables of the scan flop and the clock gate that the design uses, with the
+data transition at 20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 12 12
+
+   * - Term (ps)
+     - Table
+     - Clock 20 ps
+     - Clock 80 ps
+     - Clock 160 ps
+   * - SDFHx1 clock to QN, rising, 2.88 fF
+     - ``cell_rise``, QN from CLK
+     - 96.6
+     - 114.1
+     - 129.1
+   * - SDFHx1 hold, D falling
+     - ``hold_rising``, ``fall_constraint``
+     - 2.9
+     - 19.9
+     - 32.8
+   * - SDFHx1 setup, D rising
+     - ``setup_rising``, ``rise_constraint``
+     - 36.1
+     - 21.2
+     - 16.3
+   * - ICGx1 setup, ENA rising
+     - ``setup_rising``, ``rise_constraint``
+     - 64.1
+     - 72.5
+     - 89.6
+
+From 20 to 80 ps of clock transition the flop's clock to output grows by
+17.5 ps and its hold by 17.0 ps, while its own setup falls by 14.9 ps. On a path
+between flops at the same transition the launch and the capture therefore nearly
+cancel, and the cost falls on hold at FF, on the enables of the clock gates and
+on the trees' insertion delay, which the OCV derate scales. From 80 to 160 ps
+the flop's clock to output grows by another 15.0 ps, its hold by 12.9 ps and the
+gate's enable setup by 17.1 ps, so we hold every clock pin near the 80 ps
+column.
+
+The trees are built to meet the limit at SS. The hard cases are the gates in
+front of the counter RAMs, each of which drives one RAM clock pin of 25 fF. Into
+23.04 fF at an input transition of 80 ps the kit's ICGx1 gives a rising output
+transition of 329 ps, ICGx4 89 ps and ICGx5 75 ps (``rise_transition`` of
+GCLK), and the pin's own 25 fF and its wire add to that. Such a gate is made
+stronger, or a buffer follows it, wherever its pin needs it.
+
+The project's clock report reads the slew at every pin of each clock tree
+(ports, buffers, gates, lockup latches and clock pins) on the routed layout, at
+SS, TT and FF in both modes, and fails where one is over the limit.
+
+``aclk`` tree
+~~~~~~~~~~~~~
+
+In A0 a chain of ten BUFx2 at the ``aclk`` root was grown until the mean
+arrival of the ``aclk`` registers met that of the west end's ``clk`` registers
+at SS (run record Clock tree of the top). The chain is all cell delay, while
+``clk`` reaches the west end over about 500 um of trunk wire, so the two drift
+apart at the other corners. At FF ``aclk`` arrived 33 ps ahead of ``clk``
+(237.4 against 270.0 ps), and hold repair padded the transfers between the
+clocks.
+
+D0 builds ``aclk``'s path with the same share of wire and cells as ``clk``'s
+path to the west end. From the ``aclk`` pin the path runs down the west end,
+east along the south strip and back, through a copy of that part of the ``clk``
+trunk (the same buffer cells at the same spacing, and so the same wire length),
+up to the last stage whose copy still leaves ``aclk`` early at SS. Local
+buffers of the kind that ``clk``'s tree uses in the west end then take the
+rest, and feed the AXI block's own tree. Both clocks then move alike from
+corner to corner.
+
+The layout tool's estimate and extraction read the ``clk`` trunk up to 16 ps
+away from sign-off's extraction, and not by the same amount for every tree, so
+a balance struck on them misses by more than the limit. The routed top is
+therefore trimmed as an ECO on sign-off's own parasitics of it: the last local
+stage takes the size, or the stage count one more or one less, that gives the
+smallest skew over every crossing pair at SS and FF, and only those stages are
+placed and routed again (run record D0 clocks).
+
+The target is the clock skew on every path from an ``aclk`` register to a
+``clk`` register and from a ``clk`` register to an ``aclk`` register, at most
+10 ps at SS and at FF. A mean over the west end is not enough, because it can
+hide a group of ``clk`` registers that exchange data with the AXI block 15 ps
+late (review finding D5). The clock report lists the worst skew of these paths
+at each corner and fails above 10 ps.
+
+Scan order
+~~~~~~~~~~
+
+* Chains keep A0's regions, eight bands at each level.
+* Within a chain the flops are grouped by their clock gate (the net at the
+  flop's clock pin). The groups follow each other in placement order, and so do
+  the flops inside a group, so a chain leaves each gate's branch of the tree
+  once.
+* Once the tree is built, each gate's run of a chain is ordered again by the
+  tree's leaves, from the latest clock arrival to the earliest, so that a shift
+  step inside the run never reaches a later clock. Flops of one leaf keep their
+  placement order.
+* Lockup latches stand only where a chain changes clock or level.
+* Spare flops join their region's chain on the ungated ``clk``.
+
+In A0 the chains follow placement within each clock, whatever the gate, and
+most of the top's hold cells (2,245 from the clock tree step and 244 from
+routing) are on scan shift paths (see Runs). D0 must at least halve the hold
+cells on shift-only paths at each level against A0, as counted by
+``make shift-hold``.
+
+Lowest signal layer
+~~~~~~~~~~~~~~~~~~~
+
+D0 routes signals on M2 and above at both levels, as A0 already does. D1 must
+leave every layer through M1 and V0 as D0 has it, and D1's GDS is compared with
+D0's on those layers. Every cell pin in the kit is on M1, so an M1 wire from a
+spare input or an ID bit to its tie cell would have to be cut in D1 (review
+finding D1). Pins are therefore reached by V1 from M2, and a check on each
+routed D0 DEF fails on any signal wire on M1.
+
+Budgets at 909.09 ps
+~~~~~~~~~~~~~~~~~~~~
+
+D0 runs at C0's period, so its budgets are those of the C0 column under
+Budgets. C0 met them by an ECO on B0's database, and D0 must meet them as
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Path
+     - Budget (ps)
+     - Against
+   * - counter add, logic and wire
+     - 579
+     - about 500 expected, a margin of about 47 ps after OCV on the read and
+       the logic
+   * - hash, logic and wire
+     - 744
+     - about 650 expected, about 682 with OCV
+   * - slice output, channel, slice input
+     - 363.6, 181.8, 363.6
+     - 40%, 20% and 40% of the period
+   * - header input, port to register
+     - 545.5
+     - 60% of the period
+   * - report ports, outside the block
+     - 454.5
+     - 50% of the period
+   * - AXI ports, outside the block
+     - 818.2
+     - 45% of the ``aclk`` period

@@ -5,8 +5,10 @@ set ::clock_tree_built 1
 set output $::env(OUTPUT)
 
 # CONSTRAINTS OF ONE MODE
+# A revision with a layout of its own has its own constraints (LEVEL_REVISION).
 if {[info exists ::env(MODE)]} {
-  read_sdc constraints/$level.$::env(MODE).sdc
+  set constraints [expr {[info exists ::env(REVISION)] ? "${level}_$::env(REVISION)" : $level}]
+  read_sdc constraints/$constraints.$::env(MODE).sdc
   write_sdc $output
 }
 

@@ -47,6 +47,22 @@ hhd_slice-c0,setup_slack_ns,0.027697
 hhd_slice-c0,synth_cells,31041
 hhd_slice-c0,timed_endpoints,31656
 hhd_slice-c0,wire_length_um,312700
+hhd_slice-d0,bench_cycles,40960
+hhd_slice-d0,bench_throughput_mpps,1100.11
+hhd_slice-d0,bench_traffic_end_ns,38063.5
+hhd_slice-d0,bench_traffic_start_ns,830.826
+hhd_slice-d0,cell_area_um2,5326.69
+hhd_slice-d0,core_area_um2,21513.9
+hhd_slice-d0,die_area_um2,21592
+hhd_slice-d0,excepted_endpoints,0
+hhd_slice-d0,exceptions,2
+hhd_slice-d0,hold_slack_ns,0.009901
+hhd_slice-d0,period_ns,0.90909
+hhd_slice-d0,power_mw,85.2782
+hhd_slice-d0,setup_slack_ns,0.019995
+hhd_slice-d0,synth_cells,31503
+hhd_slice-d0,timed_endpoints,31706
+hhd_slice-d0,wire_length_um,323885
 hhd_top,bench_cycles,40960
 hhd_top,bench_throughput_mpps,960.06
 hhd_top,bench_traffic_end_ns,43616

@@ -75,7 +75,7 @@ function_group() {
     --only "${CI_SLICE_CHECKS:-lock,design,mutants}" --out build/ci/signoff_slice_function
 }
 
-# SLICE THROUGH GLOBAL PLACEMENT, THE TOP'S NETLIST, THE MUTANT PROOFS AND THE RAM MODEL'S RUN
+# D0'S SLICE THROUGH GLOBAL PLACEMENT, D0'S TOP NETLIST, THE MUTANT PROOFS AND THE RAM MODEL'S RUN
 layout_group() {
   step slice_flow make ci-flow
   needs slice_floorplan_check slice_flow && step slice_floorplan_check make check-floorplan
@@ -95,11 +95,11 @@ wait "$function_pid" "$layout_pid"
 # CONSTRAINTS BEFORE ROUTING
 # One sign-off run at a time, after the function checks.
 if needs slice_early slice_flow; then
-  signoff_step slice_early run signoff/hhd_slice.toml --early "${CI_SLICE_EARLY:-build/hhd_slice/3_place/placed.def}" \
+  signoff_step slice_early run signoff/hhd_slice_d0.toml --early "${CI_SLICE_EARLY:-build/hhd_slice_d0/3_place/placed.def}" \
     --out build/ci/signoff_slice_early
 fi
 if needs top_early top_synth; then
-  signoff_step top_early run signoff/hhd_top.toml --early "${CI_TOP_EARLY:-build/ci/hhd_top_synth/synth.v}" \
+  signoff_step top_early run signoff/hhd_top_d0.toml --early "${CI_TOP_EARLY:-build/ci/hhd_top_d0_synth/synth.v}" \
     --out build/ci/signoff_top_early
 fi
 

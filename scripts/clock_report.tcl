@@ -194,7 +194,10 @@ if {$level eq "hhd_top"} {
 # registers' own inputs, and each endpoint's startpoints of the other clock give
 # its paths. The skew of a path is the capture register's clock latency less the
 # launching register's, both at the late derate and without the ideal edge time,
-# so the OCV spread between the two ends is not in it.
+# so the OCV spread between the two ends is not in it. Paths from a scan chain's
+# lockup latch are listed apart: they carry data only in shift, where the latch
+# launches half a shift period after its rising edge, so their skew is
+# reported and not held to the limit.
 set failures {}
 if {$level eq "hhd_top"} {
   # The latency of the edge that reaches a pin, from the clock's ideal edge
@@ -227,6 +230,8 @@ if {$level eq "hhd_top"} {
     set worst {}
     set low {}
     set high {}
+    set latch_worst {}
+    set latch_paths 0
     foreach end $endpoints($launch) {
       foreach start [get_fanin -to $end -startpoints_only] {
         if {[get_property $start is_port] || ![get_property $start is_register_clock]
@@ -245,6 +250,14 @@ if {$level eq "hhd_top"} {
                           - [latency $start $transition $edge_time]}]
           puts $listing [format "%-5s %-5s %+8.1f  %s %s %s" $launch $capture $skew [get_full_name $start] \
             [get_full_name $capture_pin] [get_full_name $end]]
+          set ends [concat [get_cells -of_objects $start] [get_cells -of_objects $capture_pin]]
+          if {[llength [lsearch -all -inline [lmap cell $ends {get_property $cell ref_name}] DLL*]] > 0} {
+            if {$latch_worst eq {} || abs($skew) > abs([lindex $latch_worst 0])} {
+              set latch_worst [list $skew [get_full_name $start] [get_full_name $capture_pin]]
+            }
+            incr latch_paths
+            continue
+          }
           if {$worst eq {} || abs($skew) > abs([lindex $worst 0])} {
             set worst [list $skew [get_full_name $start] [get_full_name $capture_pin]]
           }
@@ -263,6 +276,11 @@ if {$level eq "hhd_top"} {
     lassign $worst skew from to
     puts $out [format "crossing skew %s to %s: %+.1f ps at worst (%s to %s), %+.1f to %+.1f ps over %d paths of %d register pairs" \
       $launch $capture $skew $from $to $low $high $paths $pairs]
+    if {$latch_worst ne {}} {
+      lassign $latch_worst latch_skew latch_from latch_to
+      puts $out [format "crossing skew %s to %s through lockup latches: %+.1f ps at worst (%s to %s) over %d paths, not held" \
+        $launch $capture $latch_skew $latch_from $latch_to $latch_paths]
+    }
     if {$crossing_limit ne {} && $corner in {SS FF} && abs($skew) > $crossing_limit} {
       lappend failures [format "%s to %s clock skew %+.1f ps over the %s ps limit (%s to %s)" \
         $launch $capture $skew $crossing_limit $from $to]

@@ -1,7 +1,8 @@
 # Reports the spare groups of a placed level and holds them to their contract.
 # Run on its own in the layout tool with LEVEL and CHECK_DB set, or sourced by
 # the floorplan check with the database already read. SPARE_REACH (um) limits the
-# distance from a design cell to the nearest group.
+# distance from a design cell to the nearest group. SPARE_LIST names a file for
+# the list of groups and revision ID cells that goes to chip integration.
 if {[info procs fail] eq ""} {
   foreach name {LEVEL CHECK_DB} {
     if {![info exists ::env($name)]} {
@@ -125,6 +126,7 @@ proc spare_loads {iterm} {
 # GROUPS
 puts [format "%-10s %9s %9s %-6s %-5s %-5s %-5s  %s" group "x um" "y um" fixed tied open flop cells]
 set centres {}
+set spare_rows {}
 set spare_count 0
 foreach number $numbers {
   set group spare_$number
@@ -224,6 +226,16 @@ foreach number $numbers {
     set x [format %.3f $x]
     set y [format %.3f $y]
   }
+  set orientations {}
+  set members {}
+  foreach {kind master} $spare_masters {
+    if {[dict exists $cells $kind]} {
+      set inst [dict get $cells $kind]
+      lappend orientations [$inst getOrient]
+      lappend members "[string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]"
+    }
+  }
+  lappend spare_rows [join [list $group $x $y [join [lsort -unique $orientations] /] [join $members ", "]] \t]
   set kinds {}
   foreach {kind master} $spare_masters {
     if {[dict exists $cells $kind]} { lappend kinds $kind }
@@ -325,6 +337,74 @@ if {![llength $centres]} {
       fail [format "%s is %.3f um from the nearest spare group %s, over %s um" $cell $distance $group $reach_limit]
     }
   }
+}
+
+# LIST FOR INTEGRATION
+# Each ID bit has a TIEHI and a TIELO side by side, and exactly one of them must
+# drive the bit's net, which a metal-only revision moves to the other.
+if {[info exists ::env(SPARE_LIST)]} {
+  set bits [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match *u_revision* $name] || ![regexp {^(.*)u_(high|low)$} $name -> prefix side]} continue
+    if {![regexp {\[(\d+)\][^\[]*$} $prefix -> bit]} {
+      fail "revision ID cell $name has no bit index"
+      continue
+    }
+    dict set bits $bit $side $inst
+  }
+  set expected [expr {$level eq "hhd_top" ? 16 : 0}]
+  if {[dict size $bits] != $expected} {
+    fail "[dict size $bits] revision ID bits in $level, $expected expected"
+  }
+
+  set id_rows {}
+  foreach bit [lsort -integer [dict keys $bits]] {
+    set pair [dict get $bits $bit]
+    if {![dict exists $pair high] || ![dict exists $pair low]} {
+      fail "revision ID bit $bit has no pair of tie cells"
+      continue
+    }
+    set carrier {}
+    set box {}
+    foreach side {high low} {
+      set inst [dict get $pair $side]
+      set cell [$inst getBBox]
+      lappend box [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [spare_loads $iterm]} {
+          lappend carrier $side [string map {\\ {}} [[$iterm getNet] getName]]
+        }
+      }
+    }
+    if {[llength $carrier] != 2} {
+      fail "revision ID bit $bit: [expr {[llength $carrier] ? "both cells drive" : "neither cell drives"}] a net"
+      continue
+    }
+    lassign $carrier side net
+    lassign $box x1 y1 x2 y2 x3 y3 x4 y4
+    set x [format %.3f [um [expr {(min($x1, $x3) + max($x2, $x4)) / 2.0}]]]
+    set y [format %.3f [um [expr {(min($y1, $y3) + max($y2, $y4)) / 2.0}]]]
+    set high [dict get $pair high]
+    set low [dict get $pair low]
+    set orientation [join [lsort -unique [list [$high getOrient] [$low getOrient]]] /]
+    lappend id_rows [join [list $bit [expr {$side eq "high"}] $x $y $orientation \
+      [string map {\\ {}} [$high getName]] [string map {\\ {}} [$low getName]] $side $net] \t]
+  }
+
+  set file [open $::env(SPARE_LIST) w]
+  puts $file "# $level spare groups, from [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : {the database in use}}]"
+  puts $file "# group\tx um\ty um\torientation\tcells (instance master)"
+  puts $file [join $spare_rows \n]
+  if {[llength $id_rows]} {
+    puts $file "# revision ID bits, a TIEHI and a TIELO each"
+    puts $file "# bit\tvalue\tx um\ty um\torientation\thigh cell\tlow cell\tnet on\tnet"
+    puts $file [join $id_rows \n]
+  } else {
+    puts $file "# no revision ID cells in $level"
+  }
+  close $file
+  puts "spare list: [llength $spare_rows] groups and [llength $id_rows] revision ID bits in $::env(SPARE_LIST)"
 }
 
 if {[info exists spare_verdict]} {

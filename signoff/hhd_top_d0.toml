@@ -9,8 +9,8 @@ related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/hhd_top_d0/1_synth/synth.v"
-def = "build/hhd_top_d0/final/final.def"
-gds = "build/hhd_top_d0/final/final.gds"
+def = "build/hhd_top_d0/trim/final/final.def"
+gds = "build/hhd_top_d0/trim/final/final.gds"
 
 # MODES
 [[mode]]

@@ -12,95 +12,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_clock [[$block findBTerm clk] getNet]
 set long_wire [expr {40 * $dbu}]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
-proc clock_input {inst} {
-  foreach pin {A CLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Stages from the clk port to a register, root first.
-proc clock_stages {inst} {
-  set stages {}
-  set net [[$inst findITerm CLK] getNet]
-  while {[set driver [driver_of $net]] ne {}} {
-    set stages [linsert $stages 0 $driver]
-    set net [[clock_input $driver] getNet]
-  }
-  return $stages
-}
-
-proc distance {a b} {
-  lassign $a ax ay
-  lassign $b bx by
-  expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
-# CROSSING REGISTERS
-# The clk registers that exchange data with aclk registers, found by the timing
-# graph in both directions from each aclk register.
-set axi_registers {}
-set core_names {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
-  if {[llength $clocks] == 0} continue
-  set clock [get_name [lindex $clocks 0]]
-  if {$clock eq "aclk"} {
-    lappend axi_registers $inst
-  } elseif {$clock eq "clk"} {
-    dict set core_names [$inst getName] $inst
-  }
-}
-set crossing {}
-foreach inst $axi_registers {
-  set name [$inst getName]
-  set sources [get_fanin -to [get_pins $name/D] -startpoints_only -only_cells]
-  set sinks [get_fanout -from [get_pins $name/QN] -endpoints_only -only_cells]
-  foreach cell [concat $sources $sinks] {
-    set other [get_full_name $cell]
-    if {[dict exists $core_names $other]} {
-      dict set crossing $other [dict get $core_names $other]
-    }
-  }
-}
-set crossing_core [dict values $crossing]
-if {[llength $crossing_core] == 0 || [llength $axi_registers] == 0} {
-  error "no crossing between aclk and clk registers found"
-}
-
-proc mean_arrival {registers property} {
-  set sum 0.0
-  foreach inst $registers {
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] $property]}]
-  }
-  expr {$sum / [llength $registers]}
-}
-
-proc report_arrivals {label} {
+# The replica is judged on the placement estimate.
+proc refresh_parasitics {} {
   estimate_parasitics -placement
-  foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
-    set core [mean_arrival $::crossing_core $property]
-    set axi [mean_arrival $::axi_registers $property]
-    puts [format "%s, %s: clk crossing registers %.1f ps, aclk registers %.1f ps, aclk %+.1f ps" \
-      $label $corner $core $axi [expr {$axi - $core}]]
-    dict set gaps $corner [expr {$core - $axi}]
-  }
-  return $gaps
 }
-puts "[llength $crossing_core] clk registers exchange data with [llength $axi_registers] aclk registers"
+source flow/hhd_top/aclk_pairs.tcl
 
 # TRUNK
 # The clk path to the crossing register nearest their mean arrival at SS stands
@@ -171,34 +87,41 @@ set total 0
 foreach wire $wires {
   incr total $wire
 }
-set turn_length [expr {($total + ($root_x - $pin_x) - ($root_y - $strip_y) + $descent) / 2.0}]
-set along 0
-set turn_copy 0
+
+# Places of the copies for a way that turns back at a given copy.
+proc copy_places {turn_copy} {
+  set places {}
+  set along 0
+  set turn_x {}
+  set turn_at {}
+  for {set index 0} {$index < [llength $::trunk]} {incr index} {
+    if {$along <= $::descent} {
+      lappend places [list $::pin_x [expr {$::pin_y - $along}]]
+    } elseif {$turn_at eq {}} {
+      lappend places [list [expr {$::pin_x + $along - $::descent}] $::strip_y]
+      if {$index == $turn_copy} {
+        set turn_x [expr {$::pin_x + $along - $::descent}]
+        set turn_at $along
+      }
+    } else {
+      lappend places [list [expr {max(0, $turn_x - ($along - $turn_at))}] $::strip_y]
+    }
+    incr along [lindex $::wires $index]
+  }
+  return $places
+}
+
+# The turn goes where the last copy comes nearest its original's wire from
+# aclk's own tree.
 set best {}
-for {set index 0} {$index < [llength $wires]} {incr index} {
-  if {$along > $descent && ($best eq {} || abs($along - $turn_length) < $best)} {
-    set best [expr {abs($along - $turn_length)}]
-    set turn_copy $index
+for {set turn_copy 0} {$turn_copy < [llength $trunk]} {incr turn_copy} {
+  set candidate [copy_places $turn_copy]
+  set error [expr {abs([distance [lindex $candidate end] [$root getLocation]] - [lindex $wires end])}]
+  if {$best eq {} || $error < [lindex $best 1]} {
+    set best [list $turn_copy $error $candidate]
   }
-  incr along [lindex $wires $index]
 }
-set places {}
-set along 0
-set turn_x {}
-for {set index 0} {$index < [llength $trunk]} {incr index} {
-  if {$along <= $descent} {
-    lappend places [list $pin_x [expr {$pin_y - $along}]]
-  } elseif {$turn_copy == 0 || $index <= $turn_copy} {
-    lappend places [list [expr {$pin_x + $along - $descent}] $strip_y]
-    set turn_x [expr {$pin_x + $along - $descent}]
-  } else {
-    lappend places [list [expr {$turn_x - ($along - $turn_length_at)}] $strip_y]
-  }
-  if {$index == $turn_copy} {
-    set turn_length_at $along
-  }
-  incr along [lindex $wires $index]
-}
+lassign $best turn_copy turn_error places
 set copies {}
 for {set index [expr {[llength $trunk] - 1}]} {$index >= 0} {incr index -1} {
   lassign [lindex $places $index] x y
@@ -222,16 +145,51 @@ set gaps [report_arrivals "after the replica"]
 
 # LOCAL STAGES
 # Buffers of the kind that clk's tree uses in the west end, beside the root of
-# aclk's own tree, until the aclk registers meet the clk crossing registers at SS.
+# aclk's own tree, until the aclk registers meet the clk crossing registers at
+# SS in the mean. The last local stage, or the one before it with the last
+# removed, then takes the size that gives the smallest skew over every crossing
+# pair at SS and FF.
 set feed [[[$root findITerm A] getNet] getName]
-lassign [$root getLocation] root_x root_y
-set stages 0
-set step 0.0
-while {[dict get $gaps SS] > $step / 2 && $stages < 20} {
-  set before [dict get $gaps SS]
-  insert_buffer -net $feed -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name aclk_local -net_name aclk_local \
-    -location [list [expr {$root_x / double($dbu)}] [expr {($root_y - 270 * ($stages + 1)) / double($dbu)}]]
-  incr stages
-  set gaps [report_arrivals "after $stages local stages"]
-  set step [expr {$before - [dict get $gaps SS]}]
+set local_stages {}
+while {[dict get $gaps SS] > 0 && [llength $local_stages] < 20} {
+  lappend local_stages [get_full_name [insert_buffer -net $feed -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name aclk_local \
+    -net_name aclk_local -location [list [expr {$root_x / double($dbu)}] \
+    [expr {($root_y - 270 * ([llength $local_stages] + 1)) / double($dbu)}]]]]
+  set gaps [report_arrivals "after [llength $local_stages] local stages"]
 }
+
+# Each choice is the number of local stages and the size of the last one.
+proc size_last {stages} {
+  set best {}
+  foreach cell {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+    replace_cell [lindex $stages end] ${cell}_ASAP7_75t_L
+    set skews [pair_skews]
+    puts "[llength $stages] local stages, the last $cell: [skew_text $skews]"
+    if {$best eq {} || [worst_skew $skews] < [lindex $best 1]} {
+      set best [list $cell [worst_skew $skews]]
+    }
+  }
+  replace_cell [lindex $stages end] [lindex $best 0]_ASAP7_75t_L
+  return $best
+}
+if {[llength $local_stages] > 0} {
+  set with_last [size_last $local_stages]
+  if {[llength $local_stages] > 1} {
+    set last [lindex $local_stages end]
+    set last_cell [lindex $with_last 0]
+    remove_buffers [list $last]
+    set without_last [size_last [lrange $local_stages 0 end-1]]
+    if {[lindex $without_last 1] < [lindex $with_last 1]} {
+      set local_stages [lrange $local_stages 0 end-1]
+    } else {
+      # The last stage goes back as it was chosen.
+      replace_cell [lindex $local_stages end-1] BUFx6f_ASAP7_75t_L
+      set feed [[[$root findITerm A] getNet] getName]
+      set local_stages [lreplace $local_stages end end [get_full_name [insert_buffer -net $feed \
+        -buffer_cell ${last_cell}_ASAP7_75t_L -buffer_name aclk_local -net_name aclk_local \
+        -location [list [expr {$root_x / double($dbu)}] [expr {($root_y - 270 * [llength $local_stages]) / double($dbu)}]]]]]
+    }
+  }
+}
+set skews [pair_skews]
+puts "aclk tree: [llength $copies] trunk copies, [llength $local_stages] local stages, [llength $pairs] crossing pairs, [skew_text $skews]"
