@@ -300,8 +300,9 @@ check or run that covers it.
        a 25 um reach over the whole area takes about 42 groups, 2.5% of its
        cells.
      - medium
-     - Groups go where each level's logic is. The slice has 20 on a lattice
-       of five by four. The top has a column in each end and one at each
+     - Groups go where each level's logic is. The slice has 25, four columns
+       by four rows over the lanes and a column of nine beside the candidate
+       RAM. The top has a column in each end and one at each
        channel head, and none along the strip between them. Spare cells are
        counted apart, within the locked cell ceilings.
      - ``make check-floorplan`` and the spare-cell report in

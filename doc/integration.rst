@@ -444,7 +444,7 @@ example), and the tie net of each group is ``spare_<n>_low``.
      - Reach (from any design cell)
    * - ``hhd_slice``
      - four columns by four rows over the counter lanes, and a column of nine
-       in the strip east of the counter RAMs
+       east of the lanes, beside the candidate RAM
      - 25
      - 11
      - 25 um

@@ -94,6 +94,29 @@ C0, one round aiming 15 ps                  top    909.09  +13.4        +13.3   
 The C0 rounds start from -71.0 ps (slice) and -68.2 ps (top) at 909.09 ps, and
 :doc:`c0-eco` gives the plan and the figures.
 
+D0 runs
+-------
+
+These rows are D0, the full-layer revision at 909.09 ps, by the layout tool's own
+estimate and extraction; the sign-off rows read sign-off's parasitics.
+
+=========================================  =====  ============  ===========  ========  =========  =========================================
+Run                                        Level  Stage         WNS (ps)     TNS (ps)  Hold (ps)  Notes
+=========================================  =====  ============  ===========  ========  =========  =========================================
+first D0 layout, 20 spare groups           slice  placement     -71.94       -2,493    +3.10      spare reach 29.7 um, :doc:`d0-spares`
+first D0 layout                            slice  clock tree    +0.85        0         +8.39      298 hold cells
+first D0 layout                            slice  final         +15.28       0         +8.30      0 router violations
+same, whole sign-off                       slice  final         +29.22       0         +7.72      record missing, all else PASS
+25 spare groups, chains by leaf arrival    slice  placement     -43.96       -1,284    -1.60      11,237 um2 (52%), reach 24.6 um
+25 spare groups, chains by leaf arrival    slice  clock tree    +12.43       0         +5.41      shift-only hold cells 32, :doc:`d0-scan`
+25 spare groups, chains by leaf arrival    slice  final         +15.69       0         +9.69      35,321 cells with 275 spare
+same, whole sign-off, recorded             slice  final         +20.00       0         +9.90      SIGNOFF PASS, :doc:`d0-signoff`
+first D0 top, trunk copy to a short wire   top    final         +33.66       0         +11.60     aclk 185 ps late, 368 ps slew, :doc:`d0-clocks`
+trunk copied to its last long wire         top    final         +23.33       0         +14.75     crossing FF -11.3 ps
+last copy at its original's wire           top    final         +24.83       0         +15.02     crossing SS +12.7, FF +12.4 ps
+aclk trim on sign-off's parasitics         top    final                                           crossing SS 6.2, FF 7.1 ps at worst
+=========================================  =====  ============  ===========  ========  =========  =========================================
+
 Records
 -------
 
@@ -131,7 +154,14 @@ Records
   bench fault below a 1 ns period and its fix.
 - :doc:`release-1.1`: release 1.1, six release runs from one clean checkout, and
   the first attempt that failed.
+- :doc:`d0-spares`: D0's spare-cell lattices and their reach.
+- :doc:`d0-scan`: D0's scan order by gate and by leaf arrival, and the hold cells
+  on shift paths against A0.
+- :doc:`d0-clocks`: D0's clock-path transition and the aclk tree that tracks clk,
+  in four runs.
+- :doc:`d0-signoff`: D0's sign-off runs at both levels against A0.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
-``top_placed.png`` the placed top with its six slices.
+``top_placed.png`` the placed top with its six slices. ``top_routed.png`` is A0's
+routed top and ``top_d0_routed.png`` D0's, both drawn from their GDS.
 

@@ -111,3 +111,19 @@ hhd_top-c0,setup_slack_ns,0.019157
 hhd_top-c0,synth_cells,16949
 hhd_top-c0,timed_endpoints,30080
 hhd_top-c0,wire_length_um,166502
+hhd_top-d0,bench_cycles,40960
+hhd_top-d0,bench_throughput_mpps,1100.11
+hhd_top-d0,bench_traffic_end_ns,38063.5
+hhd_top-d0,bench_traffic_start_ns,830.826
+hhd_top-d0,cell_area_um2,3662.18
+hhd_top-d0,core_area_um2,151246
+hhd_top-d0,die_area_um2,151760
+hhd_top-d0,excepted_endpoints,8
+hhd_top-d0,exceptions,3
+hhd_top-d0,hold_slack_ns,0.013836
+hhd_top-d0,period_ns,0.90909
+hhd_top-d0,power_mw,516.757
+hhd_top-d0,setup_slack_ns,0.035596
+hhd_top-d0,synth_cells,17093
+hhd_top-d0,timed_endpoints,30108
+hhd_top-d0,wire_length_um,175743
