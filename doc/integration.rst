@@ -483,11 +483,10 @@ in 200 s: eleven files and a manifest each, every manifest naming commit
 3cf2502. None of the views has been read by a chip flow.
 
 ``make handoff-d0-slice`` and ``make handoff-d0-top`` built D0's two folders on
-2026-12-26 at 05:19 and 05:24, in 20 s and 40 s, from the D0 layouts finished at
-05:11 (slice) and 05:14 (top). The checkout was at commit c44a6dc with the D0
-hand-off rules not yet committed, so the manifests name c44a6dc+changes. Each
-folder has twelve files and a manifest. The spare-cell check passed at both
-levels on the final databases:
+2026-12-26 at 06:30, in 50 s together, from the D0 layouts that signed off in
+their own runs (slice finished at 05:11, top trimmed at 05:51), with the checkout
+at commit a3b798f. Each folder has twelve files and a manifest. The spare-cell
+check passed at both levels on the final databases:
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +505,7 @@ levels on the final databases:
      - 154 (0.77%)
      - 22.094 um outside the south strip, 79.000 um in it
 
-The top's list has all 16 ``ID`` bits, and their cells give 0x0D00. D0 had not
-been through sign-off when its folders were built. The A0 slice and top, B0
+The top's list has all 16 ``ID`` bits, and their cells give 0x0D00. The A0 slice and top, B0
 slice and C0 slice folders were built into a scratch folder before and after
 the D0 rules were added, and every file was the same byte for byte apart from
 the manifests' time, commit and log paths.

@@ -9,7 +9,9 @@ engine. It is built in ASAP7 as a top level, `hhd_top`, with six placements of o
 hardened partition, `hhd_slice`, each holding 16 counter register files and one
 candidate RAM (102 macros). Revision A0 closes at 960 MHz; revision B0 is a timing
 ECO on the routed A0 database at 1.0 GHz, and revision C0 a further timing ECO on
-the routed B0 database at 1.1 GHz.
+the routed B0 database at 1.1 GHz. Revision D0 is a new full-layer layout of the
+same block that closes at 1.1 GHz as built, with spare cells and a revision ID in
+tie cells, ready for revisions that change metal alone.
 
 ![Routed top level at 952.7 x 159.3 um, six slices between the west and east ends](runs/top_routed.png)
 
@@ -61,6 +63,22 @@ are in `runs/`.
   every ECO round with A0. The counter RAM model's directed run
   (`make model-collision`) passes at 1041.6, 1000 and 909.09 ps, and fails
   as it must on the model as it was before its fix.
+- **D0 slice (1.1 GHz, full layer): signed off in its own run.** `SIGNOFF PASS
+  hhd_slice-d0`, recorded run ending 05:43 (files of commit c44a6dc): +20.0 ps
+  setup, +9.9 ps hold, no SLVT, 0.58% static drop, 85.3 mW, 25 spare groups
+  (275 cells) within 24.6 um of every design cell (`runs/d0-signoff.rst`).
+- **D0 top (1.1 GHz, full layer): signed off in its own run.** `SIGNOFF PASS
+  hhd_top-d0`, recorded run ending 06:28 (files of commit 22c0e75): +35.6 ps
+  setup, +13.8 ps hold, no SLVT, 1.27% static drop (1.85% with the slice),
+  517 mW, 14 spare groups and the ID's 16 tie-cell pairs, reading 0x4844_0D00.
+- **D0's own targets** pass on those layouts: clock pins at most 59.0 ps (slice)
+  and 71.8 ps (top) at SS against the 90 ps limit, `aclk`/`clk` crossing skew
+  -6.2 to +4.2 ps at SS and -7.1 to +7.1 ps at FF on every register pair, hold
+  cells on shift-only paths 32 (slice, A0 143) and 186 (top, A0 2,123), no signal
+  wire on M1, and the other own checks as for A0 (`runs/d0-clocks.rst`,
+  `runs/d0-scan.rst`, `runs/d0-spares.rst`).
+- **Release 1.2** (A0, B0, C0 and D0 from one clean `make release`) is not yet
+  made.
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
   and is the block's fixed height for chip integration.
@@ -86,32 +104,41 @@ Open items:
 Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 "own" (the project's scripts).
 
-| Target | Limit | A0 slice | A0 top | B0 slice | B0 top | C0 slice | C0 top |
-|---|---|---|---|---|---|---|---|
-| clock | 1041.6, 1000, 909.09 ps | met | met | met | met | met | met |
-| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (slice views) | +28.4 ps | +27.2 ps | +27.7 ps | +19.2 ps |
-| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps |
-| flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.9 / +10.4 ps | | +13.4 / +10.4 ps |
-| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | 1.17% (sum 1.87%) | 0.77% | 1.26% (sum 2.03%) |
-| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) | 84.7 mW | 513 mW (block) |
-| leakage, TT | | 2.198 mW | | 2.198 mW | | 2.203 mW | |
-| throughput (bench) | >= 960 / 1000 / 1100 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps | 1100.1 Mpps | 1100.1 Mpps |
-| bench, all runs | pass | pass | pass | pass | pass | pass | pass |
-| SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% | 1.5% | 0.5% |
-| added or moved in ECO | <= 4% of A0 | | | 0 (56 swapped) | 0 | 4 (0.01%) | 3 (0.01%) |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% |
-| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% |
-| router, DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
-| utilization | 52% | 52.6% | | | | | |
-| die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same | same | same |
-| die ratio (own) | about 6:1 | | 5.98:1 | | | | |
-| cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 34,517 | 21,469 own |
-| macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 |
+| Target | Limit | A0 slice | A0 top | B0 slice | B0 top | C0 slice | C0 top | D0 slice | D0 top |
+|---|---|---|---|---|---|---|---|---|---|
+| clock | 1041.6, 1000, 909.09 ps | met | met | met | met | met | met | met | met |
+| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (slice views) | +28.4 ps | +27.2 ps | +27.7 ps | +19.2 ps | +20.0 ps | +35.6 ps (slice views) |
+| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +9.9 ps | +13.8 ps |
+| flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.9 / +10.4 ps | | +13.4 / +10.4 ps |  | +31.0 / +12.4 ps |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | 1.17% (sum 1.87%) | 0.77% | 1.26% (sum 2.03%) | 0.58% | 1.27% (sum 1.85%) |
+| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) | 84.7 mW | 513 mW (block) | 85.3 mW | 517 mW (block) |
+| leakage, TT | | 2.198 mW | | 2.198 mW | | 2.203 mW | | 2.206 mW |  |
+| throughput (bench) | >= 960 / 1000 / 1100 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps | 1100.1 Mpps | 1100.1 Mpps | 1100.1 Mpps | 1100.1 Mpps |
+| bench, all runs | pass | pass | pass | pass | pass | pass | pass | pass | pass |
+| SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% | 1.5% | 0.5% | 0% | 0% |
+| added or moved in ECO | <= 4% of A0 | | | 0 (56 swapped) | 0 | 4 (0.01%) | 3 (0.01%) | new layout | new layout |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% |
+| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% |
+| router, DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| utilization | 52% | 52.6% | | | | | | 52.8% |  |
+| die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same | same | same | same | same |
+| die ratio (own) | about 6:1 | | 5.98:1 | | | | |  | 5.98:1 |
+| cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 35,046 + 275 spare | 19,789 own + 154 spare |
+| macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 | 17 per slice | 102 |
+| clock-path slew at SS, every tree pin (own) | <= 90 ps (D0) | | 150.9 ps, no limit | | | | | 59.0 ps | 71.8 ps |
+| aclk/clk crossing skew, SS and FF (own) | within 10 ps (D0) | | -34.8 / +50.7 ps, no limit | | | | | | -6.2 to +4.2 / -7.1 to +7.1 ps |
+| hold cells on shift-only paths (own) | half of A0 (D0) | 143 | 2,123 | | | | | 32 | 186 |
+| spare groups, largest distance (own) | about 25 um (D0) | | | | | | | 25, 24.6 um | 14, 22.1 um outside the strip |
+| signal wires on M1 (own) | none (D0) | | | | | | | none | none |
 
-All columns come from the whole release runs of the release build of commit
-3cf2502 on 2026-12-26 (ending A0 slice 00:28, A0 top 00:59, B0 slice 01:28, B0
-top 02:02, C0 slice 02:29, C0 top 03:07; `runs/release-1.1.rst`), the own
-figures from the same build.
+The A0, B0 and C0 columns come from the whole release runs of the release build
+of commit 3cf2502 on 2026-12-26 (ending A0 slice 00:28, A0 top 00:59, B0 slice
+01:28, B0 top 02:02, C0 slice 02:29, C0 top 03:07; `runs/release-1.1.rst`), the
+own figures from the same build. The D0 columns come from D0's recorded whole
+runs of 2026-12-26 (slice ending 05:43, top 06:28; `runs/d0-signoff.rst`) and the
+own checks on the same layouts with those runs' parasitics; A0's own figures in
+the last five rows were counted on the release 1.1 build for comparison. D0's
+spare cells are counted apart from its cells.
 Every figure that passes through an SRAM rests on its typical-only view and is
 an estimate.
 
