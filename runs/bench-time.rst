@@ -141,3 +141,12 @@ With that step moved to the layout group, after the mutant proofs (commit
 ``HOME`` and the default 12 cores in 928 s on an otherwise idle machine: 11
 passed, 0 failed. The top's function checks took 454 s, the slice's 265 s, the
 mutant proofs 237 s and the model's run 60 s.
+
+With CI's flow through global placement, its checks and both early runs moved to
+revision D0, a clean clone of commit b1409f3 passed ``bash .ci/run`` with an
+empty ``HOME`` at ``CI_CORES=8`` in 1580 s on 2026-12-26: 11 passed, 0 failed.
+The machine was not idle: release 1.2's ``make release`` ran beside the whole of
+it, with two layout chains and whole sign-off runs. The top's function checks
+took 824 s, the slice's 475 s, D0's slice flow 34 s and its two early runs 190 s
+and 71 s. No idle run of this commit was made, so the run says nothing about the
+20 minutes at the default 12 cores.
