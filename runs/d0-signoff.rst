@@ -73,6 +73,11 @@ checks, which passed in its run; the project's own equivalence script treats the
 slice as a module of the RTL and cannot compare the top with a boxed slice, so it
 was not used there.
 
+D0 keeps A0's outline, pins and macros: the die areas of both D0 DEFs are A0's,
+their pin sections give the same layers and places as A0's release DEFs, and
+the 17 RAMs of the slice and the six slices of the top stand where they stand
+in A0.
+
 A0, B0 and C0 must rebuild byte for byte. On a clean clone of commit a9d36d0,
 which holds D0's changes to the shared stage scripts, ``make slice-final
 slice-views top-final slice-eco top-eco slice-c0 top-c0`` gave all twelve
