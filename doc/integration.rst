@@ -477,10 +477,11 @@ revision's netlist is checked against.
 What was run
 ------------
 
-``make handoff`` built all six folders on the build of release 1.1 (commit
-3cf2502), with the checkout at that commit, on 2026-12-26 from 03:12 to 03:15,
-in 200 s: eleven files and a manifest each, every manifest naming commit
-3cf2502. None of the views has been read by a chip flow.
+``make handoff`` built all eight folders on the build of release 1.2 (commit
+b1409f3), with the checkout at that commit, on 2026-12-26 from 10:28 to 10:30:
+eleven files and a manifest each, and twelve for D0 with its spare list, every
+manifest naming commit b1409f3. Release 1.1's folders were built the same way on
+its own build (commit 3cf2502). None of the views has been read by a chip flow.
 
 ``make handoff-d0-slice`` and ``make handoff-d0-top`` built D0's two folders on
 2026-12-26 at 06:30, in 50 s together, from the D0 layouts that signed off in
@@ -513,10 +514,10 @@ the manifests' time, commit and log paths.
 Open items
 ----------
 
-Release 1.1 (commit 3cf2502) passed a release run of every level of A0, B0 and
-C0 from one clean checkout (``make release``, exit 0), and its hand-off folders
-were built from that build. The views to take are those of ``make handoff`` on
-that commit. The items still open, none of which fails sign-off, are listed
+Release 1.2 (commit b1409f3) passed a release run of every level of A0, B0, C0
+and D0 from one clean checkout (``make release``, exit 0), and its hand-off
+folders were built from that build. The views to take are those of ``make
+handoff`` on that commit; its A0, B0 and C0 layouts are release 1.1's. The items still open, none of which fails sign-off, are listed
 with their figures in the README's status section: the bench's run time,
 sign-off's DRC by sampled windows, and three top mutants that sign-off's draw
 counts as survivors and that formal proofs show to be equivalent.

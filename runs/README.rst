@@ -160,6 +160,8 @@ Records
 - :doc:`d0-clocks`: D0's clock-path transition and the aclk tree that tracks clk,
   in four runs.
 - :doc:`d0-signoff`: D0's sign-off runs at both levels against A0.
+- :doc:`release-1.2`: release 1.2, eight release runs of A0, B0, C0 and D0 from
+  one clean checkout.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
 ``top_placed.png`` the placed top with its six slices. ``top_routed.png`` is A0's

@@ -20,38 +20,39 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-Release 1.1 is commit 3cf2502. From a clean checkout of it with an empty build
-folder, one `make release` rebuilt both levels to GDS and gave `SIGNOFF PASS`
-with the release bars on all six configurations, A0, B0 and C0 at both levels,
-one at a time, with the project's own checks, the B0 and C0 ECOs and the round
-records in the same command, on 2026-12-26 from 00:07 to 03:09, and ended with
-exit 0 (`runs/release-1.1.rst`). All three revisions are signed off at both
-levels. It replaces a first attempt from commit 01d5efe, which stopped at the
-top's C0 run on a fault of the bench's counter RAM model, since fixed
-(`runs/c0-eco.rst`). Figures below name the run that gave them; the run records
-are in `runs/`.
+Release 1.2 is commit b1409f3. From a clean checkout of it with an empty build
+folder, one `make release` rebuilt A0 and D0 at both levels to GDS and gave
+`SIGNOFF PASS` with the release bars on all eight configurations, A0, B0, C0 and
+D0 at both levels, one whole run at a time, with the project's own checks, the
+B0 and C0 ECOs, the round records and the comparison of A0, B0 and C0 with
+release 1.1's checksums in the same command, on 2026-12-26 from 06:28 to 10:25
+(3 h 57 min), and ended with exit 0 (`runs/release-1.2.rst`). All four
+revisions are signed off at both levels. A0, B0 and C0 are byte for byte those
+of release 1.1 (commit 3cf2502), whose release runs gave the figures below for
+them; release 1.2's runs of them gave the same figures. Figures below name the
+run that gave them; the run records are in `runs/`.
 
-- **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release run
+- **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release 1.1 run
   ending 00:28: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the
   top's M7 straps, 76.1 mW. Its layout equals release 1.0's byte for byte.
-- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, release run ending
+- **A0 top (960 MHz): signed off.** `SIGNOFF PASS hhd_top`, release 1.1 run ending
   00:59, with the slice's run found for the same GDS: +68.8 ps setup and
   +10.3 ps hold through the slice views, DRC and LVS clean, 1.13% static drop
   (1.80% with the slice) at 461 mW. Its layout equals release 1.0's.
-- **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, release run
+- **B0 slice (1.0 GHz): signed off.** `SIGNOFF PASS hhd_slice-b0`, release 1.1 run
   ending 01:28: one ECO round of 56 threshold swaps (17 SLVT), no cell added or
   moved, proved equal to the A0 netlist; +28.4 ps setup, +10.1 ps hold,
   1000 Mpps (`eco/rounds_hhd_slice_b0.rst`, `eco/README.rst`).
-- **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, release run
+- **B0 top (1.0 GHz): signed off.** `SIGNOFF PASS hhd_top-b0`, release 1.1 run
   ending 02:02: it meets 1000 ps as routed in A0, so no round changes it;
   +27.2 ps setup, +10.3 ps hold, 1.17% static drop (1.87% with the slice),
   1000 Mpps.
-- **C0 slice (1.1 GHz): signed off.** `SIGNOFF PASS hhd_slice-c0`, release run
+- **C0 slice (1.1 GHz): signed off.** `SIGNOFF PASS hhd_slice-c0`, release 1.1 run
   ending 02:29: one round on B0 (1,248 swapped, 186 resized, 4 moved, 507 SLVT
   or 1.5%), +27.7 ps setup, +10.1 ps hold, 0.77% static drop, 84.7 mW,
   1100.1 Mpps, every bench and netlist run passing
   (`eco/rounds_hhd_slice_c0.rst`, `runs/c0-eco.rst`).
-- **C0 top (1.1 GHz): signed off.** `SIGNOFF PASS hhd_top-c0`, release run
+- **C0 top (1.1 GHz): signed off.** `SIGNOFF PASS hhd_top-c0`, release 1.1 run
   ending 03:07: one round on B0 (182 swapped, 35 resized, 3 moved, 104 SLVT),
   +19.2 ps setup, +10.3 ps hold, 1.26% static drop (2.03% with the slice),
   512.9 mW, 1100.1 Mpps.
@@ -63,12 +64,14 @@ are in `runs/`.
   every ECO round with A0. The counter RAM model's directed run
   (`make model-collision`) passes at 1041.6, 1000 and 909.09 ps, and fails
   as it must on the model as it was before its fix.
-- **D0 slice (1.1 GHz, full layer): signed off in its own run.** `SIGNOFF PASS
-  hhd_slice-d0`, recorded run ending 05:43 (files of commit c44a6dc): +20.0 ps
+- **D0 slice (1.1 GHz, full layer): signed off.** `SIGNOFF PASS
+  hhd_slice-d0`, release 1.2 run ending 07:19, equal to the recorded run ending
+  05:43 (files of commit c44a6dc): +20.0 ps
   setup, +9.9 ps hold, no SLVT, 0.58% static drop, 85.3 mW, 25 spare groups
   (275 cells) within 24.6 um of every design cell (`runs/d0-signoff.rst`).
-- **D0 top (1.1 GHz, full layer): signed off in its own run.** `SIGNOFF PASS
-  hhd_top-d0`, recorded run ending 06:28 (files of commit 22c0e75): +35.6 ps
+- **D0 top (1.1 GHz, full layer): signed off.** `SIGNOFF PASS hhd_top-d0`,
+  release 1.2 run ending 08:27, equal to the recorded run ending 06:28 (files of
+  commit 22c0e75): +35.6 ps
   setup, +13.8 ps hold, no SLVT, 1.27% static drop (1.85% with the slice),
   517 mW, 14 spare groups and the ID's 16 tie-cell pairs, reading 0x4844_0D00.
 - **D0's own targets** pass on those layouts: clock pins at most 59.0 ps (slice)
@@ -77,8 +80,6 @@ are in `runs/`.
   cells on shift-only paths 32 (slice, A0 143) and 186 (top, A0 2,123), no signal
   wire on M1, and the other own checks as for A0 (`runs/d0-clocks.rst`,
   `runs/d0-scan.rst`, `runs/d0-spares.rst`).
-- **Release 1.2** (A0, B0, C0 and D0 from one clean `make release`) is not yet
-  made.
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
   and is the block's fixed height for chip integration.
@@ -89,8 +90,8 @@ are in `runs/`.
 
 Open items:
 
-- The bench's eleven runs take 48 to 55 s of processor time together in the
-  release runs, against the 40 s that sign-off advises (`signoff/pending`,
+- The bench's eleven runs take 44.7 to 60.5 s of processor time together in
+  release 1.2's runs, against the 40 s that sign-off advises (`signoff/pending`,
   `runs/bench-time.rst`).
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
   three on the top found no violation (`runs/drc-draws.rst`), but no deck run
