@@ -36,20 +36,20 @@ C0 is the fair comparison for timing and power, and A0 for the structure that D0
 changes. Figures are sign-off's unless marked "own" (the project's checks, on
 sign-off's parasitics).
 
-===================================  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                               A0 slice        C0 slice        D0 slice        A0 top          C0 top          D0 top
-===================================  ==============  ==============  ==============  ==============  ==============  ==============
-period                               1041.6 ps       909.09 ps       909.09 ps       1041.6 ps       909.09 ps       909.09 ps
-setup WNS at SS, TNS                 +47.4, 0        +27.7, 0        +20.0, 0        +68.8, 0        +19.2, 0        +35.6, 0
-hold WNS at FF, TNS                  +10.1, 0        +10.1, 0        +9.9, 0         +10.3, 0        +10.3, 0        +13.8, 0
-placed cells, spare cells apart      34,517          34,517          35,046 + 275    21,469          21,469          19,789 + 154
-hold cells, on shift paths (own)     569, 143                        420, 32         2,534, 2,123                    622, 186
-worst clock pin SS/TT/FF (own)       80.9/64.0/57.1                  59.0/43.5/39.8  150.9/122.1/118.2               71.8/52.2/42.5
-aclk/clk crossing skew SS, FF (own)                                                  -34.8, +50.7                    -6.2, +7.1
-SLVT share (own)                     0%              1.5%            0%              0%              0.5%            0%
-static IR drop                       0.67%           0.77%           0.58%           1.13%           1.26%           1.27%
-power on the workload                76.1 mW         84.7 mW         85.3 mW         461 mW          513 mW          517 mW
-===================================  ==============  ==============  ==============  ==============  ==============  ==============
+===================================  ==============  =========  ==============  =================  =========  ==============
+Figure                               A0 slice        C0 slice   D0 slice        A0 top             C0 top     D0 top
+===================================  ==============  =========  ==============  =================  =========  ==============
+period                               1041.6 ps       909.09 ps  909.09 ps       1041.6 ps          909.09 ps  909.09 ps
+setup WNS at SS, TNS                 +47.4, 0        +27.7, 0   +20.0, 0        +68.8, 0           +19.2, 0   +35.6, 0
+hold WNS at FF, TNS                  +10.1, 0        +10.1, 0   +9.9, 0         +10.3, 0           +10.3, 0   +13.8, 0
+placed cells, spare cells apart      34,517          34,517     35,046 + 275    21,469             21,469     19,789 + 154
+hold cells, on shift paths (own)     569, 143                   420, 32         2,534, 2,123                  622, 186
+worst clock pin SS/TT/FF (own)       80.9/64.0/57.1             59.0/43.5/39.8  150.9/122.1/118.2             71.8/52.2/42.5
+aclk/clk crossing skew SS, FF (own)                                             -34.8, +50.7                  -6.2, +7.1
+SLVT share (own)                     0%              1.5%       0%              0%                 0.5%       0%
+static IR drop                       0.67%           0.77%      0.58%           1.13%              1.26%      1.27%
+power on the workload                76.1 mW         84.7 mW    85.3 mW         461 mW             513 mW     517 mW
+===================================  ==============  =========  ==============  =================  =========  ==============
 
 The top's IR drop adds to the slice's: 1.85% in D0 against 3% summed. Power is
 the block's on the bench's workload; D0 draws C0's within 1%. The A0 crossing

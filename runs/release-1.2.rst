@@ -25,7 +25,7 @@ Configuration             Verdict      Run end  Not applicable
 ``hhd_slice_b0``          PASS         08:49    antenna, rebuilt, levels, faults
 ``hhd_top_b0``            PASS         09:26    antenna, rebuilt, faults
 ``hhd_slice_c0``          PASS         09:51    antenna, rebuilt, levels, faults
-``hhd_top_c0``            PASS       10:25    antenna, rebuilt, faults
+``hhd_top_c0``            PASS         10:25    antenna, rebuilt, faults
 ========================  ===========  =======  ==============================================
 
 The last lines of the runs::
@@ -54,18 +54,18 @@ sample of the machine's used memory every 30 s peaked at 22.1 GB of 47 GB, at
 Figures
 -------
 
-==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-Figure                      A0 slice     A0 top       B0 slice     B0 top       C0 slice     C0 top       D0 slice     D0 top
-==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-period                      1041.6 ps    1041.6 ps    1000 ps      1000 ps      909.09 ps    909.09 ps    909.09 ps    909.09 ps
-setup, SS                   +47.4 ps     +68.8 ps     +28.4 ps     +27.2 ps     +27.7 ps     +19.2 ps       +20.0 ps     +35.6 ps
-hold, FF                    +10.1 ps     +10.3 ps     +10.1 ps     +10.3 ps     +10.1 ps     +10.3 ps       +9.9 ps      +13.8 ps
-static drop                 0.67%        1.13%        0.70%        1.17%        0.77%        1.26%       0.58%        1.27%
-power on the workload, TT   76.1 mW      461.0 mW     78.5 mW      475.7 mW     84.7 mW      512.9 mW       85.3 mW      516.8 mW
-bench throughput            960.06 Mpps  960.06 Mpps  1000 Mpps    1000 Mpps    1100.1 Mpps  1100.1 Mpps  1100.1 Mpps  1100.1 Mpps
-bench processor time        44.7 s       54.7 s       53.4 s       60.5 s       56.1 s       52.7 s       50.4 s       59.8 s
-placed cells                34,517       21,469       34,517       21,469       34,517       21,469       35,321       19,943
-==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+=========================  ===========  ===========  =========  =========  ===========  ===========  ===========  ===========
+Figure                     A0 slice     A0 top       B0 slice   B0 top     C0 slice     C0 top       D0 slice     D0 top
+=========================  ===========  ===========  =========  =========  ===========  ===========  ===========  ===========
+period                     1041.6 ps    1041.6 ps    1000 ps    1000 ps    909.09 ps    909.09 ps    909.09 ps    909.09 ps
+setup, SS                  +47.4 ps     +68.8 ps     +28.4 ps   +27.2 ps   +27.7 ps     +19.2 ps     +20.0 ps     +35.6 ps
+hold, FF                   +10.1 ps     +10.3 ps     +10.1 ps   +10.3 ps   +10.1 ps     +10.3 ps     +9.9 ps      +13.8 ps
+static drop                0.67%        1.13%        0.70%      1.17%      0.77%        1.26%        0.58%        1.27%
+power on the workload, TT  76.1 mW      461.0 mW     78.5 mW    475.7 mW   84.7 mW      512.9 mW     85.3 mW      516.8 mW
+bench throughput           960.06 Mpps  960.06 Mpps  1000 Mpps  1000 Mpps  1100.1 Mpps  1100.1 Mpps  1100.1 Mpps  1100.1 Mpps
+bench processor time       44.7 s       54.7 s       53.4 s     60.5 s     56.1 s       52.7 s       50.4 s       59.8 s
+placed cells               34,517       21,469       34,517     21,469     34,517       21,469       35,321       19,943
+=========================  ===========  ===========  =========  =========  ===========  ===========  ===========  ===========
 
 D0's placed cells include its spare cells (275 and 154). B0's and C0's flat
 timing read +19.9 / +10.4 ps and +13.4 / +10.4 ps, and their Vt shares 17 and
