@@ -427,9 +427,10 @@ top-d0: $(D0_TRIM_DIR)/final/final.gds
 # Both levels' whole runs, then the project's checks on D0's layouts, with the
 # clock-path and crossing limits and the shift hold cells held to half of A0's.
 # D0's supply feed points come from its own grid and must match the committed lists.
-# A0's hold cells on shift-only paths, counted on release 1.1 (runs/d0-scan.rst)
-A0_SHIFT_HOLD_SLICE := 143
-A0_SHIFT_HOLD_TOP := 2123
+# A0's buffers and delay cells on shift-only paths, counted on release 1.1
+# (runs/d0-scan.rst)
+A0_SHIFT_HOLD_SLICE := 160
+A0_SHIFT_HOLD_TOP := 2139
 D0_CHECKS = CHECKS=$(BUILD)/checks/d0 CHECK_SDC_SUFFIX=_d0 CHECK_RTL_DIR=$(D0_RTL) CROSSING_SKEW_LIMIT=10 \
   CHECK_SLICE_SYNTH=$(hhd_slice_d0_DIR)/1_synth/synth.v CHECK_TOP_SYNTH=$(hhd_top_d0_DIR)/1_synth/synth.v \
   CHECK_SLICE_FINAL=$(hhd_slice_d0_DIR)/final/final.v CHECK_TOP_FINAL=$(D0_TRIM_DIR)/final/final.v \

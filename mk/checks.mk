@@ -136,9 +136,10 @@ $(eval $(call clock_report,hhd_top,top,NETLIST=$(CHECK_TOP_FINAL) SPEF=$(CHECK_T
 clock-report: clock-report-slice clock-report-top
 
 # SHIFT-ONLY HOLD CELLS
-# The hold cells of each level's final netlist, split into those that serve scan
-# shift alone and the rest. With a reference count for a level (such as A0's
-# shift-only figure), its shift-only cells may be at most SHIFT_HOLD_SHARE of it.
+# Every buffer and delay cell of each level's final netlist outside the clock
+# trees, classed by what it feeds: scan shift alone, the function alone or both.
+# With a reference count for a level (such as A0's shift-only figure), its
+# shift-only cells may be at most SHIFT_HOLD_SHARE of it.
 SHIFT_HOLD_SLICE_REFERENCE ?=
 SHIFT_HOLD_TOP_REFERENCE ?=
 SHIFT_HOLD_SHARE ?= 0.5
@@ -148,7 +149,7 @@ shift-hold-$(2):
 	@$(call need,$(3),shift hold $(1))
 	@mkdir -p $(CHECKS)/$(1)/shift_hold
 	@python3 scripts/shift_hold.py --top $(1) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
-	  --list $(CHECKS)/$(1)/shift_hold/hold_cells.txt \
+	  --list $(CHECKS)/$(1)/shift_hold/classes.txt \
 	  $$(if $$($(4)),--reference $$($(4)) --share $$(SHIFT_HOLD_SHARE)) $(3)
 .PHONY: shift-hold-$(2)
 endef

@@ -76,9 +76,9 @@ run that gave them; the run records are in `runs/`.
   517 mW, 14 spare groups and the ID's 16 tie-cell pairs, reading 0x4844_0D00.
 - **D0's own targets** pass on those layouts: clock pins at most 59.0 ps (slice)
   and 71.8 ps (top) at SS against the 90 ps limit, `aclk`/`clk` crossing skew
-  -6.2 to +4.2 ps at SS and -7.1 to +7.1 ps at FF on every register pair, hold
-  cells on shift-only paths 32 (slice, A0 143) and 186 (top, A0 2,123), no signal
-  wire on M1, and the other own checks as for A0 (`runs/d0-clocks.rst`,
+  -6.2 to +4.2 ps at SS and -7.1 to +7.1 ps at FF on every register pair,
+  buffers and delay cells on shift-only paths 59 (slice, A0 160) and 224 (top, A0
+  2,139), counted by path on the release 1.2 layouts, no signal wire on M1, and the other own checks as for A0 (`runs/d0-clocks.rst`,
   `runs/d0-scan.rst`, `runs/d0-spares.rst`).
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
@@ -128,7 +128,7 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 | 17 per slice | 102 |
 | clock-path slew at SS, every tree pin (own) | <= 90 ps (D0) | | 150.9 ps, no limit | | | | | 59.0 ps | 71.8 ps |
 | aclk/clk crossing skew, SS and FF (own) | within 10 ps (D0) | | -34.8 / +50.7 ps, no limit | | | | | | -6.2 to +4.2 / -7.1 to +7.1 ps |
-| hold cells on shift-only paths (own) | half of A0 (D0) | 143 | 2,123 | | | | | 32 | 186 |
+| buffers and delay cells on shift-only paths (own) | half of A0 (D0) | 160 | 2,139 | | | | | 59 | 224 |
 | spare groups, largest distance (own) | about 25 um (D0) | | | | | | | 25, 24.6 um | 14, 22.1 um outside the strip |
 | signal wires on M1 (own) | none (D0) | | | | | | | none | none |
 
