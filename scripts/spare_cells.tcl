@@ -3,6 +3,8 @@
 # the floorplan check with the database already read. SPARE_REACH (um) limits the
 # distance from a design cell to the nearest group. SPARE_LIST names a file for
 # the list of groups and revision ID cells that goes to chip integration.
+# SPARE_USE=1 reads a layout after a metal-only change: spare cells may then be
+# wired into the design, and each group's used and free cells are listed.
 if {[info procs fail] eq ""} {
   foreach name {LEVEL CHECK_DB} {
     if {![info exists ::env($name)]} {
@@ -18,6 +20,7 @@ if {[info procs fail] eq ""} {
   set spare_verdict 1
 }
 set level $::env(LEVEL)
+set use_mode [expr {[info exists ::env(SPARE_USE)] && $::env(SPARE_USE) ni {"" 0}}]
 
 set reach_limit ""
 if {[info exists ::env(SPARE_REACH)]} {
@@ -113,6 +116,90 @@ proc spare_source {net} {
   return [list nothing "" $inversions]
 }
 
+# Follows a net forward through buffers, inverters and lockup latches, and
+# returns the loads at the end that are not on a scan chain (an SI pin or the
+# scan_out port).
+proc spare_functional_loads {net} {
+  set loads {}
+  set nets [list $net]
+  for {set step 0} {$step < 64 && [llength $nets]} {incr step} {
+    set next {}
+    foreach net $nets {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+          lappend loads "port [$bterm getName]"
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} continue
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [string match *lockup* [$inst getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend loads "[string map {\\ {}} [$inst getName]]/$pin"
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
+# A spare cell is in use when an input has left its group's low net or an
+# output has a load. The flop counts only its D and the loads of QN off the scan
+# chain, since its clock, scan enable and chain are wired from the start. The
+# tie is in use when its low net reaches beyond the group.
+proc spare_use {group kind inst members} {
+  set uses {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "open" : [string map {\\ {}} [$net getName]]}]
+    if {$kind eq "tie"} {
+      if {![$iterm isOutputSignal] || $net_name ne "${group}_low"} continue
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getName] ni $members} {
+          lappend uses "$pin to [string map {\\ {}} [[$other getInst] getName]]/[[$other getMTerm] getName]"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend uses "$pin to port [$bterm getName]"
+      }
+    } elseif {[$iterm isInputSignal]} {
+      if {$kind eq "flop" && $pin ne "D"} continue
+      if {$net eq "NULL"} {
+        lappend uses "$pin open"
+      } elseif {$net_name ne "${group}_low"} {
+        lappend uses "$pin from $net_name"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {$kind eq "flop"} {
+        set loads [spare_functional_loads $net]
+        if {[llength $loads] > 2} {
+          lappend uses "$pin to [lindex $loads 0] and [expr {[llength $loads] - 1}] more"
+        } elseif {[llength $loads]} {
+          lappend uses "$pin to [join $loads { and }]"
+        }
+      } elseif {[spare_loads $iterm]} {
+        lappend uses "$pin to $net_name"
+      }
+    }
+  }
+  return $uses
+}
+
 proc spare_loads {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return 0 }
@@ -128,6 +215,8 @@ puts [format "%-10s %9s %9s %-6s %-5s %-5s %-5s  %s" group "x um" "y um" fixed t
 set centres {}
 set spare_rows {}
 set spare_count 0
+set use_rows {}
+set use_totals [dict create]
 foreach number $numbers {
   set group spare_$number
   set cells [dict get $groups $number]
@@ -206,11 +295,15 @@ foreach number $numbers {
       } elseif {[$iterm isInputSignal]} {
         if {[spare_tie $net] eq ""} {
           set tied no
-          fail "$name $pin is not tied ([expr {$net eq "NULL" ? "unconnected" : "on [$net getName]"}])"
+          if {!$use_mode || $net eq "NULL"} {
+            fail "$name $pin is not tied ([expr {$net eq "NULL" ? "unconnected" : "on [$net getName]"}])"
+          }
         }
       } elseif {[$iterm isOutputSignal] && [spare_loads $iterm]} {
         set open no
-        fail "$name $pin is connected to [$net getName]"
+        if {!$use_mode} {
+          fail "$name $pin is connected to [$net getName]"
+        }
       }
     }
   }
@@ -244,6 +337,67 @@ foreach number $numbers {
     if {![dict exists $spare_masters $kind]} { lappend kinds $kind }
   }
   puts [format "%-10s %9s %9s %-6s %-5s %-5s %-5s  %s" $group $x $y $fixed $tied $open $flop $kinds]
+
+  set group_cells {}
+  dict for {kind inst} $cells {
+    lappend group_cells [$inst getName]
+  }
+  set used {}
+  set free 0
+  set used_names {}
+  dict for {kind inst} $cells {
+    set role [regsub {_\d+$} $kind {}]
+    set uses [spare_use $group $kind $inst $group_cells]
+    if {[llength $uses]} {
+      lappend used "$kind ([join $uses {, }])"
+      lappend used_names [string map {\\ {}} [$inst getName]]
+      dict incr use_totals "$role used"
+    } else {
+      incr free
+      dict incr use_totals "$role free"
+    }
+  }
+  lappend use_rows [list $group [llength $used] $free $used]
+
+  # The list for integration marks the cells in use
+  if {$use_mode && [llength $used_names]} {
+    set marked {}
+    foreach member $members {
+      if {[lindex $member 0] in $used_names} {
+        append member " used"
+      }
+      lappend marked $member
+    }
+    lset spare_rows end [join [list $group $x $y [join [lsort -unique $orientations] /] [join $marked ", "]] \t]
+  }
+}
+
+# USE
+if {$use_mode} {
+  puts ""
+  puts [format "%-10s %5s %5s  %s" group used free "cells in use"]
+  set used_count 0
+  set free_count 0
+  foreach row $use_rows {
+    lassign $row group used free cells
+    incr used_count $used
+    incr free_count $free
+    puts [string trimright [format "%-10s %5d %5d  %s" $group $used $free [join $cells {; }]]]
+  }
+  set roles {}
+  foreach {kind master} $spare_masters {
+    set role [regsub {_\d+$} $kind {}]
+    if {$role ni $roles} { lappend roles $role }
+  }
+  set by_role {}
+  foreach role $roles {
+    set used [expr {[dict exists $use_totals "$role used"] ? [dict get $use_totals "$role used"] : 0}]
+    set free [expr {[dict exists $use_totals "$role free"] ? [dict get $use_totals "$role free"] : 0}]
+    lappend by_role "$role $used/[expr {$used + $free}]"
+  }
+  puts [format "%s: %d spare cells in %d groups, %d used, %d free" $level [expr {$used_count + $free_count}] \
+    [llength $use_rows] $used_count $free_count]
+  puts "used by kind: [join $by_role {, }]"
 }
 
 # REACH
@@ -394,7 +548,7 @@ if {[info exists ::env(SPARE_LIST)]} {
 
   set file [open $::env(SPARE_LIST) w]
   puts $file "# $level spare groups, from [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : {the database in use}}]"
-  puts $file "# group\tx um\ty um\torientation\tcells (instance master)"
+  puts $file "# group\tx um\ty um\torientation\tcells (instance master[expr {$use_mode ? {, used where wired into the design} : {}}])"
   puts $file [join $spare_rows \n]
   if {[llength $id_rows]} {
     puts $file "# revision ID bits, a TIEHI and a TIELO each"
