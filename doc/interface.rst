@@ -299,9 +299,17 @@ A walk that never starts (the port was still busy with earlier records at the
 deadline) leaves its window owed one record, with ``rpt_last``, ``rpt_empty``
 and ``rpt_overrun`` high and key, levels and count 0. Owed records are sent in
 window order, before the records of any later window. They are kept in a
-counter of owed records that saturates at 255, and a window lost beyond that
-is counted only in ``WALK_OVERRUNS``. Every window therefore ends in exactly one
-final record, unless the owed count saturated.
+counter with a limit of 255 in A0 to D0 and of 15 from D1 on. A lost window is
+owed while the count is below the limit, and also at the limit when an owed
+record leaves in the same cycle, so that the count then stays at the limit. A
+window lost beyond that is counted only in ``WALK_OVERRUNS``. Every window
+therefore ends in exactly one final record, unless the owed count was at its
+limit.
+
+Owed records leave one every other cycle, and the next walk waits for them, so
+the limit bounds that wait: 30 cycles at 15 owed records against 510 at 255.
+How many records a stall of the port leaves owed depends on where in a window
+it ends, because a walk that waits past its deadline is lost as well.
 
 A core reset reaches the east end through the row, one register per slice, so
 the stream sees it seven cycles late. If ``rst_n`` is first sampled low on edge
@@ -341,6 +349,8 @@ the core, where it takes effect at the next window boundary. A write to
 ``WINDOW_LENGTH`` whose merged value (old bytes where the strobe is low) is
 below 4096 is answered with SLVERR and changes nothing. A write to a read-only
 register or an unmapped address is answered with SLVERR and changes nothing.
+From D1 on, a write to 0x020 or 0x024 is answered with OKAY, reaches no register
+and sends nothing to the core.
 
 Reads
 ~~~~~
@@ -349,7 +359,8 @@ Addresses 0x000 to 0x1FF are read in the AXI block. 0x100 to 0x108 are ``clk``
 registers read as synchronous paths. Addresses 0x200 to 0x3FF are read round
 the row and take about 20 ``clk`` cycles more. A read of a RW register returns
 the register file's value, which can differ from the value in force until the
-next window boundary. An unmapped address gives SLVERR with data 0.
+next window boundary. An unmapped address gives SLVERR with data 0. From D1 on,
+0x020 and 0x024 read as zero with OKAY.
 
 A remote read that is outstanding when a core reset starts is answered at once
 with SLVERR and data 0. A read outstanding when ``aresetn`` is asserted is
@@ -435,6 +446,16 @@ register file. Every other register is reset by ``rst_n`` only.
      - RW
      - 0xC2B2_AE35
      - row 1 seed, bits 63:32
+   * - 0x020
+     - ``SEED2_LO``
+     - RAZ/WI from D1
+     - 0
+     - row 2 seed of a three-row derivative, bits 31:0; unmapped in A0 to D0
+   * - 0x024
+     - ``SEED2_HI``
+     - RAZ/WI from D1
+     - 0
+     - row 2 seed, bits 63:32; unmapped in A0 to D0
    * - 0x040 + 4n
      - ``THRESHOLD_n``, n = 0 to 24
      - RW
@@ -492,9 +513,10 @@ register file. Every other register is reset by ``rst_n`` only.
      - 0
      - record handshakes, owed records included
 
-Every other address, including 0x020 to 0x024 (kept for a third seed row), is
-unmapped. Count registers saturate at 2^32 - 1, except ``HEADERS`` and
-``WINDOWS``.
+Every other address is unmapped. ``SEED2_LO`` and ``SEED2_HI`` answer OKAY from
+D1 on, so that one driver can write and read three seed rows on this block and on
+a three-row derivative. Their reads return 0, and their writes change nothing.
+Count registers saturate at 2^32 - 1, except ``HEADERS`` and ``WINDOWS``.
 
 ``STATUS`` bit 0 is set from a core reset at least until the reload ends and
 is clear once the window timer runs. Bit 1 is set from a core reset until the
@@ -531,6 +553,9 @@ Revision ID
    * - D0
      - 0x4844_0D00
      - one pair of tie cells for each bit
+   * - D1
+     - 0x4844_0D01
+     - D0's pairs, with bit 0's net moved to its TIEHI
 
 B0 and C0 are timing ECOs that change no logic, so ``ID`` does not tell them
 from A0.
@@ -539,7 +564,6 @@ From D0 on, each of bits 15:0 is driven by one cell of a pair, a TIEHI and a
 TIELO placed side by side. A metal-only revision changes a bit by moving its net
 from one cell of the pair to the other, which changes only V1 and M2, so it can
 set bits 15:0 to any value. Bits 31:16 change only with a full-layer revision.
-D1, the first metal-only revision on D0, is planned to read 0x4844_0D01.
 
 Slice ports
 -----------
@@ -913,6 +937,14 @@ Where requests meet
    * - record stream
      - a new walk and records not yet taken
      - The walk waits. A window whose walk never starts is owed one record.
+   * - owed count at its limit
+     - a lost window and an owed record leaving in the same cycle
+     - The loss is owed and the count stays at the limit (15 from D1 on, 255
+       before). A loss at the limit in any other cycle is counted only in
+       ``WALK_OVERRUNS``.
+   * - ``SEED2_LO``, ``SEED2_HI``
+     - a write and a read of the same address
+     - From D1 on, both answer OKAY in the order taken, and the read returns 0.
    * - window timer and header input
      - the first header of window 0 and the timer start
      - The header sampled at edge E0 + 256 is the first counted.
