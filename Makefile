@@ -197,31 +197,48 @@ model-collision:
 	$(call regfile_run,$(REGFILE_CHECK)/no_collision,1.0416,$(REGFILE_CHECK)/no_collision_1.0416,fail) \
 	[ $$failed = 0 ] && echo "model-collision: passed" || { echo "FAIL model-collision"; exit 1; }
 
-# Whole sign-off of every level. A whole run takes the machine, so each waits for
-# the lock and they run one at a time, while layouts of the other chain go on.
-# SIGNOFF_FLAGS=--release makes each whole run a release run (make release).
+# Whole sign-off of every level. A whole run waits for one of SIGNOFF_SLOTS
+# slots, so at most two go side by side, each on SIGNOFF_CORES cores and together
+# in about 35 GB, while layouts go on. SIGNOFF_FLAGS=--release makes each whole
+# run a release run (make release).
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_FLAGS)
+SIGNOFF_CORES ?= 7
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_RUN = scripts/signoff_slot.sh $(BUILD) $(SIGNOFF_SLOTS) signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 signoff-slice: slice-final slice-views power-sources
 	$(SIGNOFF_RUN) signoff/hhd_slice.toml
 
 signoff-top: top-final power-sources
 	$(SIGNOFF_RUN) signoff/hhd_top.toml
 
-# The released revisions in order: A0 of each level and its own checks, then B0
-# and C0 of each level, the round records, and their layouts against release 1.1
-signoff-released:
+# The released revisions in three parts: A0 of each level and its own checks,
+# B0 and C0 of each level with the round records and their layouts against
+# release 1.1, and D0 with the metal-only D1 on its top
+signoff-a0:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) checks
+
+signoff-steppings:
 	$(MAKE) signoff-b0
 	$(MAKE) signoff-c0
 	$(MAKE) eco-record
 	$(MAKE) released-layouts
 
-# Every revision: the released chain and D0's beside it
+signoff-revisions:
+	$(MAKE) signoff-d0
+	$(MAKE) signoff-d1
+
+signoff-released:
+	$(MAKE) signoff-a0
+	$(MAKE) signoff-steppings
+.PHONY: signoff-a0 signoff-steppings signoff-revisions signoff-released
+
+# Every revision. A0's and D0's layouts come first, since the steppings and D1
+# start from them, and then the three parts go side by side.
 signoff:
-	$(MAKE) -j2 signoff-released signoff-d0
+	$(MAKE) -j2 slice-final slice-views top-final slice-d0 top-d0
+	$(MAKE) -j3 signoff-a0 signoff-steppings signoff-revisions
 
 # A release: the same, with the release bars on each whole run. Each run
 # compares its figures with runs/signoff.csv, which sign-off writes only in runs
@@ -234,7 +251,7 @@ release:
 # checksums of release 1.1 (runs/release-1.1.rst).
 released-layouts: slice-final top-final slice-eco top-eco slice-c0 top-c0
 	sha256sum -c runs/release-1.1.sha256
-.PHONY: signoff-released released-layouts
+.PHONY: released-layouts
 
 # TIMING ECO STEPPINGS
 # B0 runs the core clock at 1000 ps and C0 at 909.09 ps. Each level's B0 starts
@@ -460,6 +477,103 @@ signoff-d0:
 	$(SIGNOFF_RUN) signoff/hhd_top_d0.toml
 	$(MAKE) checks-d0
 .PHONY: power-sources-d0 slice-d0-equivalence checks-d0 signoff-d0
+
+# REVISION D1
+# A metal-only revision on D0's routed top: spare cells and one tie pair take
+# the new function, and only the nets whose pins change are routed again. Its
+# RTL, reference model and bench are D0's with the patches in eco/ applied to
+# copies. The slice stays D0's, file for file.
+D1_RTL := $(BUILD)/rtl_d1
+$(STAMPS)/rtl_d1: FORCE
+	@$(STAMP) $@ $(wildcard $(RTL_DIR)/*.sv) revisions/d0_revision_id.patch eco/d1_rtl.patch
+$(D1_RTL)/hhd_pkg.sv: $(STAMPS)/rtl_d1 $(D0_RTL)/hhd_pkg.sv
+	rm -rf $(D1_RTL) && mkdir -p $(D1_RTL) && cp $(D0_RTL)/*.sv $(D1_RTL)/
+	patch -s -d $(D1_RTL) -p1 < eco/d1_rtl.patch
+	touch $@
+
+# Bench and model copies, with their patches
+D1_BENCH := $(BUILD)/bench_d1
+$(STAMPS)/bench_d1: FORCE
+	@$(STAMP) $@ $(wildcard tb/*.sv tb/*.f tb/models/*.v tests/cases/* model/*.py) eco/d1_bench.patch eco/d1_model.patch
+$(D1_BENCH)/tb/hhd_tb.sv: $(STAMPS)/bench_d1
+	rm -rf $(D1_BENCH) && mkdir -p $(D1_BENCH)/tests
+	cp -r tb model $(D1_BENCH)/ && cp -r tests/cases $(D1_BENCH)/tests/
+	patch -s -d $(D1_BENCH) -p1 < eco/d1_model.patch
+	patch -s -d $(D1_BENCH) -p1 < eco/d1_bench.patch
+	touch $@
+d1-rtl: $(D1_RTL)/hhd_pkg.sv $(D1_BENCH)/tb/hhd_tb.sv
+.PHONY: d1-rtl
+
+# D1's RTL synthesized, for sign-off's comparison of the ECO's netlist with it
+D1_DIR := $(BUILD)/hhd_top_d1
+$(STAMPS)/hhd_top_d1_synth: FORCE
+	@$(STAMP) $@ $(call design_files,hhd_top) $(hhd_top_d0_SDC) tools/synth.tcl revisions/d0_revision_id.patch eco/d1_rtl.patch
+$(D1_DIR)/1_synth/synth.v: $(STAMPS)/hhd_top_d1_synth $(D1_RTL)/hhd_pkg.sv $(D0_SLICE_VIEWS) $(D0_SLICE_VIEW_DIR)/hhd_slice.lef
+	mkdir -p $(@D)
+	SLICE_LIB_DIR=$(D0_SLICE_VIEW_DIR) RTL_DIR=$(D1_RTL) $(SYNTHESIS) hhd_top constraints/hhd_top_d0.func.sdc $(@D) \
+	  $(D1_RTL)/hhd_pkg.sv $(D1_RTL)/hhd_top.sv > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	grep -E 'FLOW-04[012]' $(@D)/synth.log
+
+# The ECO starts from D0 as released: D0's netlists and DEFs must match the
+# checksums of release 1.2, or make stops here.
+$(STAMPS)/d0_released: $(D0_TRIM_DIR)/final/final.odb $(hhd_slice_d0_DIR)/final/final.odb
+	grep '_d0/' runs/release-1.2.sha256 | sha256sum -c -
+	touch $@
+d0-released: $(STAMPS)/d0_released
+.PHONY: d0-released
+
+$(STAMPS)/hhd_top_d1_eco: FORCE
+	@$(STAMP) $@ flow/metal_eco.tcl flow/hhd_top/d1/edits.tcl flow/hhd_top/route.tcl flow/libraries.tcl $(hhd_top_d0_SDC)
+$(D1_DIR)/final/final.odb: $(STAMPS)/d0_released $(STAMPS)/hhd_top_d1_eco
+	mkdir -p $(D1_DIR)/logs
+	$(hhd_top_d0_ENV) START_DB=$(D0_TRIM_DIR)/final/final.odb START_DEF=$(D0_TRIM_DIR)/final/final.def \
+	  ECO_DIR=$(D1_DIR) ECO_EDITS=flow/hhd_top/d1/edits.tcl $(LAYOUT) flow/metal_eco.tcl \
+	  > $(D1_DIR)/logs/eco.log 2>&1 || (tail -30 $(D1_DIR)/logs/eco.log; false)
+	grep '^metal eco:' $(D1_DIR)/logs/eco.log
+$(D1_DIR)/final/final.gds: $(D1_DIR)/final/final.odb $(hhd_slice_d0_DIR)/final/final.gds $(STAMPS)/hhd_top_d0_stream
+	$(KLAYOUT) -zz -rd def_file=$(D1_DIR)/final/final.def -rd out=$@ -rd level=hhd_top \
+	  -rd slice_gds=$(hhd_slice_d0_DIR)/final/final.gds -rd slice_lef=$(D0_SLICE_VIEW_DIR)/hhd_slice.lef -r flow/stream.py \
+	  > $(D1_DIR)/logs/stream.log 2>&1
+top-d1: $(D1_DIR)/final/final.gds $(D1_DIR)/1_synth/synth.v $(D1_BENCH)/tb/hhd_tb.sv
+.PHONY: top-d1
+
+# D1 SIGN-OFF
+# D1's top, with D0's slice views, then the project's checks on its layout: the
+# comparison with D0's DEF (only the rewired nets may differ, and no clock net)
+# and GDS (no mask at or below M1 and V0 may differ), the spare cells used and
+# free, and the other checks as for D0's top.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+D1_CHECKS = CHECKS=$(BUILD)/checks/d1 CHECK_SDC_SUFFIX=_d0 CHECK_RTL_DIR=$(D1_RTL) CROSSING_SKEW_LIMIT=10 \
+  CHECK_SLICE_SYNTH=$(hhd_slice_d0_DIR)/1_synth/synth.v CHECK_TOP_SYNTH=$(D1_DIR)/1_synth/synth.v \
+  CHECK_SLICE_FINAL=$(hhd_slice_d0_DIR)/final/final.v CHECK_TOP_FINAL=$(D1_DIR)/final/final.v \
+  CHECK_SLICE_SPEF=$(BUILD)/signoff/hhd_slice-d0/parasitics CHECK_TOP_SPEF=$(BUILD)/signoff/hhd_top-d1/parasitics \
+  SHIFT_HOLD_SLICE_REFERENCE=$(A0_SHIFT_HOLD_SLICE) SHIFT_HOLD_TOP_REFERENCE=$(A0_SHIFT_HOLD_TOP)
+
+# The masks to order: every GDS layer whose merged shapes differ from D0's
+$(D1_DIR)/masks.txt: $(D1_DIR)/final/final.gds $(STAMPS)/d0_released scripts/mask_compare.py
+	$(PYTHON_KLAYOUT) scripts/mask_compare.py --threads 4 --output $@.part \
+	  $(D0_TRIM_DIR)/final/final.gds $(D1_DIR)/final/final.gds > $(D1_DIR)/logs/masks.log 2>&1 \
+	  || (tail -20 $(D1_DIR)/logs/masks.log; rm -f $@.part; false)
+	mv $@.part $@
+	grep -E '^(masks to order|PASS|FAIL)' $(D1_DIR)/logs/masks.log
+
+d1-layout-checks: top-d1 $(D1_DIR)/masks.txt
+	python3 scripts/def_compare.py $(D0_TRIM_DIR)/final/final.def $(D1_DIR)/final/final.def \
+	  --allow-file $(D1_DIR)/changed_nets.txt
+	$(hhd_top_d0_ENV) CHECK_DB=$(D1_DIR)/final/final.odb SPARE_REACH=$(SPARE_REACH) SPARE_USE=1 \
+	  SPARE_LIST=$(D1_DIR)/spares.txt $(LAYOUT) scripts/spare_cells.tcl
+	python3 scripts/signal_layers.py --lowest M2 $(D1_DIR)/final/final.def
+
+checks-d1: top-d1
+	$(MAKE) $(D1_CHECKS) scan-shift-top xcheck-top-rtl xcheck-top-synth xcheck-top-final flat-timing \
+	  clock-report-top vt-share-top header-latency shift-hold-top
+	$(MAKE) d1-layout-checks
+
+signoff-d1:
+	$(MAKE) top-d1
+	$(SIGNOFF_RUN) signoff/hhd_top_d1.toml
+	$(MAKE) checks-d1
+.PHONY: d1-layout-checks checks-d1 signoff-d1
 
 # CI CHECKS
 # D0, the revision under work: its slice through global placement, held to its

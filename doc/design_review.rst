@@ -336,3 +336,71 @@ check or run that covers it.
        than a mean arrival.
      - the clock report (``clock-report-*``), which lists the worst skew of
        those paths at each corner and fails above 10 ps in D0
+
+Review of revision D1
+---------------------
+
+Revision D1 (see the specification, Revision D1) was reviewed against the
+requirements and the D1 plan, with the D0 plan before it. The review worked
+cases through ordinary operation, limits and resets, the budgets and the rules
+of a metal-only change. It also recomputed the 579 ps counter-add and 829 ps hash
+budgets at 909.09 ps, the 90 ps clock-path limit, the hold-back of 510 cycles at
+255 owed records and of 30 at 15, the spare shares, the single tie pair for the
+ID, and the spare groups that each change needs, and found them right. Neither
+change makes a path between ``aclk`` and ``clk``, and neither needs a threshold
+swap or a resize.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the count at 15, a loss and an owed record leaving in the same
+       cycle: a compare in front of the counter would drop the loss while the
+       record frees a slot, and the specification, RTL and netlist would
+       disagree. A stall released 20 cycles before a window ends leaves about
+       32 cycles of drain, so the waiting walk misses its deadline and 16
+       records come out. A bench that expects exactly 15 fails at some release
+       timings.
+     - serious
+     - The owed rule keeps D0's form (owed below 15, or at 15 with an owed
+       record leaving in the same cycle, which keeps the count), stated in the
+       interface. The bench predicts owed records and ``WALK_OVERRUNS`` from
+       each stall's timing.
+     - the D1 bench's owed-record stalls, on RTL and netlists in D1's sign-off
+   * - E2
+     - ``make signoff`` rebuilds D0 and runs the ECO on the rebuild. A rebuild
+       that placed one cell differently would pass ``frozen`` and the mask
+       comparison against itself, and the new masks would not fit D0's wafers.
+     - serious
+     - Make compares the rebuilt D0 netlists and DEFs with release 1.2's
+       checksums before the ECO and stops on a difference. The masks are
+       compared against that D0's GDS.
+     - ``make d0-released`` (``runs/release-1.2.sha256``), seen failing on a
+       changed D0 DEF
+   * - E3
+     - ``equiv`` compares next states from any matching state, so owed counts
+       16 to 255 are in the proof. An RTL patch that only changes the limit
+       constant fails against spare gates that test fewer bits.
+     - minor
+     - The RTL patch states the owed test as exactly the function of the
+       spare gates, on the count's low four bits.
+     - sign-off's ``equiv`` and ``rtl`` on D1's top
+   * - E4
+     - ``clock_tree`` keeps cells, places and sinks, ``layers`` holds only M1,
+       and ``nets_rerouted`` is a count, so a clock wire moved on M2 to M7
+       passes both. A new V1 via whose M1 pad reaches past the pin changes
+       the M1 mask.
+     - minor
+     - Other nets are held as fixed shapes while the changed nets are routed.
+       An own comparison of the two DEFs names the nets whose wiring differs,
+       which must be the changed nets alone. The mask list comes from an XOR
+       of merged shapes on each layer. Vias into pins keep their pads inside
+       the pins.
+     - the DEF and mask comparisons in ``make checks-d1``, each seen failing
+       on a bad input

@@ -455,10 +455,14 @@ Deadline and clear
 ~~~~~~~~~~~~~~~~~~
 
 The idle bank must be clear before its next window starts, whatever the walk's
-state. The deadline is T + L - CLEAR_LEAD, with CLEAR_LEAD = 192 and L the
-reporter's live window length, which switches at the same boundary T. The
-deadline thus follows the length of the window in which the walk runs, not the
-window being reported.
+state. The deadline is the cycle T + L - CLEAR_LEAD - 2, that is T + L - 194,
+with CLEAR_LEAD = 192 and L the reporter's live window length, which switches
+at the same boundary T. The reporter's count stops four cycles short of the
+lead, which covers its input register, the boundary, the grant and a register
+read that may take the bus first, so that CLEAR is on the bus by T + L - 191.
+The deadline thus follows the length of the window in which the walk runs, not
+the window being reported. A walk that has not started by the deadline is lost,
+and its window is owed a record (Record stream in Interface).
 
 At the deadline the reporter stops issuing walk queries and sends CLEAR for the
 bank behind the last query. A walk that ends earlier sends CLEAR when it ends.
@@ -1224,7 +1228,8 @@ and macro places, and adds what later metal-only revisions need: spare
 cells, a revision field built from tie cells, and M2 as the lowest signal
 layer. It also takes in what A0 taught us about the clock trees and the scan
 order. D0 closes at C0's 909.09 ps as built, without an ECO, so every speed
-grade can be cut from it. A metal-only revision, D1, is planned to follow.
+grade can be cut from it. D1, a metal-only revision on D0, follows (Revision
+D1).
 
 A0, B0 and C0 stay as released. Their netlists and DEFs rebuild byte for byte,
 and make compares their checksums with those of release 1.1. D0's RTL is the
@@ -1442,9 +1447,10 @@ Scan order
 
 In A0 the chains follow placement within each clock, whatever the gate, and
 most of the top's hold cells (2,245 from the clock tree step and 244 from
-routing) are on scan shift paths (see Runs). D0 must at least halve the hold
-cells on shift-only paths at each level against A0, as counted by
-``make shift-hold``.
+routing) are on scan shift paths (see Runs). D0 must at least halve the
+buffers and delay cells on shift-only paths at each level against A0, as counted
+by ``make shift-hold``, which classes every such cell outside the clock trees by
+what it feeds, whatever its name.
 
 Lowest signal layer
 ~~~~~~~~~~~~~~~~~~~
@@ -1489,3 +1495,101 @@ built.
    * - AXI ports, outside the block
      - 818.2
      - 45% of the ``aclk`` period
+
+Revision D1
+-----------
+
+D0's masks are cut, and its first users asked for two small changes. Both go
+into D1, a revision that changes metal alone on D0's routed top. The slice is
+D0's, file for file, and the top keeps every cell of D0 in its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Change
+     - D0
+     - D1
+     - Built from
+   * - ``ID``
+     - 0x4844_0D00
+     - 0x4844_0D01
+     - bit 0's net moved to its pair's TIEHI
+   * - 0x020 and 0x024 (``SEED2_LO``, ``SEED2_HI``)
+     - unmapped: SLVERR, read data 0
+     - read as zero, writes ignored, OKAY; no register and no request
+     - nine spare cells at the west end
+   * - owed final records
+     - up to 255
+     - up to 15
+     - three spare cells at the east end
+
+The seed-row addresses answer OKAY so that one driver serves this block and a
+three-row derivative, which writes and reads all three seed rows. The owed
+limit bounds how long owed records hold back the next walk after a long stall
+of the mitigation engine: at one record every other cycle, 255 owed records
+delay it by up to 510 cycles, which at the shortest window can make that walk
+overrun as well, and 15 by 30. The rule keeps D0's form with the new limit: a
+lost window is owed while the count is below 15, and also at 15 when an owed
+record leaves in the same cycle, so that the count then stays at 15 (review
+finding E1). Interface gives both changes at the ports.
+
+Rules of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- D1 starts from D0's final top (the trimmed layout) as released. Make compares
+  the rebuilt D0 netlists and DEFs with release 1.2's checksums and stops on a
+  difference, since the new masks must fit the wafers of the D0 that was cut
+  (finding E2).
+- No cell is added, removed, moved, resized or swapped in threshold voltage.
+  Spare inputs leave their group's tie net for design nets, spare outputs drive
+  the changed pins, and the ID bit's net moves to the other cell of its pair. An
+  old driver whose loads all moved stays in place with its output open.
+- Only the nets whose pins changed are routed again, on M2 and above. A net that
+  lost a pin is routed anew, and one that only gained pins keeps its wire and
+  gets new branches. Every other net is held as fixed shapes meanwhile, so the
+  clock trees, the clock-path slews and the ``aclk`` crossing skew carry over
+  from D0. Vias into pins keep their M1 pads inside the pins.
+- A comparison of D0's and D1's DEFs must name the rewired nets alone and no
+  clock net, and an XOR of the merged shapes of each GDS layer must find no
+  difference at or below M1 and V0. The layers that differ are the masks to
+  order (finding E4).
+
+Logic on the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch of D1 states each change as exactly the function that its spare
+cells build, so that the proof of the netlist needs no argument about
+unreachable states (finding E3).
+
+- Seed row 2. The address register's inverted outputs of bits 9 to 1 go through
+  four NAND2, two NOR2, an AOI22 used as a NAND2, a NOR2 with bit 3 and an
+  inverter, which gives low exactly for word addresses 0x008 and 0x009. Two AO22
+  used as AND2 gates then mask the error input of each response register's next
+  state: the capture term in front of ``read_failed`` and the error input in
+  front of ``write_failed``. The decode runs on ``aclk`` into registered
+  responses, and the register writes and configuration requests keep D0's
+  error term, so a write to these addresses still changes nothing.
+- Owed limit. D0's count is eight flops, and its increment is gated by a net
+  that tells a count below 255. That net's loads move to a NAND2 of two NOR2
+  gates, which tells that the low four bits are not all ones. Since the count
+  never passes 15, this is the limit of 15, and the RTL states the same test of
+  the low four bits.
+
+Verification
+~~~~~~~~~~~~
+
+D1's RTL is D0's patched RTL with a further patch, and the reference model and
+the bench take patches of their own, all applied by make to copies. The bench
+patch changes only the three expectations above and adds their tests. The bench
+predicts the owed records and ``WALK_OVERRUNS`` from the timing of each stall,
+as the reference model does, since the count that a stall leaves depends on
+where it ends. A0 to D0 keep the unpatched bench. Sign-off's ``equiv`` (against
+D1's RTL synthesized) and ``rtl`` prove D1's routed netlist, and its ``frozen``
+check compares D1's layout with D0's.
+
+Every budget and limit holds as for D0 at 909.09 ps. Neither change is expected
+to bind: the decode has the ``aclk`` period, and the owed test is two gates in
+front of the counter's enable. A new path that missed hold at FF would take a
+spare buffer or a longer wire, never a cell swap.
+

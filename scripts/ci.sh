@@ -75,7 +75,8 @@ function_group() {
     --only "${CI_SLICE_CHECKS:-lock,design,mutants}" --out build/ci/signoff_slice_function
 }
 
-# D0'S SLICE THROUGH GLOBAL PLACEMENT, D0'S TOP NETLIST, THE MUTANT PROOFS AND THE RAM MODEL'S RUN
+# D0'S SLICE THROUGH GLOBAL PLACEMENT, D0'S TOP NETLIST, THE MUTANT PROOFS, THE RAM MODEL'S RUN
+# AND D1'S BENCH ON D1'S RTL
 layout_group() {
   step slice_flow make ci-flow
   needs slice_floorplan_check slice_flow && step slice_floorplan_check make check-floorplan
@@ -83,6 +84,9 @@ layout_group() {
   step top_synth make ci-top-synth
   step mutant_proofs make mutant-proofs
   step model_collision make model-collision
+  step d1_sources make d1-rtl
+  needs d1_function d1_sources && signoff_step d1_function run signoff/hhd_top_d1.toml -j "$cores" \
+    --only "${CI_D1_CHECKS:-lock,design,bench}" --out build/ci/signoff_d1_function
 }
 
 start=$SECONDS
@@ -106,7 +110,7 @@ fi
 # COUNT
 # A step that left no line (its group died) is a failure as well.
 expected="model_selftest model_collision top_function slice_function slice_flow slice_floorplan_check slice_equivalence
-  top_synth mutant_proofs slice_early top_early"
+  top_synth mutant_proofs d1_sources d1_function slice_early top_early"
 passed_count=0
 failed_count=0
 failures=()
