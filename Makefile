@@ -575,6 +575,13 @@ signoff-d1:
 	$(MAKE) checks-d1
 .PHONY: d1-layout-checks checks-d1 signoff-d1
 
+# The west end of D1's top with the rewired nets highlighted
+d1-picture: $(D1_DIR)/final/final.odb
+	LEVEL=hhd_top DEF=$(D1_DIR)/final/final.def IMAGE=$(D1_DIR)/final/west_end.png SLICE_LEF=$(D0_SLICE_VIEW_DIR)/hhd_slice.lef \
+	  AREA="0 85 22 150" NETS_FILE=$(D1_DIR)/changed_nets.txt RESOLUTION=0.04 $(IMAGE) flow/picture.tcl \
+	  > $(D1_DIR)/logs/picture.log 2>&1
+.PHONY: d1-picture
+
 # CI CHECKS
 # D0, the revision under work: its slice through global placement, held to its
 # constraints, macros and supplies, its floorplan and scan targets and its

@@ -3,25 +3,28 @@ Integration notes
 
 Tavua-HHD is one hard block, ``hhd_top``, placed between the flow cache above
 it and the policer below. Headers come from the parser at its west edge and
-records go to the mitigation engine at its east edge. We deliver four
-revisions of the same design: A0 at 960 MHz, B0 at 1.0 GHz, C0 at 1.1 GHz, and
-D0, a new layout at 1.1 GHz that later revisions can change in metal alone.
+records go to the mitigation engine at its east edge. We deliver five
+revisions of the same design: A0 at 960 MHz, B0 at 1.0 GHz, C0 at 1.1 GHz, D0,
+a new layout at 1.1 GHz that later revisions can change in metal alone, and D1,
+the first such change on D0's top.
 
 Revisions
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 17 17 17 17 16
 
    * - Item
      - A0
      - B0
      - C0
      - D0
+     - D1
    * - ``clk`` period
      - 1041.6 ps
      - 1000 ps
+     - 909.09 ps
      - 909.09 ps
      - 909.09 ps
    * - ``aclk`` period
@@ -29,9 +32,11 @@ Revisions
      - 2000 ps
      - 1818.18 ps
      - 1818.18 ps
+     - 1818.18 ps
    * - throughput
      - 960 Mpps
      - 1.0 Gpps
+     - 1.1 Gpps
      - 1.1 Gpps
      - 1.1 Gpps
    * - database
@@ -39,26 +44,31 @@ Revisions
      - timing ECO rounds on the routed A0 database
      - timing ECO rounds on the routed B0 database
      - routed from its own netlist, with spare cells
+     - D0's top with spare cells rewired in metal alone; D0's slice
    * - function, pins, outline
      - reference
      - the same as A0
      - the same as A0
      - the same as A0
+     - D0's pins and outline; seed row 2 reads as zero, owed records up to 15
    * - scan chains
      - reference
      - the same as A0
      - the same as A0
      - its own order, with the spare flops
+     - D0's
    * - ``ID``
      - 0x4844_0A00
      - 0x4844_0A00
      - 0x4844_0A00
      - 0x4844_0D00
-   * - sign-off
-     - signed off
-     - signed off
-     - signed off
-     - not yet signed off
+     - 0x4844_0D01
+   * - masks
+     - all
+     - all
+     - all
+     - all
+     - the metal and via layers of ``hhd_top_masks.txt`` (V1 to M7)
 
 B0 and C0 change only cell sizes, threshold voltages and data-path buffers,
 within 4% of each level's A0 instances for both together, and each round is
@@ -70,6 +80,14 @@ of ``ID`` from tie cells. It keeps A0's pins, outline and macro places, is built
 to close at C0's period without an ECO, and adds spare cells at both levels for later
 metal-only revisions (Metal-only changes below). Its netlists, scan chains and
 timing models are its own, so D0's views must not be mixed with C0's.
+
+D1 changes D0's top in metal alone, on D0's wafers: every cell, its place, the
+pins, the outline, the clock trees and every layer through M1 and V0 are D0's.
+Its slice is D0's, file for file, and its top abstract is D0's. The register
+map gains ``SEED2_LO`` and ``SEED2_HI`` (0x020 and 0x024), which read as zero and
+ignore writes with OKAY, and the owed final records are limited to 15
+(Tavua-HHD interface, Record stream). A driver that writes three seed rows
+therefore runs on D1 and on a three-row derivative alike.
 
 Clocks
 ------
@@ -322,10 +340,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each revision and level,
-``build/handoff/<revision>/<level>/`` with ``A0``, ``B0``, ``C0`` or ``D0`` and
-``hhd_slice`` or ``hhd_top``. It builds whatever database is missing or out of
-date first, so on a clean checkout it runs the whole flow, all the ECOs and
-D0's layouts. ``make handoff-a0-top``, ``make handoff-d0-slice`` and their like
+``build/handoff/<revision>/<level>/`` with ``A0``, ``B0``, ``C0``, ``D0`` or
+``D1`` and ``hhd_slice`` or ``hhd_top`` (D1 has a top folder alone, since its
+slice is D0's). It builds whatever database is missing or out of date first, so
+on a clean checkout it runs the whole flow, all the ECOs and D0's and D1's
+layouts. ``make handoff-a0-top``, ``make handoff-d0-slice`` and their like
 build one folder alone.
 
 .. list-table::
@@ -363,12 +382,18 @@ build one folder alone.
        C0 and D0, 10 ns in ``shift``). D0's are its own, with the 90 ps limit on
        clock-path transitions.
      - block timing with the netlist and SPEF, and the port budgets
-   * - ``<level>_spares.txt`` (D0)
+   * - ``<level>_spares.txt`` (D0, D1)
      - One line for each spare group (name, centre in um, orientation, cells
        and masters), and at the top one line for each ``ID`` bit (cells,
        centre, orientation, which cell drives the bit). It is written from the
-       final database by the spare-cell check, which must pass.
+       final database by the spare-cell check, which must pass. In D1 the cells
+       wired into the design are marked ``used``.
      - metal-only changes
+   * - ``hhd_top_masks.txt`` (D1)
+     - The GDS layers whose merged shapes differ from D0's, from an XOR of each
+       layer, with the count and area of the differing shapes. None lies at or
+       below M1 and V0.
+     - the masks to order for D1
    * - ``MANIFEST.tsv``
      - Every file with its hash, the database or constraints it came from, the
        log of the run that built it, and the commit.
@@ -468,7 +493,7 @@ The low 16 bits of ``ID`` come from 16 pairs of tie cells in the top,
 placed side by side beside the AXI read multiplexer in the west end. The bit's
 net is on one cell of each pair. To change a bit, the net is cut from that
 cell's pin and connected to the other cell's, which changes V1 and M2 only.
-D0's 0x0D00 has bits 8, 10 and 11 on ``u_high``, and 0x0D01 would move bit 0
+D0's 0x0D00 has bits 8, 10 and 11 on ``u_high``, and D1's 0x0D01 moves bit 0
 from ``u_low`` to ``u_high``. The spare list of the top gives each pair's place
 and which cell carries the net. Equivalence checking sees every bit as a
 constant, so a new value must be matched by the value in the RTL that the

@@ -12,7 +12,8 @@ B0        1000 ps     2000 ps     1.0 Gpps          routed A0 database
 C0        909.09 ps   1818.18 ps  1.1 Gpps          routed B0 database
 ========  ==========  ==========  ================  =========================
 
-No RTL or test change is needed, so this folder holds no patch.
+No RTL or test change is needed for them. The patches in this folder belong to
+D1 (Metal-only revision D1 below).
 
 Building a stepping
 -------------------
@@ -157,3 +158,41 @@ layout is A0's.
 
 C0 takes one round on each level, recorded in :doc:`../runs/c0-eco` with the
 plan that led to it.
+
+Metal-only revision D1
+----------------------
+
+D1 is a functional change in metal alone on D0's final top (the trimmed layout
+of release 1.2). Its function is three patches, which make applies to copies:
+
+=====================  ==========================================================
+Patch                  Change
+=====================  ==========================================================
+``d1_rtl.patch``       on D0's patched RTL (``build/rtl_d0``): ``ID`` 0x4844_0D01,
+                       ``SEED2_LO`` and ``SEED2_HI`` read as zero and ignore
+                       writes with OKAY, owed records up to 15
+``d1_model.patch``     the reference model's owed limit and stall timing, and its
+                       tests
+``d1_bench.patch``     the testbench's three expectations, the seed row 2 checks
+                       in ``registers`` and a twelfth run, ``owed``
+=====================  ==========================================================
+
+``make top-d1`` checks D0's netlists and DEFs against release 1.2's checksums
+(``runs/release-1.2.sha256``) and stops on a difference, then runs
+``flow/metal_eco.tcl`` with the edits of ``flow/hhd_top/d1/edits.tcl``. The
+edits find their nets by query from D0's instance names: the ID pair of bit 0,
+the address and response registers of the AXI slave and the owed counter. Each
+new gate takes the free spare cell of its kind nearest to those registers. The
+script lifts dont_touch for each connection alone, records every net whose pins
+changed, and fails if any cell was added, removed, moved or resized.
+
+The nets that lost a pin are routed anew and those that only gained pins keep
+their wire. While they are routed every other signal and clock net is marked
+special, so that the router treats its wires as fixed shapes. With dont_touch
+alone, the router still trimmed a patch off a neighbouring net and moved the
+jog of another. After routing, the script compares every other net's wiring
+with D0's DEF and restores any that differ, then checks the rules again; on D1
+there was none to restore. ``make checks-d1`` then compares the two DEFs and
+the two GDS files, and lists the spare cells in use. The record of the run is
+``runs/d1-eco.rst``.
+
