@@ -127,3 +127,19 @@ hhd_top-d0,setup_slack_ns,0.035596
 hhd_top-d0,synth_cells,17093
 hhd_top-d0,timed_endpoints,30108
 hhd_top-d0,wire_length_um,175743
+hhd_top-d1,bench_cycles,40960
+hhd_top-d1,bench_throughput_mpps,1100.11
+hhd_top-d1,bench_traffic_end_ns,38063.5
+hhd_top-d1,bench_traffic_start_ns,830.826
+hhd_top-d1,cell_area_um2,3662.18
+hhd_top-d1,core_area_um2,151246
+hhd_top-d1,die_area_um2,151760
+hhd_top-d1,excepted_endpoints,8
+hhd_top-d1,exceptions,3
+hhd_top-d1,hold_slack_ns,0.013836
+hhd_top-d1,period_ns,0.90909
+hhd_top-d1,power_mw,516.759
+hhd_top-d1,setup_slack_ns,0.035597
+hhd_top-d1,synth_cells,17017
+hhd_top-d1,timed_endpoints,30108
+hhd_top-d1,wire_length_um,176168
