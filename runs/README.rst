@@ -117,6 +117,21 @@ last copy at its original's wire           top    final         +24.83       0  
 aclk trim on sign-off's parasitics         top    final                                           crossing SS 6.2, FF 7.1 ps at worst
 =========================================  =====  ============  ===========  ========  =========  =========================================
 
+D1 runs
+-------
+
+These rows are D1, the metal-only ECO on D0's released top, by the layout tool's
+extraction; the sign-off row reads sign-off's parasitics.
+
+=========================================  =====  ============  ===========  ========  =========  =========================================
+Run                                        Level  Stage         WNS (ps)     TNS (ps)  Hold (ps)  Notes
+=========================================  =====  ============  ===========  ========  =========  =========================================
+other nets under dont_touch, all rerouted  top    final         +24.8        0         +15.0      a neighbour's M5 patch trimmed, restored
+other nets under dont_touch, gained kept   top    final         +24.8        0         +14.9      a neighbour's jog moved; V4 cut spacing
+other nets held as fixed shapes            top    final         +24.8        0         +14.9      35 changed nets alone differ from D0
+same, whole sign-off, recorded             top    final         +35.60       0         +13.84     SIGNOFF PASS, :doc:`d1-eco`
+=========================================  =====  ============  ===========  ========  =========  =========================================
+
 Records
 -------
 
@@ -162,8 +177,12 @@ Records
 - :doc:`d0-signoff`: D0's sign-off runs at both levels against A0.
 - :doc:`release-1.2`: release 1.2, eight release runs of A0, B0, C0 and D0 from
   one clean checkout.
+- :doc:`d1-eco`: D1's metal-only ECO on D0's top, the nets and masks it changes,
+  and its sign-off against D0.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
 ``top_placed.png`` the placed top with its six slices. ``top_routed.png`` is A0's
 routed top and ``top_d0_routed.png`` D0's, both drawn from their GDS.
+``top_d1_west_end.png`` shows the west end of D1's top with the rewired nets
+highlighted and every other net hidden (``make d1-picture``).
 

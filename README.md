@@ -11,7 +11,10 @@ candidate RAM (102 macros). Revision A0 closes at 960 MHz; revision B0 is a timi
 ECO on the routed A0 database at 1.0 GHz, and revision C0 a further timing ECO on
 the routed B0 database at 1.1 GHz. Revision D0 is a new full-layer layout of the
 same block that closes at 1.1 GHz as built, with spare cells and a revision ID in
-tie cells, ready for revisions that change metal alone.
+tie cells, ready for revisions that change metal alone. Revision D1 is the first
+of those: on D0's routed top, spare cells and one tie pair are rewired from V1 up
+so that the seed-row-2 addresses read as zero and the owed final records stop at
+15, and the ID reads 0x4844_0D01.
 
 ![Routed top level at 952.7 x 159.3 um, six slices between the west and east ends](runs/top_routed.png)
 
@@ -74,6 +77,18 @@ run that gave them; the run records are in `runs/`.
   commit 22c0e75): +35.6 ps
   setup, +13.8 ps hold, no SLVT, 1.27% static drop (1.85% with the slice),
   517 mW, 14 spare groups and the ID's 16 tie-cell pairs, reading 0x4844_0D00.
+- **D1 top (1.1 GHz, metal only): signed off in its recorded run.** `SIGNOFF
+  PASS hhd_top-d1`, recorded whole run ending 2026-12-26 13:29 (files of commit
+  c481414, 7 cores): +35.6 ps setup, +13.8 ps hold, 1.27% static drop (1.85% with
+  the slice), 516.8 mW, and `frozen` against D0's released top with no cell added,
+  removed, resized or moved. 14 spare cells in three groups and the ID's bit-0
+  pair were rewired; only the 35 nets whose pins changed differ from D0's DEF, no
+  clock net among them, and the masks that differ are M2 to M7 with their vias,
+  none at or below M1 and V0 (`runs/d1-eco.rst`). The slice level of D1 is D0's
+  slice, signed off by D0's run of the same files. D1's own checks pass on that
+  layout: crossing skew -7.3 to +4.8 ps at SS and -7.7 to +7.3 ps at FF, clock
+  pins at most 71.8 ps, flat timing +31.0 / +12.4 ps, scan shift, header latency
+  and the spare report.
 - **D0's own targets** pass on those layouts: clock pins at most 59.0 ps (slice)
   and 71.8 ps (top) at SS against the 90 ps limit, `aclk`/`clk` crossing skew
   -6.2 to +4.2 ps at SS and -7.1 to +7.1 ps at FF on every register pair,
@@ -96,41 +111,52 @@ Open items:
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
   three on the top found no violation (`runs/drc-draws.rst`), but no deck run
   over a whole layout was completed.
-- Top mutants 4, 7 and 19 still count as survivors in sign-off's draw. Formal
-  proofs, now on Z3, show them equivalent (`make mutant-proofs`,
-  `runs/top-mutants.rst`), with a few steps argued by reading.
+- Top mutants 4, 7 and 19 still count as survivors in sign-off's draw, in D0 and
+  D1 alike. Formal proofs, now on Z3, show them equivalent (`make
+  mutant-proofs`, `runs/top-mutants.rst`), with a few steps argued by reading.
+- The top's spare reach is 22.1 um outside the south strip and 79 um inside it.
+  Between the channels the strip holds only repeaters and ties, so it has no
+  spare groups beyond those under the channels, and its reach is reported and
+  not held (review finding D2).
+- D1's frozen table excepts the 32 rewired nets from its M1 comparison, because
+  sign-off counts each new V1 via as a change of M1. The project's mask
+  comparison holds the M1 mask for them (`runs/d1-eco.rst`).
+- Release 1.3 (all nine configurations from one clean `make release`) is not
+  yet made.
 
 ## Targets and results
 
 Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 "own" (the project's scripts).
 
-| Target | Limit | A0 slice | A0 top | B0 slice | B0 top | C0 slice | C0 top | D0 slice | D0 top |
-|---|---|---|---|---|---|---|---|---|---|
-| clock | 1041.6, 1000, 909.09 ps | met | met | met | met | met | met | met | met |
-| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (slice views) | +28.4 ps | +27.2 ps | +27.7 ps | +19.2 ps | +20.0 ps | +35.6 ps (slice views) |
-| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +9.9 ps | +13.8 ps |
-| flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.9 / +10.4 ps | | +13.4 / +10.4 ps |  | +31.0 / +12.4 ps |
-| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | 1.17% (sum 1.87%) | 0.77% | 1.26% (sum 2.03%) | 0.58% | 1.27% (sum 1.85%) |
-| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) | 84.7 mW | 513 mW (block) | 85.3 mW | 517 mW (block) |
-| leakage, TT | | 2.198 mW | | 2.198 mW | | 2.203 mW | | 2.206 mW |  |
-| throughput (bench) | >= 960 / 1000 / 1100 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps | 1100.1 Mpps | 1100.1 Mpps | 1100.1 Mpps | 1100.1 Mpps |
-| bench, all runs | pass | pass | pass | pass | pass | pass | pass | pass | pass |
-| SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% | 1.5% | 0.5% | 0% | 0% |
-| added or moved in ECO | <= 4% of A0 | | | 0 (56 swapped) | 0 | 4 (0.01%) | 3 (0.01%) | new layout | new layout |
-| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% |
-| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% |
-| router, DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean |
-| utilization | 52% | 52.6% | | | | | | 52.8% |  |
-| die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same | same | same | same | same |
-| die ratio (own) | about 6:1 | | 5.98:1 | | | | |  | 5.98:1 |
-| cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 35,046 + 275 spare | 19,789 own + 154 spare |
-| macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 | 17 per slice | 102 |
-| clock-path slew at SS, every tree pin (own) | <= 90 ps (D0) | | 150.9 ps, no limit | | | | | 59.0 ps | 71.8 ps |
-| aclk/clk crossing skew, SS and FF (own) | within 10 ps (D0) | | -34.8 / +50.7 ps, no limit | | | | | | -6.2 to +4.2 / -7.1 to +7.1 ps |
-| buffers and delay cells on shift-only paths (own) | half of A0 (D0) | 160 | 2,139 | | | | | 59 | 224 |
-| spare groups, largest distance (own) | about 25 um (D0) | | | | | | | 25, 24.6 um | 14, 22.1 um outside the strip |
-| signal wires on M1 (own) | none (D0) | | | | | | | none | none |
+| Target | Limit | A0 slice | A0 top | B0 slice | B0 top | C0 slice | C0 top | D0 slice | D0 top | D1 top |
+|---|---|---|---|---|---|---|---|---|---|---|
+| clock | 1041.6, 1000, 909.09 ps | met | met | met | met | met | met | met | met | met |
+| setup slack, SS | >= 0 | +47.4 ps | +68.8 ps (slice views) | +28.4 ps | +27.2 ps | +27.7 ps | +19.2 ps | +20.0 ps | +35.6 ps (slice views) | +35.6 ps (slice views) |
+| hold slack, FF | >= 0 | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +10.1 ps | +10.3 ps | +9.9 ps | +13.8 ps | +13.8 ps |
+| flat timing, six slices (own) | >= 0 | | +45.8 / +10.0 ps | | +19.9 / +10.4 ps | | +13.4 / +10.4 ps |  | +31.0 / +12.4 ps | +31.0 / +12.4 ps |
+| static IR drop, chip-fed | 1% slice, 2% top, 3% sum | 0.67% | 1.13% (sum 1.80%) | 0.70% | 1.17% (sum 1.87%) | 0.77% | 1.26% (sum 2.03%) | 0.58% | 1.27% (sum 1.85%) | 1.27% (sum 1.85%) |
+| power on the workload | | 76.1 mW | 461 mW (block) | 78.5 mW | 476 mW (block) | 84.7 mW | 513 mW (block) | 85.3 mW | 517 mW (block) | 517 mW (block) |
+| leakage, TT | | 2.198 mW | | 2.198 mW | | 2.203 mW | | 2.206 mW |  |  |
+| throughput (bench) | >= 960 / 1000 / 1100 Mpps | 960.06 Mpps | 960.06 Mpps | 1000 Mpps | 1000 Mpps | 1100.1 Mpps | 1100.1 Mpps | 1100.1 Mpps | 1100.1 Mpps | 1100.1 Mpps |
+| bench, all runs | pass | pass | pass | pass | pass | pass | pass | pass | pass | pass (12 runs) |
+| SLVT share (own) | <= 35% | 0% | 0% | 0.05% | 0% | 1.5% | 0.5% | 0% | 0% | 0% |
+| added or moved in ECO | <= 4% of A0 | | | 0 (56 swapped) | 0 | 4 (0.01%) | 3 (0.01%) | new layout | new layout | 0 (metal only) |
+| mutants caught, all / control | >= 85% / 70% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 80% | 90% / 100% | 90% / 100% |
+| line / branch coverage | >= 90% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.4% / 99.3% | 99.6% / 99.0% | 99.6% / 99.0% |
+| router, DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| utilization | 52% | 52.6% | | | | | | 52.8% |  |  |
+| die area | <= 22,000 / 156,000 um2 | 21,592 um2 | 151,760 um2 | same | same | same | same | same | same | same |
+| die ratio (own) | about 6:1 | | 5.98:1 | | | | |  | 5.98:1 | 5.98:1 |
+| cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 35,046 + 275 spare | 19,789 own + 154 spare | 19,789 own + 154 spare, 14 in use |
+| macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 | 17 per slice | 102 | 102 |
+| clock-path slew at SS, every tree pin (own) | <= 90 ps (D0) | | 150.9 ps, no limit | | | | | 59.0 ps | 71.8 ps | 71.8 ps |
+| aclk/clk crossing skew, SS and FF (own) | within 10 ps (D0) | | -34.8 / +50.7 ps, no limit | | | | | | -6.2 to +4.2 / -7.1 to +7.1 ps | -7.3 to +4.8 / -7.7 to +7.3 ps |
+| buffers and delay cells on shift-only paths (own) | half of A0 (D0) | 160 | 2,139 | | | | | 59 | 224 | 224 |
+| spare groups, largest distance (own) | about 25 um (D0) | | | | | | | 25, 24.6 um | 14, 22.1 um outside the strip | 14, 22.1 um outside the strip |
+| signal wires on M1 (own) | none (D0) | | | | | | | none | none | none |
+| nets that differ from D0 (own) | the rewired nets alone, no clock net (D1) | | | | | | | | | 35, none a clock net |
+| masks that differ from D0 (own) | none at or below M1 and V0 (D1) | | | | | | | | | M2 to M7, V1 to V6 |
 
 The A0, B0 and C0 columns come from the whole release runs of the release build
 of commit 3cf2502 on 2026-12-26 (ending A0 slice 00:28, A0 top 00:59, B0 slice
@@ -139,7 +165,9 @@ own figures from the same build. The D0 columns come from D0's recorded whole
 runs of 2026-12-26 (slice ending 05:43, top 06:28; `runs/d0-signoff.rst`) and the
 own checks on the same layouts with those runs' parasitics; A0's own figures in
 the last five rows were counted on the release 1.1 build for comparison. D0's
-spare cells are counted apart from its cells.
+spare cells are counted apart from its cells. The D1 column comes from D1's
+recorded whole run ending 13:29 on 2026-12-26 (`runs/d1-eco.rst`) and `make
+checks-d1` on the same layout and parasitics.
 Every figure that passes through an SRAM rests on its typical-only view and is
 an estimate.
 
@@ -147,18 +175,20 @@ an estimate.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (runs `make ci`) | the test command: model self-tests, the counter RAM model's directed run, the testbench, coverage and mutants through sign-off, D0's slice through global placement with its checks and spare cells, equivalence of the placed D0 slice, early sign-off of both D0 levels |
+| `bash .ci/run` (runs `make ci`) | the test command: model self-tests, the counter RAM model's directed run, the testbench, coverage and mutants through sign-off, D0's slice through global placement with its checks and spare cells, equivalence of the placed D0 slice, D1's bench on D1's RTL with its patch applied, early sign-off of both D0 levels |
 | `make slice-final slice-views` | the slice from RTL to GDS, then its LEF and Liberty views for the top |
 | `make top-final` | the top from RTL to GDS, merged with the slice |
 | `make slice-eco top-eco` | the B0 timing ECO on each routed A0 database |
 | `make slice-c0 top-c0` | the C0 timing ECO on each routed B0 database |
-| `make signoff` | two chains side by side, whole sign-off runs one at a time: every A0 level to GDS, `signoff run` on each in turn, the project's own checks (`make checks`), the B0 and C0 ECOs, their sign-off, flat timing, equivalence with A0, the round records and the release 1.1 checksums; and D0 (`make signoff-d0`) |
-| `make release` | the same as `make signoff`, with the release bars on each whole run of A0, B0, C0 and D0 |
+| `make signoff` | A0's and D0's layouts first, then three parts side by side with at most two whole sign-off runs at once (7 cores each): A0 with its own checks (`make checks`); the B0 and C0 ECOs, their sign-off, flat timing, equivalence with A0, the round records and the release 1.1 checksums; and D0 (`make signoff-d0`) followed by D1 (`make signoff-d1`) |
+| `make release` | the same as `make signoff`, with the release bars on each whole run of A0, B0, C0, D0 and D1 |
 | `make slice-d0 top-d0` | revision D0: the patched RTL copy, both levels to GDS with spare cells, the ID tie cells, the tracking aclk tree and the chains by clock arrival, and the top's aclk trim on sign-off's parasitics |
 | `make signoff-d0` | D0's layouts, their supply feed points, `signoff run` on both D0 levels and D0's own checks (`make checks-d0`) |
 | `make released-layouts` | A0, B0 and C0 netlists and DEFs against release 1.1's checksums (`runs/release-1.1.sha256`) |
 | `make mutant-proofs` | formal proofs that three surviving top mutants are equivalent (`runs/top-mutants.rst`) |
-| `make handoff` | the hand-off views of A0, B0, C0 and D0 at both levels, with D0's spare-cell lists (`doc/integration.rst`) |
+| `make top-d1` | revision D1: D0 checked against release 1.2's checksums, then the metal-only ECO on D0's top (`flow/metal_eco.tcl`), D1's RTL synthesized for sign-off's comparison, and D1's patched bench |
+| `make signoff-d1` | D1's layout, `signoff run` on it and D1's own checks (`make checks-d1`: the DEF and mask comparisons with D0, the spare cells in use and D0's other top checks) |
+| `make handoff` | the hand-off views of A0, B0, C0 and D0 at both levels and of D1's top, with the spare-cell lists and D1's masks to order (`doc/integration.rst`) |
 | `make cases` | regenerates the testbench's cases from the reference model |
 | `make model-collision` | the directed run of the counter RAM model's same-edge check at A0's, B0's and C0's periods, with two bad models that must fail (`runs/c0-eco.rst`) |
 
@@ -182,8 +212,8 @@ The build folder is `build/`; nothing in it is committed.
 | `tests/models/` | the counter RAM model's directed run and the two bad models it must reject |
 | `constraints/` | SDC by level and mode, D0's with the suffix `_d0` |
 | `revisions/` | the patch that makes D0's RTL from the frozen RTL |
-| `flow/` | the layout scripts, one per stage, with per-level settings and D0's own settings by stage (`flow/LEVEL/d0/`) |
-| `eco/` | the B0 and C0 timing ECO notes and their per-round records |
+| `flow/` | the layout scripts, one per stage, with per-level settings, D0's own settings by stage (`flow/LEVEL/d0/`) and the metal-only ECO with D1's edits (`flow/hhd_top/d1/`) |
+| `eco/` | the B0 and C0 timing ECO notes and their per-round records, and D1's patches of the RTL, the reference model and the bench |
 | `scripts/`, `mk/` | the project's own checks (floorplan, spare cells, signal layers, scan shift, shift hold cells, unknown outputs, flat timing, clock report, threshold-voltage share) and CI |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
