@@ -138,8 +138,15 @@ Function
 --------
 
 Sign-off's ``equiv`` (against D1's RTL synthesized) and ``rtl`` passed. The
-project's equivalence script was not used: it cannot compare the top with the
-slice boxed (see release 1.2). The bench's twelve runs passed on the RTL and on
+project's equivalence scripts do not prove the top. ``tools/equivalence.sh``
+(RTL against netlist) stops on the slice as an undefined module, as in D0.
+``tools/netlist_equivalence.sh`` with the slice boxed from its Liberty view,
+D1's synthesized RTL against D1's final netlist, found the two different at
+``u_slice_0.scan_in[7]``, which the final netlist feeds from a lockup latch and
+the synthesized one from the port. With every slice's scan inputs tied low in
+copies of both, it ended with no answer (exit 2): the spare flops and lockup
+latches of the final netlist have no partner, in its strict and its settled
+modes alike. D1's top is therefore proved by sign-off's checks alone. The bench's twelve runs passed on the RTL and on
 the netlists, 51.3 s of processor time in all; the new run ``owed`` adds about
 7 s. Mutants caught 90% (control 100%), with the same three survivors as D0
 (4, 7 and 19, proved equivalent in ``runs/top-mutants.rst``), and coverage is
