@@ -372,7 +372,10 @@ swap or a resize.
        record leaving in the same cycle, which keeps the count), stated in the
        interface. The bench predicts owed records and ``WALK_OVERRUNS`` from
        each stall's timing.
-     - the D1 bench's owed-record stalls, on RTL and netlists in D1's sign-off
+     - the D1 bench's run ``owed`` (stalls released early in a window, 8
+       cycles before a waiting walk's deadline, and after 18 windows in the
+       cycle of a loss at 15), on RTL and netlists in D1's sign-off, and the
+       reference model's stall tests
    * - E2
      - ``make signoff`` rebuilds D0 and runs the ECO on the rebuild. A rebuild
        that placed one cell differently would pass ``frozen`` and the mask
