@@ -61,8 +61,12 @@ M7         57      3.097
 =========  ======  ===========
 
 The router took the address nets up to M7 where they cross the west end, so
-twelve masks change. Holding the changed nets to M2 to M4 would leave six, and
-was not tried.
+twelve masks change. A trial in a scratch folder, with the same edits and the
+changed nets held to M2 to M4, changed seven masks (M2 to M4, V1 to V4, the last
+where new branches join D0's wires on M5), passed the DEF and mask comparisons
+and read the same setup and hold in the layout tool (+24.8 / +15.0 ps). It was
+not taken into D1, because release 1.3 was already running on the layout
+above; it would need D1 signed off again.
 
 Holding the other nets
 ----------------------
