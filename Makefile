@@ -199,8 +199,9 @@ model-collision:
 
 # Whole sign-off of every level. A whole run waits for one of SIGNOFF_SLOTS
 # slots, so at most two go side by side, each on SIGNOFF_CORES cores and together
-# in about 35 GB, while layouts go on. SIGNOFF_FLAGS=--release makes each whole
-# run a release run (make release).
+# in about 25 GB, while layouts and checks go on. On 7 cores a run takes about
+# 1.5 times as long as on 15, so two at once gain about a third.
+# SIGNOFF_FLAGS=--release makes each whole run a release run (make release).
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 SIGNOFF_SLOTS ?= 2
@@ -211,19 +212,13 @@ signoff-slice: slice-final slice-views power-sources
 signoff-top: top-final power-sources
 	$(SIGNOFF_RUN) signoff/hhd_top.toml
 
-# The released revisions in three parts: A0 of each level and its own checks,
-# B0 and C0 of each level with the round records and their layouts against
-# release 1.1, and D0 with the metal-only D1 on its top
+# The revisions in four parts: A0 of each level and its own checks, B0 and C0
+# (each its two levels with their checks), and D0 with the metal-only D1 on its
+# top. The round records and the comparison with release 1.1 follow B0 and C0.
 signoff-a0:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) checks
-
-signoff-steppings:
-	$(MAKE) signoff-b0
-	$(MAKE) signoff-c0
-	$(MAKE) eco-record
-	$(MAKE) released-layouts
 
 signoff-revisions:
 	$(MAKE) signoff-d0
@@ -231,14 +226,20 @@ signoff-revisions:
 
 signoff-released:
 	$(MAKE) signoff-a0
-	$(MAKE) signoff-steppings
-.PHONY: signoff-a0 signoff-steppings signoff-revisions signoff-released
+	$(MAKE) signoff-b0
+	$(MAKE) signoff-c0
+	$(MAKE) eco-record
+	$(MAKE) released-layouts
+.PHONY: signoff-a0 signoff-revisions signoff-released
 
-# Every revision. A0's and D0's layouts come first, since the steppings and D1
-# start from them, and then the three parts go side by side.
+# Every revision. Every layout that a part starts from is built first, A0 with
+# its steppings beside D0, so that no two parts build the same file. The four
+# parts then go side by side, with their whole runs in the order they ask.
 signoff:
-	$(MAKE) -j2 slice-final slice-views top-final slice-d0 top-d0
-	$(MAKE) -j3 signoff-a0 signoff-steppings signoff-revisions
+	$(MAKE) -j2 slice-final slice-views top-final slice-eco top-eco slice-c0 top-c0 slice-d0 top-d0
+	$(MAKE) -j4 signoff-a0 signoff-b0 signoff-c0 signoff-revisions
+	$(MAKE) eco-record
+	$(MAKE) released-layouts
 
 # A release: the same, with the release bars on each whole run. Each run
 # compares its figures with runs/signoff.csv, which sign-off writes only in runs

@@ -122,7 +122,9 @@ Open items:
   sign-off counts each new V1 via as a change of M1. The project's mask
   comparison holds the M1 mask for them (`runs/d1-eco.rst`).
 - Release 1.3 (all nine configurations from one clean `make release`) is not
-  yet made.
+  yet made. The first attempt passed both slices' release runs and was stopped
+  after 56 min, because its schedule could not end within the session; the
+  schedule is now fixed (`runs/release-1.3.rst`).
 
 ## Targets and results
 
@@ -180,7 +182,7 @@ an estimate.
 | `make top-final` | the top from RTL to GDS, merged with the slice |
 | `make slice-eco top-eco` | the B0 timing ECO on each routed A0 database |
 | `make slice-c0 top-c0` | the C0 timing ECO on each routed B0 database |
-| `make signoff` | A0's and D0's layouts first, then three parts side by side with at most two whole sign-off runs at once (7 cores each): A0 with its own checks (`make checks`); the B0 and C0 ECOs, their sign-off, flat timing, equivalence with A0, the round records and the release 1.1 checksums; and D0 (`make signoff-d0`) followed by D1 (`make signoff-d1`) |
+| `make signoff` | every layout that a part starts from first (A0 with the B0 and C0 ECOs, beside D0), then four parts side by side with at most two whole sign-off runs at once (7 cores each, in the order they ask): A0 with its own checks (`make checks`); B0 and C0, each with its sign-off, flat timing and equivalence with A0; and D0 (`make signoff-d0`) followed by D1 (`make signoff-d1`); then the round records and the release 1.1 checksums |
 | `make release` | the same as `make signoff`, with the release bars on each whole run of A0, B0, C0, D0 and D1 |
 | `make slice-d0 top-d0` | revision D0: the patched RTL copy, both levels to GDS with spare cells, the ID tie cells, the tracking aclk tree and the chains by clock arrival, and the top's aclk trim on sign-off's parasitics |
 | `make signoff-d0` | D0's layouts, their supply feed points, `signoff run` on both D0 levels and D0's own checks (`make checks-d0`) |
