@@ -524,11 +524,12 @@ d0-released: $(STAMPS)/d0_released
 .PHONY: d0-released
 
 $(STAMPS)/hhd_top_d1_eco: FORCE
-	@$(STAMP) $@ flow/metal_eco.tcl flow/hhd_top/d1/edits.tcl flow/hhd_top/route.tcl flow/libraries.tcl $(hhd_top_d0_SDC)
+	@$(STAMP) $@ flow/metal_eco.tcl flow/hhd_top/d1/edits.tcl flow/hhd_top/d1/eco.tcl flow/hhd_top/route.tcl \
+	  flow/libraries.tcl $(hhd_top_d0_SDC)
 $(D1_DIR)/final/final.odb: $(STAMPS)/d0_released $(STAMPS)/hhd_top_d1_eco
 	mkdir -p $(D1_DIR)/logs
 	$(hhd_top_d0_ENV) START_DB=$(D0_TRIM_DIR)/final/final.odb START_DEF=$(D0_TRIM_DIR)/final/final.def \
-	  ECO_DIR=$(D1_DIR) ECO_EDITS=flow/hhd_top/d1/edits.tcl $(LAYOUT) flow/metal_eco.tcl \
+	  ECO_DIR=$(D1_DIR) ECO_SETTINGS=flow/hhd_top/d1/eco.tcl ECO_EDITS=flow/hhd_top/d1/edits.tcl $(LAYOUT) flow/metal_eco.tcl \
 	  > $(D1_DIR)/logs/eco.log 2>&1 || (tail -30 $(D1_DIR)/logs/eco.log; false)
 	grep '^metal eco:' $(D1_DIR)/logs/eco.log
 $(D1_DIR)/final/final.gds: $(D1_DIR)/final/final.odb $(hhd_slice_d0_DIR)/final/final.gds $(STAMPS)/hhd_top_d0_stream

@@ -68,7 +68,7 @@ Revisions
      - all
      - all
      - all
-     - the metal and via layers of ``hhd_top_masks.txt`` (V1 to M7)
+     - the metal and via layers of ``hhd_top_masks.txt`` (M2 to M4, V1 to V4)
 
 B0 and C0 change only cell sizes, threshold voltages and data-path buffers,
 within 4% of each level's A0 instances for both together, and each round is

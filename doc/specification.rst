@@ -1545,7 +1545,8 @@ Rules of a metal-only change
   Spare inputs leave their group's tie net for design nets, spare outputs drive
   the changed pins, and the ID bit's net moves to the other cell of its pair. An
   old driver whose loads all moved stays in place with its output open.
-- Only the nets whose pins changed are routed again, on M2 and above. A net that
+- Only the nets whose pins changed are routed again, on M2 to M4, which keeps
+  the masks to order to seven (M2 to M4 and V1 to V4). A net that
   lost a pin is routed anew, and one that only gained pins keeps its wire and
   gets new branches. Every other net is held as fixed shapes meanwhile, so the
   clock trees, the clock-path slews and the ``aclk`` crossing skew carry over

@@ -179,7 +179,9 @@ Patch                  Change
 
 ``make top-d1`` checks D0's netlists and DEFs against release 1.2's checksums
 (``runs/release-1.2.sha256``) and stops on a difference, then runs
-``flow/metal_eco.tcl`` with the edits of ``flow/hhd_top/d1/edits.tcl``. The
+``flow/metal_eco.tcl`` with the edits of ``flow/hhd_top/d1/edits.tcl`` and
+the settings of ``flow/hhd_top/d1/eco.tcl``, which hold the changed nets to M2
+to M4 so that seven masks change rather than twelve. The
 edits find their nets by query from D0's instance names: the ID pair of bit 0,
 the address and response registers of the AXI slave and the owed counter. Each
 new gate takes the free spare cell of its kind nearest to those registers. The

@@ -2,7 +2,8 @@
 # The edits (ECO_EDITS) change connections alone: spare inputs leave their tie
 # nets, spare outputs drive the changed pins, and a tie pair can trade its net.
 # Only the nets whose pins changed lose their wires and are routed again, from
-# M2 up. The result goes to ECO_DIR.
+# M2 up, within the layers that ECO_SETTINGS may narrow. The result goes to
+# ECO_DIR.
 set skip_lef 1
 source flow/libraries.tcl
 read_db $::env(START_DB)
@@ -10,6 +11,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 source flow/$level/route.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 

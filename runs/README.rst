@@ -129,6 +129,8 @@ Run                                        Level  Stage         WNS (ps)     TNS
 other nets under dont_touch, all rerouted  top    final         +24.8        0         +15.0      a neighbour's M5 patch trimmed, restored
 other nets under dont_touch, gained kept   top    final         +24.8        0         +14.9      a neighbour's jog moved; V4 cut spacing
 other nets held as fixed shapes            top    final         +24.8        0         +14.9      35 changed nets alone differ from D0
+same, whole sign-off, recorded             top    final         +35.60       0         +13.84     SIGNOFF PASS, twelve masks
+changed nets held to M2 to M4              top    final         +24.8        0         +15.0      seven masks
 same, whole sign-off, recorded             top    final         +35.60       0         +13.84     SIGNOFF PASS, :doc:`d1-eco`
 =========================================  =====  ============  ===========  ========  =========  =========================================
 

@@ -3,11 +3,11 @@ D1 metal-only ECO
 
 D1 is wired on D0's final top as released (``build/hhd_top_d0/trim/final``,
 whose netlist and DEF match ``runs/release-1.2.sha256``) by
-``flow/metal_eco.tcl`` with the edits of ``flow/hhd_top/d1/edits.tcl``, at
-commit 03c63eb. The ECO itself takes about 15 s on 8 threads. D1's recorded
-whole sign-off run ended at 13:29 on 2026-12-26 (58 min on 7 cores) with
-``SIGNOFF PASS hhd_top-d1``, and ``make checks-d1`` passed on the same layout
-and that run's parasitics.
+``flow/metal_eco.tcl`` with the edits of ``flow/hhd_top/d1/edits.tcl`` and the
+settings of ``flow/hhd_top/d1/eco.tcl``. The ECO itself takes about 15 s on 8
+threads. D1's recorded whole sign-off run ended at 15:24 on 2026-12-26 (36 min
+on 12 cores) with ``SIGNOFF PASS hhd_top-d1``, and ``make checks-d1`` passed on
+the same layout and that run's parasitics.
 
 Spare cells and changed nets
 ----------------------------
@@ -40,33 +40,28 @@ without wire, whose connection alone changed), no clock net,
 and no change of cell, pin, supply, row or outline. Sign-off's ``frozen`` check
 counted no cell added, removed, resized or moved and 34 nets rerouted.
 
-The mask comparison (``scripts/mask_compare.py``, 44 layers by XOR of merged
-shapes, 4 min) found every layer through M1 and V0 the same and these to order:
+The changed nets are held to M2 to M4 (``flow/hhd_top/d1/eco.tcl``). The mask
+comparison (``scripts/mask_compare.py``, 44 layers by XOR of merged shapes,
+4 min) found every layer through M1 and V0 the same and these to order:
 
 =========  ======  ===========
 Layer      Shapes  Area (um2)
 =========  ======  ===========
-M2         331     0.351
-V1         111     0.036
-V2         92      0.030
-M3         254     0.209
-V3         78      0.034
-M4         247     1.328
-V4         77      0.044
-M5         243     6.552
-V5         50      0.038
-M6         135     0.645
-V6         38      0.039
-M7         57      3.097
+M2         495     0.469
+V1         115     0.037
+V2         193     0.063
+M3         704     6.820
+V3         273     0.118
+M4         417     2.076
+V4         1       0.001
 =========  ======  ===========
 
-The router took the address nets up to M7 where they cross the west end, so
-twelve masks change. A trial in a scratch folder, with the same edits and the
-changed nets held to M2 to M4, changed seven masks (M2 to M4, V1 to V4, the last
-where new branches join D0's wires on M5), passed the DEF and mask comparisons
-and read the same setup and hold in the layout tool (+24.8 / +15.0 ps). It was
-not taken into D1, because release 1.3 was already running on the layout
-above; it would need D1 signed off again.
+The one V4 via joins a new branch to a net's own wire on M5, which the net kept
+from D0. The first D1, routed with the top's layers (M2 to M7), took the
+address nets up to M7 where they cross the west end and changed twelve masks
+(M2 to M7 and V1 to V6); it passed the same checks and its own recorded run
+(ending 13:29), with the same setup and hold to 0.1 ps in the layout tool. It
+was replaced before any release, since seven masks cost less than twelve.
 
 Holding the other nets
 ----------------------
@@ -100,25 +95,29 @@ D1's from its recorded run. The own figures are ``make checks-d0`` and
 ========================================  ==================  ==================
 Figure                                    D0                  D1
 ========================================  ==================  ==================
-setup WNS at SS, func / shift (TNS 0)     +35.6 / +789.7 ps   +35.6 / +789.6 ps
+setup WNS at SS, func / shift (TNS 0)     +35.6 / +789.7 ps   +35.6 / +789.5 ps
 hold WNS at FF, func / shift (TNS 0)      +13.8 / +13.8 ps    +13.8 / +13.8 ps
 flat timing, six slices (own)             +31.0 / +12.4 ps    +31.0 / +12.4 ps
 clock pin slew SS / TT / FF (own)         71.8 / 52.2 / 42.5  71.8 / 52.2 / 42.5
-aclk to clk skew, SS (own)                -6.2 to +4.2 ps     -7.3 to +4.8 ps
-clk to aclk skew, SS (own)                -1.4 to +2.4 ps     -1.0 to +2.5 ps
-aclk to clk skew, FF (own)                -7.1 to +7.1 ps     -7.7 to +7.3 ps
-port skew (sign-off)                      7.6 ps              9.2 ps
+aclk to clk skew, SS (own)                -6.2 to +4.2 ps     -6.4 to +4.2 ps
+clk to aclk skew, SS (own)                -1.4 to +2.4 ps     -1.2 to +2.6 ps
+aclk to clk skew, FF (own)                -7.1 to +7.1 ps     -7.1 to +7.1 ps
+clk to aclk skew, FF (own)                -5.8 to -1.5 ps     -5.7 to -1.5 ps
+port skew (sign-off)                      7.6 ps              7.7 ps
 static IR drop (sum with the slice)       1.27% (1.85%)       1.27% (1.85%)
 power on the workload                     516.76 mW           516.76 mW
-wire length, vias                         175,743 um, 221406  176,168 um, 221702
+wire length, vias                         175,743 um, 221406  176,180 um, 221828
 router, DRC, LVS                          clean               clean
 placed cells                              19,943              19,943
 ========================================  ==================  ==================
 
-The clock trees' wires are D0's, but 50 clock nets gained coupling capacitance
-from new wires beside them in the west end (``clknet_1_0_0_aclk`` from 9.6 to
-10.4 fF in sign-off's SS extraction), which moved the crossing skew by about a
-picosecond. It stays within the 10 ps limit at both corners.
+The clock trees' wires are D0's, but clock nets near the new wires gain
+coupling capacitance, which moves the crossing skew. In the first D1, routed up
+to M7, 50 clock nets changed in sign-off's SS extraction, the ``aclk`` trunk
+``clknet_1_0_0_aclk`` from 9.6 to 10.4 fF, and the skew moved by about a
+picosecond (-7.3 to +4.8 ps at SS, -7.7 to +7.3 ps at FF). On M2 to M4, 49 leaf
+nets change by at most 0.3 fF, none of the trunks on M5 and above, and the skew
+is within 0.2 ps of D0's.
 
 The new paths, timed by the layout tool on sign-off's parasitics, have wide
 margins. The slack of every path through a changed net:
@@ -126,12 +125,12 @@ margins. The slack of every path through a changed net:
 =============================  ==============  ==========
 Nets                           Setup at SS     Hold at FF
 =============================  ==============  ==========
-seed row 2 decode (``aclk``)   +985 ps         +133 ps
-read error term                +240 ps         +77 ps
-write error term               +480 ps         +131 ps
-address bits 1 to 9            +318 ps         +23 ps
-owed limit (``clk``)           +435 ps         +105 ps
-owed bits 0 to 3               +220 ps         +33 ps
+seed row 2 decode (``aclk``)   +1027 ps        +126 ps
+read error term                +244 ps         +76 ps
+write error term               +488 ps         +130 ps
+address bits 1 to 9            +330 ps         +23 ps
+owed limit (``clk``)           +437 ps         +103 ps
+owed bits 0 to 3               +221 ps         +32 ps
 =============================  ==============  ==========
 
 The worst hold among them (+23.3 ps) is on D0's own path from an address bit to
@@ -150,8 +149,10 @@ D1's synthesized RTL against D1's final netlist, found the two different at
 the synthesized one from the port. With every slice's scan inputs tied low in
 copies of both, it ended with no answer (exit 2): the spare flops and lockup
 latches of the final netlist have no partner, in its strict and its settled
-modes alike. D1's top is therefore proved by sign-off's checks alone. The bench's twelve runs passed on the RTL and on
-the netlists, 51.3 s of processor time in all; the new run ``owed`` adds about
+modes alike. D1's top is therefore proved by sign-off's checks alone.
+
+The bench's twelve runs passed on the RTL and on the netlists, 60.4 s of processor
+time in all (51.3 s in the first D1's run); the new run ``owed`` adds about
 7 s. Mutants caught 90% (control 100%), with the same three survivors as D0
 (4, 7 and 19, proved equivalent in ``runs/top-mutants.rst``), and coverage is
 99.6% of lines and 99.0% of branches.

@@ -138,8 +138,8 @@ hhd_top-d1,excepted_endpoints,8
 hhd_top-d1,exceptions,3
 hhd_top-d1,hold_slack_ns,0.013836
 hhd_top-d1,period_ns,0.90909
-hhd_top-d1,power_mw,516.759
-hhd_top-d1,setup_slack_ns,0.035597
+hhd_top-d1,power_mw,516.758
+hhd_top-d1,setup_slack_ns,0.035596
 hhd_top-d1,synth_cells,17017
 hhd_top-d1,timed_endpoints,30108
-hhd_top-d1,wire_length_um,176168
+hhd_top-d1,wire_length_um,176180

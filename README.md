@@ -78,15 +78,15 @@ run that gave them; the run records are in `runs/`.
   setup, +13.8 ps hold, no SLVT, 1.27% static drop (1.85% with the slice),
   517 mW, 14 spare groups and the ID's 16 tie-cell pairs, reading 0x4844_0D00.
 - **D1 top (1.1 GHz, metal only): signed off in its recorded run.** `SIGNOFF
-  PASS hhd_top-d1`, recorded whole run ending 2026-12-26 13:29 (files of commit
-  c481414, 7 cores): +35.6 ps setup, +13.8 ps hold, 1.27% static drop (1.85% with
-  the slice), 516.8 mW, and `frozen` against D0's released top with no cell added,
-  removed, resized or moved. 14 spare cells in three groups and the ID's bit-0
+  PASS hhd_top-d1`, recorded whole run ending 2026-12-26 15:24 (12 cores), on the
+  layout with the changed nets on M2 to M4: +35.6 ps setup, +13.8 ps hold, 1.27%
+  static drop (1.85% with the slice), 516.8 mW, and `frozen` against D0's
+  released top with no cell added, removed, resized or moved. 14 spare cells in three groups and the ID's bit-0
   pair were rewired; only the 35 nets whose pins changed differ from D0's DEF, no
-  clock net among them, and the masks that differ are M2 to M7 with their vias,
+  clock net among them, and the masks that differ are M2 to M4 and V1 to V4,
   none at or below M1 and V0 (`runs/d1-eco.rst`). The slice level of D1 is D0's
   slice, signed off by D0's run of the same files. D1's own checks pass on that
-  layout: crossing skew -7.3 to +4.8 ps at SS and -7.7 to +7.3 ps at FF, clock
+  layout: crossing skew -6.4 to +4.2 ps at SS and -7.1 to +7.1 ps at FF, clock
   pins at most 71.8 ps, flat timing +31.0 / +12.4 ps, scan shift, header latency
   and the spare report.
 - **D0's own targets** pass on those layouts: clock pins at most 59.0 ps (slice)
@@ -153,12 +153,12 @@ Figures are sign-off's unless marked "flow" (the layout tool's extraction) or
 | cells, routed (taps and fill aside) | about 20,000 / 16,600 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 34,517 | 21,469 own | 35,046 + 275 spare | 19,789 own + 154 spare | 19,789 own + 154 spare, 14 in use |
 | macros | 102 | 17 per slice | 102 | 102 | 102 | 102 | 102 | 17 per slice | 102 | 102 |
 | clock-path slew at SS, every tree pin (own) | <= 90 ps (D0) | | 150.9 ps, no limit | | | | | 59.0 ps | 71.8 ps | 71.8 ps |
-| aclk/clk crossing skew, SS and FF (own) | within 10 ps (D0) | | -34.8 / +50.7 ps, no limit | | | | | | -6.2 to +4.2 / -7.1 to +7.1 ps | -7.3 to +4.8 / -7.7 to +7.3 ps |
+| aclk/clk crossing skew, SS and FF (own) | within 10 ps (D0) | | -34.8 / +50.7 ps, no limit | | | | | | -6.2 to +4.2 / -7.1 to +7.1 ps | -6.4 to +4.2 / -7.1 to +7.1 ps |
 | buffers and delay cells on shift-only paths (own) | half of A0 (D0) | 160 | 2,139 | | | | | 59 | 224 | 224 |
 | spare groups, largest distance (own) | about 25 um (D0) | | | | | | | 25, 24.6 um | 14, 22.1 um outside the strip | 14, 22.1 um outside the strip |
 | signal wires on M1 (own) | none (D0) | | | | | | | none | none | none |
 | nets that differ from D0 (own) | the rewired nets alone, no clock net (D1) | | | | | | | | | 35, none a clock net |
-| masks that differ from D0 (own) | none at or below M1 and V0 (D1) | | | | | | | | | M2 to M7, V1 to V6 |
+| masks that differ from D0 (own) | none at or below M1 and V0 (D1) | | | | | | | | | M2 to M4, V1 to V4 (7) |
 
 The A0, B0 and C0 columns come from the whole release runs of the release build
 of commit 3cf2502 on 2026-12-26 (ending A0 slice 00:28, A0 top 00:59, B0 slice
@@ -168,7 +168,7 @@ runs of 2026-12-26 (slice ending 05:43, top 06:28; `runs/d0-signoff.rst`) and th
 own checks on the same layouts with those runs' parasitics; A0's own figures in
 the last five rows were counted on the release 1.1 build for comparison. D0's
 spare cells are counted apart from its cells. The D1 column comes from D1's
-recorded whole run ending 13:29 on 2026-12-26 (`runs/d1-eco.rst`) and `make
+recorded whole run ending 15:24 on 2026-12-26 (`runs/d1-eco.rst`) and `make
 checks-d1` on the same layout and parasitics.
 Every figure that passes through an SRAM rests on its typical-only view and is
 an estimate.
