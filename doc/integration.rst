@@ -536,6 +536,13 @@ slice and C0 slice folders were built into a scratch folder before and after
 the D0 rules were added, and every file was the same byte for byte apart from
 the manifests' time, commit and log paths.
 
+``make handoff-d1-top`` built D1's folder on 2026-12-26 at 15:26, in 27 s,
+from the D1 layout whose recorded run signed off at 15:24, with the checkout at
+commit b92919e, into a scratch folder: thirteen files and a manifest, the spare
+list with the 14 used cells marked and ``hhd_top_masks.txt`` listing M2, V1, V2,
+M3, V3, M4 and V4. Its abstract is D0's, from D0's folder. It has not been
+built from a release build yet.
+
 Open items
 ----------
 

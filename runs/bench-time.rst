@@ -158,3 +158,10 @@ where D0's eleven took 59.8 s in release 1.2's run. The bench's helper measured 
 new run at 7.0 to 8.3 s and the added checks in ``registers`` at about 0.1 s
 (1,190 more ``clk`` edges), under varying load. ``bench_seconds`` stays in
 ``signoff/pending``.
+
+With D1's patched bench added as a step after the mutant proofs, a clean clone
+of commit 6ef83e0 passed ``bash .ci/run`` with an empty ``HOME`` and the
+default 12 cores in 955 s (15 min 55 s) on 2026-12-26 from 14:27 to 14:43, on an
+otherwise idle machine: 13 passed, 0 failed. The top's function checks took
+420 s, the slice's 331 s, the mutant proofs 229 s, D1's bench 165 s and the two
+early runs 116 s and 73 s.
