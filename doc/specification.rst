@@ -1518,7 +1518,7 @@ D0's, file for file, and the top keeps every cell of D0 in its place.
    * - 0x020 and 0x024 (``SEED2_LO``, ``SEED2_HI``)
      - unmapped: SLVERR, read data 0
      - read as zero, writes ignored, OKAY; no register and no request
-     - nine spare cells at the west end
+     - eleven spare cells at the west end
    * - owed final records
      - up to 255
      - up to 15
