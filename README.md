@@ -81,8 +81,8 @@ run that gave them; the run records are in `runs/`.
   PASS hhd_top-d1`, recorded whole run ending 2026-12-26 15:24 (12 cores), on the
   layout with the changed nets on M2 to M4: +35.6 ps setup, +13.8 ps hold, 1.27%
   static drop (1.85% with the slice), 516.8 mW, and `frozen` against D0's
-  released top with no cell added, removed, resized or moved. 14 spare cells in three groups and the ID's bit-0
-  pair were rewired; only the 35 nets whose pins changed differ from D0's DEF, no
+  released top with no cell added, removed, resized or moved. 14 spare cells in
+  three groups and the ID's bit-0 pair were rewired; only the 35 nets whose pins changed differ from D0's DEF, no
   clock net among them, and the masks that differ are M2 to M4 and V1 to V4,
   none at or below M1 and V0 (`runs/d1-eco.rst`). The slice level of D1 is D0's
   slice, signed off by D0's run of the same files. D1's own checks pass on that
@@ -93,8 +93,9 @@ run that gave them; the run records are in `runs/`.
   and 71.8 ps (top) at SS against the 90 ps limit, `aclk`/`clk` crossing skew
   -6.2 to +4.2 ps at SS and -7.1 to +7.1 ps at FF on every register pair,
   buffers and delay cells on shift-only paths 59 (slice, A0 160) and 224 (top, A0
-  2,139), counted by path on the release 1.2 layouts, no signal wire on M1, and the other own checks as for A0 (`runs/d0-clocks.rst`,
-  `runs/d0-scan.rst`, `runs/d0-spares.rst`).
+  2,139), counted by path on the release 1.2 layouts, no signal wire on M1, and
+  the other own checks as for A0 (`runs/d0-clocks.rst`, `runs/d0-scan.rst`,
+  `runs/d0-spares.rst`).
 - **Outline.** 952.668 x 159.300 um (5.98:1), slices 144.612 x 149.310 um. The
   height is derived from the area at 52% and the ratio (specification, Outline)
   and is the block's fixed height for chip integration.
@@ -106,8 +107,10 @@ run that gave them; the run records are in `runs/`.
 Open items:
 
 - The bench's eleven runs take 44.7 to 60.5 s of processor time together in
-  release 1.2's runs, against the 40 s that sign-off advises (`signoff/pending`,
-  `runs/bench-time.rst`).
+  release 1.2's runs, and D1's twelve 51.3 and 60.4 s in its two recorded runs,
+  against the 40 s that sign-off advises (`signoff/pending`,
+  `runs/bench-time.rst`). CI, with D1's bench in it, passed in 955 s on an idle
+  machine.
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
   three on the top found no violation (`runs/drc-draws.rst`), but no deck run
   over a whole layout was completed.
