@@ -165,3 +165,7 @@ default 12 cores in 955 s (15 min 55 s) on 2026-12-26 from 14:27 to 14:43, on an
 otherwise idle machine: 13 passed, 0 failed. The top's function checks took
 420 s, the slice's 331 s, the mutant proofs 229 s, D1's bench 165 s and the two
 early runs 116 s and 73 s.
+
+A clean clone of commit 400d3c3, with D1's changed nets held to M2 to M4 and the
+new sign-off schedule, passed the same way in 922 s on 2026-12-26 from 15:27 to
+15:43, again on an otherwise idle machine: 13 passed, 0 failed.
