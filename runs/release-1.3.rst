@@ -44,3 +44,11 @@ round records and compares A0 to C0 with release 1.1's checksums at the end.
 From this attempt's run times, nine runs (four slices of about 36 min and five
 tops of about 55 to 60 min on 7 cores) need about 3.5 hours of two slots, and
 the whole command about 4 hours.
+
+A clean clone of commit 64da73e then ran that first step alone (``make -j2
+slice-final slice-views top-final slice-eco top-eco slice-c0 top-c0 slice-d0
+top-d0``) on 2026-12-26 from 15:43:38 to 15:50:17, exit 0. Its netlists and
+DEFs of A0, B0, C0 and D0 passed ``sha256sum -c runs/release-1.2.sha256``, 18 of
+18, and ``make top-d1`` on it (38 s) gave D1's DEF and netlist byte for byte
+those of the layout that signed off at 15:24. The whole ``make release`` was
+not run again in this session.
