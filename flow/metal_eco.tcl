@@ -33,7 +33,7 @@ proc cell_state {} {
 }
 set start_cells [cell_state]
 
-# EDIT HELPERS
+# EDIT PROCEDURES
 set changed_nets {}
 set lost_pins {}
 set used_spares {}

@@ -154,7 +154,7 @@ and 71 s. No idle run of this commit was made, so the run says nothing about the
 D1's bench has a twelfth run, ``owed``, and seed row 2 checks in
 ``registers``. In D1's two recorded sign-off runs (2026-12-26, ending 13:29 on 7 cores and
 15:24 on 12) its twelve runs took 51.3 and 60.4 s of processor time together,
-where D0's eleven took 59.8 s in release 1.2's run. The bench's helper measured the
+where D0's eleven took 59.8 s in release 1.2's run. Runs of the bench alone measured the
 new run at 7.0 to 8.3 s and the added checks in ``registers`` at about 0.1 s
 (1,190 more ``clk`` edges), under varying load. ``bench_seconds`` stays in
 ``signoff/pending``.
