@@ -502,11 +502,13 @@ revision's netlist is checked against.
 What was run
 ------------
 
-``make handoff`` built all eight folders on the build of release 1.2 (commit
-b1409f3), with the checkout at that commit, on 2026-12-26 from 10:28 to 10:30:
-eleven files and a manifest each, and twelve for D0 with its spare list, every
-manifest naming commit b1409f3. Release 1.1's folders were built the same way on
-its own build (commit 3cf2502). None of the views has been read by a chip flow.
+``make handoff`` built all nine folders on the build of release 1.3 (commit
+176cb22), with the checkout at that commit, on 2026-12-26 from 20:46 to 20:50:
+eleven files and a manifest each for A0 to C0, twelve for D0 with its spare
+list and thirteen for D1 with its spare list and masks list, every manifest
+naming commit 176cb22. Release 1.1's and 1.2's folders were built the same way
+on their own builds (commits 3cf2502 and b1409f3). None of the views has been
+read by a chip flow.
 
 ``make handoff-d0-slice`` and ``make handoff-d0-top`` built D0's two folders on
 2026-12-26 at 06:30, in 50 s together, from the D0 layouts that signed off in
@@ -540,16 +542,19 @@ the manifests' time, commit and log paths.
 from the D1 layout whose recorded run signed off at 15:24, with the checkout at
 commit b92919e, into a scratch folder: thirteen files and a manifest, the spare
 list with the 14 used cells marked and ``hhd_top_masks.txt`` listing M2, V1, V2,
-M3, V3, M4 and V4. Its abstract is D0's, from D0's folder. It has not been
-built from a release build yet.
+M3, V3, M4 and V4. Its abstract is D0's, from D0's folder. The release 1.3
+build's folder, above, has the same spare list and LEF.
 
 Open items
 ----------
 
-Release 1.2 (commit b1409f3) passed a release run of every level of A0, B0, C0
-and D0 from one clean checkout (``make release``, exit 0), and its hand-off
-folders were built from that build. The views to take are those of ``make
-handoff`` on that commit; its A0, B0 and C0 layouts are release 1.1's. The items still open, none of which fails sign-off, are listed
+Release 1.3 (commit 176cb22) passed a release run of every level of A0, B0, C0
+and D0 and of D1's top from one clean checkout (``make release``, exit 0), and
+its hand-off folders were built from that build. The views to take are those of
+``make handoff`` on that commit; its A0, B0 and C0 layouts are release 1.1's and
+its D0 layouts release 1.2's. The items still open, none of which fails sign-off, are listed
 with their figures in the README's status section: the bench's run time,
 sign-off's DRC by sampled windows, and three top mutants that sign-off's draw
-counts as survivors and that formal proofs show to be equivalent.
+counts as survivors and that formal proofs show to be equivalent. D1's
+``frozen`` table excepts its 32 rewired nets from the M1 comparison, and the
+project's mask comparison holds the M1 mask (the README's open items).

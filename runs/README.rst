@@ -181,8 +181,8 @@ Records
   one clean checkout.
 - :doc:`d1-eco`: D1's metal-only ECO on D0's top, the nets and masks it changes,
   and its sign-off against D0.
-- :doc:`release-1.3`: release 1.3's first attempt, stopped, and the schedule of
-  ``make signoff`` that followed.
+- :doc:`release-1.3`: release 1.3, nine release runs of A0, B0, C0, D0 and D1
+  from one clean checkout, and the first attempt that was stopped.
 
 ``slice_placed.png`` shows the placed slice without its supply straps, and
 ``top_placed.png`` the placed top with its six slices. ``top_routed.png`` is A0's

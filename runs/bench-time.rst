@@ -169,3 +169,8 @@ early runs 116 s and 73 s.
 A clean clone of commit 400d3c3, with D1's changed nets held to M2 to M4 and the
 new sign-off schedule, passed the same way in 922 s on 2026-12-26 from 15:27 to
 15:43, again on an otherwise idle machine: 13 passed, 0 failed.
+
+Release 1.3's runs (commit 176cb22, 2026-12-26, 7 cores each with another run
+beside) put the eleven runs at 40.2 to 52.5 s of processor time for the eight
+configurations of A0 to D0, and D1's twelve at 49.4 s (``rtl_simulation_s``);
+``bench_seconds`` stays in ``signoff/pending``.

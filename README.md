@@ -23,17 +23,19 @@ that the flow names, their versions and which step each runs are in `tools/`.
 
 ## Status
 
-Release 1.2 is commit b1409f3. From a clean checkout of it with an empty build
-folder, one `make release` rebuilt A0 and D0 at both levels to GDS and gave
-`SIGNOFF PASS` with the release bars on all eight configurations, A0, B0, C0 and
-D0 at both levels, one whole run at a time, with the project's own checks, the
-B0 and C0 ECOs, the round records and the comparison of A0, B0 and C0 with
-release 1.1's checksums in the same command, on 2026-12-26 from 06:28 to 10:25
-(3 h 57 min), and ended with exit 0 (`runs/release-1.2.rst`). All four
-revisions are signed off at both levels. A0, B0 and C0 are byte for byte those
-of release 1.1 (commit 3cf2502), whose release runs gave the figures below for
-them; release 1.2's runs of them gave the same figures. Figures below name the
-run that gave them; the run records are in `runs/`.
+Release 1.3 is commit 176cb22. From a clean checkout of it with an empty build
+folder, one `make release` rebuilt A0 and D0 at both levels to GDS, built the
+B0 and C0 ECOs and D1's metal-only ECO on D0's top, and gave `SIGNOFF PASS` with
+the release bars on all nine configurations, A0, B0, C0 and D0 at both levels
+and D1's top, at most two whole runs at once, with the project's own checks of
+every revision, the round records and the comparisons of A0, B0 and C0 with
+release 1.1's checksums and of D0 with release 1.2's, on 2026-12-26 from 16:18
+to 20:38 (4 h 20 min), and ended with exit 0 (`runs/release-1.3.rst`). Every
+run gave the same figures as the run named for it below. A0, B0 and C0 are byte
+for byte those of release 1.1 (commit 3cf2502), whose release runs gave the
+figures below for them; D0 is byte for byte that of release 1.2 (commit
+b1409f3), and D1's DEF and netlist those of its recorded run. Figures below
+name the run that gave them; the run records are in `runs/`.
 
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release 1.1 run
   ending 00:28: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the
@@ -77,9 +79,9 @@ run that gave them; the run records are in `runs/`.
   commit 22c0e75): +35.6 ps
   setup, +13.8 ps hold, no SLVT, 1.27% static drop (1.85% with the slice),
   517 mW, 14 spare groups and the ID's 16 tie-cell pairs, reading 0x4844_0D00.
-- **D1 top (1.1 GHz, metal only): signed off in its recorded run.** `SIGNOFF
-  PASS hhd_top-d1`, recorded whole run ending 2026-12-26 15:24 (12 cores), on the
-  layout with the changed nets on M2 to M4: +35.6 ps setup, +13.8 ps hold, 1.27%
+- **D1 top (1.1 GHz, metal only): signed off.** `SIGNOFF PASS hhd_top-d1`, release
+  1.3 run ending 20:33, equal to the recorded whole run ending 2026-12-26 15:24
+  (12 cores), on the layout with the changed nets on M2 to M4: +35.6 ps setup, +13.8 ps hold, 1.27%
   static drop (1.85% with the slice), 516.8 mW, and `frozen` against D0's
   released top with no cell added, removed, resized or moved. 14 spare cells in
   three groups and the ID's bit-0 pair were rewired; only the 35 nets whose pins changed differ from D0's DEF, no
@@ -106,9 +108,10 @@ run that gave them; the run records are in `runs/`.
 
 Open items:
 
-- The bench's eleven runs take 44.7 to 60.5 s of processor time together in
-  release 1.2's runs, and D1's twelve 51.3 and 60.4 s in its two recorded runs,
-  against the 40 s that sign-off advises (`signoff/pending`,
+- The bench's eleven runs take 40.2 to 52.5 s of processor time together in
+  release 1.3's runs (44.7 to 60.5 s in release 1.2's), and D1's twelve 49.4 s
+  in its release run and 51.3 and 60.4 s in its two recorded runs, against the
+  40 s that sign-off advises (`signoff/pending`,
   `runs/bench-time.rst`). CI, with D1's bench in it, passed in 955 s and 922 s
   on an idle machine (commits 6ef83e0 and 400d3c3).
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
@@ -124,10 +127,6 @@ Open items:
 - D1's frozen table excepts the 32 rewired nets from its M1 comparison, because
   sign-off counts each new V1 via as a change of M1. The project's mask
   comparison holds the M1 mask for them (`runs/d1-eco.rst`).
-- Release 1.3 (all nine configurations from one clean `make release`) is not
-  yet made. The first attempt passed both slices' release runs and was stopped
-  after 56 min, because its schedule could not end within the session; the
-  schedule is now fixed (`runs/release-1.3.rst`).
 
 ## Targets and results
 
@@ -172,7 +171,8 @@ own checks on the same layouts with those runs' parasitics; A0's own figures in
 the last five rows were counted on the release 1.1 build for comparison. D0's
 spare cells are counted apart from its cells. The D1 column comes from D1's
 recorded whole run ending 15:24 on 2026-12-26 (`runs/d1-eco.rst`) and `make
-checks-d1` on the same layout and parasitics.
+checks-d1` on the same layout and parasitics; release 1.3's runs and own checks
+of all nine configurations (`runs/release-1.3.rst`) gave the same figures.
 Every figure that passes through an SRAM rests on its typical-only view and is
 an estimate.
 
