@@ -174,3 +174,10 @@ Release 1.3's runs (commit 176cb22, 2026-12-26, 7 cores each with another run
 beside) put the eleven runs at 40.2 to 52.5 s of processor time for the eight
 configurations of A0 to D0, and D1's twelve at 49.4 s (``rtl_simulation_s``);
 ``bench_seconds`` stays in ``signoff/pending``.
+
+After release 1.3, a clean clone of commit f69e7ca (the release's records on
+176cb22) passed ``bash .ci/run`` with an empty ``HOME`` and the default 12
+cores in 1056 s (17 min 36 s) on 2026-12-26 from 20:51 to 21:09, on an
+otherwise idle machine: 13 passed, 0 failed. The top's function checks took
+479 s, the slice's 349 s, the mutant proofs 255 s, D1's bench 190 s and the two
+early runs 132 s and 74 s.

@@ -112,8 +112,8 @@ Open items:
   release 1.3's runs (44.7 to 60.5 s in release 1.2's), and D1's twelve 49.4 s
   in its release run and 51.3 and 60.4 s in its two recorded runs, against the
   40 s that sign-off advises (`signoff/pending`,
-  `runs/bench-time.rst`). CI, with D1's bench in it, passed in 955 s and 922 s
-  on an idle machine (commits 6ef83e0 and 400d3c3).
+  `runs/bench-time.rst`). CI, with D1's bench in it, passed in 955 s, 922 s
+  and 1056 s on an idle machine (commits 6ef83e0, 400d3c3 and f69e7ca).
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
   three on the top found no violation (`runs/drc-draws.rst`), but no deck run
   over a whole layout was completed.
