@@ -97,9 +97,7 @@ Clocks
   edge. No clock is asynchronous, and the block has no synchronizers, because
   every transfer between the two clocks is timed as a synchronous path.
 * The chip must deliver both clocks with their rising edges aligned at the
-  block's pins. The block's constraints allow no skew between the pins beyond
-  the clock uncertainty, so any skew the chip adds must be budgeted against
-  the AXI ports.
+  block's pins, within the skew given below.
 * Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is closed at
   SS, 0.63 V, 100 C with 5% OCV for setup and hold, and at FF for hold.
 * In ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. ``scan_en``
@@ -131,6 +129,52 @@ clock report (``make clock-report``) on the final A0 layout, are:
 
 The chip balances its clock to the block's ``clk`` and ``aclk`` pins, and the
 block's port budgets count from the mean arrival of the top's own registers.
+
+Both SDC sets create ``clk`` and ``aclk`` at their own ports, aligned, with only
+the clock uncertainty between them. Inside the block, the AXI block's
+requests pass from ``aclk`` registers to the west end, and read answers, status
+and the held core reset pass from ``clk`` registers back to the AXI block's
+``aclk`` registers. In every revision these paths end at 221 register and
+clock-gate inputs on the ``clk`` side and 102 on the ``aclk`` side. These
+are register-to-register paths, so no port budget covers them, and the top's
+hand-off Liberty does not show them. A skew between the pins comes straight off
+their slack. If ``aclk`` arrives d ps after ``clk``, every transfer from ``clk``
+to ``aclk`` loses d ps of hold slack and every transfer from ``aclk`` to ``clk``
+d ps of setup slack, and a late ``clk`` does the reverse. A hold violation
+can't be recovered on silicon, so the chip must keep the skew between the pins
+within these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Revision
+     - ``aclk`` later than ``clk``, at most (ps)
+     - ``clk`` later than ``aclk``, at most (ps)
+   * - A0
+     - 54.2
+     - 15.6
+   * - B0
+     - 54.2
+     - 15.6
+   * - C0
+     - 54.1
+     - 15.6
+   * - D0
+     - 41.7
+     - 29.5
+   * - D1
+     - 41.6
+     - 29.5
+
+Each figure is the worst hold slack, at SS or FF, of the transfers that the
+skew works against, over every register-to-register path between the clocks in
+both modes. The setup slack at SS on the other side is larger in every
+revision (at least 156.9 ps for a late ``aclk`` and 108.7 ps for a late
+``clk``). In A0 to C0 the late-``clk`` figure comes from the scan inputs of
+west-end flops fed by a lockup latch, which are timed in ``func`` mode although
+``scan_en`` is low there. The functional paths alone allow 20.1 ps. The paths
+and figures are in ``runs/clock-pin-skew.rst``.
 
 Resets
 ------
