@@ -163,8 +163,8 @@ driven by the testbench itself and checked by its monitors.
      - Back-to-back packets of one key created several candidate entries,
        because membership was checked only against stored tags.
      - serious
-     - Compare with queued and in-flight inserts too, and check again at
-       allocation.
+     - Compare with queued inserts and with the insert decided one cycle
+       earlier too. An assertion checks at allocation.
      - bench run ``directed`` (eight back-to-back headers of one key), with
        ``SLICE_s_INSERTS`` checked
    * - S5

@@ -189,7 +189,10 @@ reset controller must release each reset on an edge of its own clock.
 
 At power-up we expect this sequence:
 
-#. Assert both resets while the clocks run.
+#. Assert both resets while the clocks run. Until edge E + 8, where E is the
+   first ``clk`` edge at which ``rst_n`` is sampled low, ``rpt_*`` hold an
+   unknown state and can offer records that belong to no window. The
+   mitigation engine must ignore records until then, or be held in reset.
 #. Release ``aresetn``, and at least 4 ``aclk`` cycles later release
    ``rst_n``. The block sweeps its counters, reloads the default configuration
    and starts counting exactly 256 ``clk`` cycles after ``rst_n`` is sampled

@@ -125,7 +125,7 @@ Top ports
      - 1
      - ``clk``
      - a term of this count was 2^32 - 1, or (on the final record) of any
-       count of the window
+       record of the window
    * - ``s_axi_awvalid``
      - in
      - 1
@@ -252,9 +252,17 @@ length L. Headers sampled before edge E0 + 256 are discarded. START = 256 is a
 fixed figure, and the block waits for it even when the sweep and the reload end
 earlier.
 
-If ``aresetn`` is asserted during the reload, the reload starts again and the
-timer starts at the first edge after the last reload write has passed slice 5,
-which ``STATUS`` bit 3 shows.
+If ``aresetn`` is first sampled low before the west end has taken the reload's
+last live write, the reload starts again when the AXI reset ends. The timer
+then starts at edge E0 + 256 or 74 ``clk`` edges after A0, whichever is later,
+where A0 is the first ``aclk`` edge at which ``aresetn`` is sampled high, and
+the header sampled on the start edge is the first counted. ``STATUS`` bit 3
+shows the start. An AXI reset first sampled after that does not restart the
+reload or move the start, and the defaults go to the core as ordinary writes.
+
+The timer start is not a window boundary. A configuration write that reaches
+the core between the reload's last live write and the start, such as a default
+sent after an AXI reset, is in force from window 1.
 
 Window n has parity n mod 2 and lasts as many cycles as the ``WINDOW_LENGTH``
 in force at its start. A write to a configuration register takes effect at the
@@ -266,8 +274,8 @@ Record stream
 
 Records use ``rpt_valid`` and ``rpt_ready``. Once ``rpt_valid`` is high, the
 record and its flags are held unchanged until the edge where ``rpt_ready`` is
-high. ``rpt_valid`` never waits for ``rpt_ready``. Every handshake is counted in
-``RECORDS``.
+high. ``rpt_valid`` never waits for ``rpt_ready``. Records leave at most one
+every other cycle. Every handshake is counted in ``RECORDS``.
 
 The records of a window follow the walk of that window. They come in the order
 in which the pairs joined the heavy set, which is walk order with the root
@@ -306,10 +314,10 @@ window lost beyond that is counted only in ``WALK_OVERRUNS``. Every window
 therefore ends in exactly one final record, unless the owed count was at its
 limit.
 
-Owed records leave one every other cycle, and the next walk waits for them, so
-the limit bounds that wait: 30 cycles at 15 owed records against 510 at 255.
-How many records a stall of the port leaves owed depends on where in a window
-it ends, because a walk that waits past its deadline is lost as well.
+The next walk waits for the owed records, so the limit bounds that wait: 30
+cycles at 15 owed records against 510 at 255. How many records a stall of the
+port leaves owed depends on where in a window it ends, because a walk that
+waits past its deadline is lost as well.
 
 A core reset reaches the east end through the row, one register per slice, so
 the stream sees it seven cycles late. If ``rst_n`` is first sampled low on edge
@@ -318,27 +326,38 @@ lasts, which is at least nine cycles for a reset of the minimum length. A record
 offered before edge E + 7 can still be taken. The owed count is cleared by the
 reset. An AXI reset does not affect the stream.
 
+After power-up, ``rpt_*`` hold an unknown state until edge E + 8 of the first
+reset, and ``rpt_valid`` can be high up to edge E + 7. The records offered then
+belong to no window. The mitigation engine must ignore records until edge E + 8,
+or be held in reset until then.
+
 AXI4-Lite slave
 ---------------
 
 The slave handles one transfer at a time, read or write. It takes a write when
 both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and raises
-``s_axi_awready`` and ``s_axi_wready`` together. When a write and a read wait
-at once, the write is taken first. A new transfer is not accepted before the
-previous one's response handshake.
+``s_axi_awready`` and ``s_axi_wready`` together. A write waits only once both
+valids are high, and a read offered before that is taken first. When a write
+and a read wait at once, the write is taken first. A new transfer is not
+accepted before the previous one's response handshake.
 
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low:
 
 * while ``aresetn`` is asserted,
-* from the first cycle a core reset is seen until the reload after it has
-  ended,
+* after a core reset, from ``clk`` edge E + 3 until the window timer starts,
+  where E is the first edge at which ``rst_n`` is sampled low,
 * after an AXI reset, while the block sends the defaults to the core, up to
   the edge given in Leaving an AXI reset.
 
-Between the end of the reload and the start of the window timer the port may
-accept transfers or not. A response (``s_axi_bvalid`` or ``s_axi_rvalid``)
-follows every accepted transfer within 32 ``aclk`` cycles, not counting cycles
-in which the master holds ``s_axi_bready`` or ``s_axi_rready`` low.
+A transfer taken up to edge E + 2 completes normally. A write taken then stays
+in the register file and reaches the core with the reload, so it is in force in
+window 0. A remote read taken then is answered with SLVERR and data 0 within
+two ``aclk`` cycles of its address handshake. A transfer that waits through the
+reset is taken on the second or third ``clk`` edge after the timer start.
+
+A response (``s_axi_bvalid`` or ``s_axi_rvalid``) follows every accepted
+transfer within 32 ``aclk`` cycles, not counting cycles in which the master
+holds ``s_axi_bready`` or ``s_axi_rready`` low.
 
 Writes
 ~~~~~~
@@ -476,12 +495,13 @@ register file. Every other register is reset by ``rst_n`` only.
      - RO
      - 0x0000_0003
      - bit 0 busy, bit 1 reload needed, bit 2 window parity, bit 3 timer
-       running
+       running, bits 31:4 read 0
    * - 0x200 + 0x20 s
      - ``SLICE_s_INSERTS``, s = 0 to 5
      - RO
      - 0
-     - candidates inserted by slice s
+     - entries allocated by slice s, a dropped insert is counted only in
+       ``SLICE_s_DROP_FULL`` or ``SLICE_s_DROP_QUEUE``
    * - 0x204 + 0x20 s
      - ``SLICE_s_DROP_FULL``
      - RO
@@ -520,8 +540,9 @@ Count registers saturate at 2^32 - 1, except ``HEADERS`` and ``WINDOWS``.
 
 ``STATUS`` bit 0 is set from a core reset at least until the reload ends and
 is clear once the window timer runs. Bit 1 is set from a core reset until the
-last live write of the reload has been issued. The port accepts no transfer
-while bit 1 is set, so a read over the port sees it low. Bit 2 is the parity of
+last live write of the reload has been issued. The port takes no transfer
+while bit 1 is set, so a read over the port sees it low, except a read taken
+up to edge E + 2 of a core reset (AXI4-Lite slave). Bit 2 is the parity of
 the header in the west end's input register.
 
 A seed is written as two registers, and each takes effect at its own boundary.
@@ -893,8 +914,8 @@ Where requests meet
        full is dropped and counted.
    * - candidate membership
      - back-to-back packets of one key crossing the threshold
-     - One entry. The key is compared with stored tags and with queued and
-       in-flight inserts, and again at allocation.
+     - One entry. The key is compared with stored tags, with queued inserts
+       and with the insert decided one cycle earlier.
    * - answer bus slot
      - answers of two owners
      - The reporter schedules queries so that this never happens. A slice that
@@ -966,7 +987,7 @@ Resets at the ports
      - ``rpt_valid`` low from edge E + 7 (see Record stream), no record before window 0 ends
      - unaffected
    * - AXI ready outputs
-     - low until the reload has ended
+     - low from edge E + 3 until the timer starts (see AXI4-Lite slave)
      - low, then low through ``aclk`` edge A0 + 32 (see Leaving an AXI reset)
    * - ``s_axi_rvalid``
      - SLVERR for an outstanding remote read

@@ -347,9 +347,10 @@ Membership is decided by tags in flops, one per entry of the current window,
 holding the entry's counter index in every row (16 bits). A key matches when
 its indices equal a tag in every row. Two keys with equal indices in every row
 have equal estimates and share one entry, which keeps the key that was
-inserted first. The key is also compared with the inserts that are queued or
-on their way into the RAM, and membership is checked again when an entry is
-allocated, so that back-to-back packets of one key create one entry.
+inserted first. The key is also compared with the inserts that are queued and
+with the insert decided one cycle earlier, which is not yet in the queue, so
+that back-to-back packets of one key create one entry. An assertion checks at
+allocation that the key is not already held.
 
 The candidate RAM (``hhd_candidate_ram`` around ``fakeram_256x128``) holds
 entries of 128 bits: the masked key pair (64), the estimate at insertion (32)
@@ -360,17 +361,19 @@ per region and node replaces per-entry valid bits. A region is emptied in one
 cycle by clearing its fill counts. The RAM has no write mask, so a field update
 writes the whole entry back from a held copy.
 
-The insert queue has room for an insert from every node at once, so that one
-packet that qualifies at all four nodes loses nothing. The candidate RAM has a
-single port, and the reporter's queries use it first. An insert that finds its node's region full is
-dropped and counted in ``SLICE_s_DROP_FULL``. One that finds the queue full is
-dropped and counted in ``SLICE_s_DROP_QUEUE``. Every insert is counted in
-``SLICE_s_INSERTS``.
+Every node has an insert queue of two entries, so that one packet that
+qualifies at all four nodes loses nothing. The candidate RAM has a single port,
+and the reporter's queries use it first. The four queues are then served in
+turn. A candidate that finds its node's queue full is dropped and counted in
+``SLICE_s_DROP_QUEUE``. The region is checked when the entry is allocated, so an
+insert for a full region holds its queue place until then and is counted in
+``SLICE_s_DROP_FULL`` at that point. ``SLICE_s_INSERTS`` counts the entries
+allocated, so every candidate is counted in one of the three.
 
 Every insert of a window that is not dropped is written to the RAM within
-DRAIN cycles (24) of the slice's last counter write of that window. The reporter's queries leave the
-port free in that time, so the queue depth and the insert pipeline together
-must fit in it.
+DRAIN cycles (24) of the slice's last counter write of that window. The
+reporter's queries leave the port free in that time, so the queue depth and
+the insert pipeline together must fit in it.
 
 Windows
 -------
@@ -490,8 +493,8 @@ joined the set, as valid/ready records of key, levels and discounted count.
 ``rpt_last`` marks the window's final record, which also carries the empty,
 overflow, overrun and saturated flags. A window whose walk never started is
 owed one final record flagged empty and overrun. Owed records go out in window
-order from a counter that saturates at 255. The record format and flags are
-given in Tavua-HHD interface, section Record stream.
+order, up to the limit given with the record format and flags in Tavua-HHD
+interface, section Record stream.
 
 Buses through the row
 ---------------------
@@ -622,9 +625,14 @@ START = 256 is:
      - about 203
 
 START leaves about 50 cycles in hand, and the west end waits for it even when
-sweep and reload finish earlier. If ``aresetn`` is asserted during the reload,
-the start moves to the first edge after the restarted reload's last write has
-passed slice 5, which ``STATUS`` bit 3 shows.
+sweep and reload finish earlier. If ``aresetn`` is first sampled low before the
+west end has taken the last live write, the reload starts again when the AXI
+reset ends, at A0, the first ``aclk`` edge with ``aresetn`` sampled high. The
+timer then starts at edge E0 + 256 or 74 ``clk`` edges after A0, whichever is
+later, which ``STATUS`` bit 3 shows. The restarted reload has the timing of the
+defaults after an AXI reset, so the west end takes its last write 64 edges
+after A0. It then waits SETTLE = 8 edges for that write to pass slice 5, and
+the timer starts two edges later.
 
 A remote read outstanding when a core reset starts is answered at once with
 SLVERR. ``rpt_valid`` stays low during a core reset, and the owed-record count
@@ -661,9 +669,14 @@ Minimum lengths
        shared edges, and sees it on two of them.
 
 Shorter pulses are outside this specification. Both resets may be asserted in
-any order and for any overlap. The AXI port accepts no transfer while either
-reset is asserted, while the sweep or the reload runs, or while the defaults
-after an AXI reset are being sent.
+any order and for any overlap. The AXI port accepts no transfer while
+``aresetn`` is asserted or the defaults after an AXI reset are being sent, nor
+after a core reset from ``clk`` edge E + 3 until the window timer starts, where
+E is the first edge at which ``rst_n`` is sampled low. The decision to take a
+transfer is registered on ``aclk``, so one can still be taken up to edge E + 2.
+A write taken then stays in the register file and reaches the core with the
+reload, so it is in force in window 0, and a remote read taken then is answered
+with SLVERR and data 0.
 
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
