@@ -266,8 +266,12 @@ sent after an AXI reset, is in force from window 1.
 
 Window n has parity n mod 2 and lasts as many cycles as the ``WINDOW_LENGTH``
 in force at its start. A write to a configuration register takes effect at the
-first window boundary after it reaches the place that uses it (see the table
-of meeting requests).
+first window boundary after it reaches the place that uses it. At the ports,
+a write whose handshake is on ``aclk`` edge W is in force in the window whose
+first header is sampled on ``clk`` edge B if W is at most B - 5, and from the
+next window otherwise. The figure is the same at every place, for the
+thresholds, the seeds and ``WINDOW_LENGTH``, which sets both the window's
+length and the reporter's deadline in it.
 
 Record stream
 -------------
@@ -934,8 +938,8 @@ Where requests meet
      - One request per ``aclk`` cycle, in the order the AXI block issues them.
    * - a configuration register and its user
      - an AXI write and the reporter's or a slice's use of the same value
-     - The write takes effect at the next window boundary. A write that
-       arrives on the boundary edge itself waits for the following one.
+     - The write takes effect at the first window boundary after it reaches
+       the place, as Start of counting gives in port edges.
    * - a configuration register, two writes
      - two writes before one boundary
      - The last one is in force after the boundary.

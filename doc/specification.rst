@@ -454,6 +454,38 @@ no part in later pairs' G(p), and sets the overflow flag. The discounted count
 is written back to the candidate entry with a WRITE_BACK query. The root is
 treated last, with the same rule.
 
+Walk length
+~~~~~~~~~~~
+
+The walk keeps at most two READ_ENTRY queries in flight, and the discount takes
+one candidate at a time. A query granted in cycle g to the owner at position k
+is in the reporter's answer register in cycle g + 19 - 2k, and the root's in
+cycle g + 21. A candidate with no member of H below it takes D = 9 cycles of
+discount work, its WRITE_BACK grant included. The reads then set the pace:
+
+* a node with all 32 entries takes 472 - 32k cycles, or 14.75 - k cycles per
+  READ_ENTRY (the walk's first node 464),
+* a node with no entry takes 20 - 2k cycles, for the READ_ENTRY that finds
+  nothing,
+* the root takes 22 cycles plus its D.
+
+With m members in G(p), D is 8 + 2m cycles, plus 2 for each pair of members
+that has no lower bound, 4 for each pair whose lower bound lies in a third
+member, and 5 for each lower bound fetched with ESTIMATE, whatever its owner.
+After its last ESTIMATE the candidate also waits for that answer, 19 - 2k
+cycles after the grant (21 for the root).
+
+The walk starts DRAIN + 1 cycles after T at the earliest and must end by the
+deadline cycle below, so it has L - 219 cycles. In simulation an empty walk
+took 392 cycles. With every region full and all 16 members of H found at node
+0, so that only the root's candidate had members in G(p) and no lower bound was
+fetched, the walk took 9,703 cycles, and it overruns in windows shorter than
+9,922 cycles. Larger covers and fetched lower bounds make a full walk longer.
+Counted with the rules above, with the 16 members under one candidate of every
+node and spread over as many level pairs as allow lower bounds, a full walk
+takes at most about 20,300 cycles, so windows of at least about 20,500 cycles
+leave room for any walk. That bound was not simulated.
+
 Deadline and clear
 ~~~~~~~~~~~~~~~~~~
 
@@ -466,6 +498,15 @@ read that may take the bus first, so that CLEAR is on the bus by T + L - 191.
 The deadline thus follows the length of the window in which the walk runs, not
 the window being reported. A walk that has not started by the deadline is lost,
 and its window is owed a record (Record stream in Interface).
+
+At the ports, T is the cycle that starts at edge B + 6, where B is the edge at
+which the first header of window w + 1 is sampled, so the deadline is the cycle
+that starts at edge B + L - 188. A walk that waits for the record port starts
+only if the last record handshake is on edge B + L - 189 or earlier. The last
+walk query is granted in cycle B + L - 189, and a walk that ends in the
+deadline cycle itself is complete. The overrun or owed record of a walk that
+was cut short or lost raises ``rpt_valid`` at edge B + L - 186 if the port is
+free.
 
 At the deadline the reporter stops issuing walk queries and sends CLEAR for the
 bank behind the last query. A walk that ends earlier sends CLEAR when it ends.
