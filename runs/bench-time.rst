@@ -181,3 +181,10 @@ cores in 1056 s (17 min 36 s) on 2026-12-26 from 20:51 to 21:09, on an
 otherwise idle machine: 13 passed, 0 failed. The top's function checks took
 479 s, the slice's 349 s, the mutant proofs 255 s, D1's bench 190 s and the two
 early runs 132 s and 74 s.
+
+On 2026-12-27 a clean clone of commit 0694fcd (documents only changed since
+f69e7ca) passed the same way in 745 s (12 min 25 s), from 05:35 to 05:48, on
+an otherwise idle machine with 15 cores: 13 passed, 0 failed. The top's
+function checks took 367 s, the slice's 258 s, the mutant proofs 143 s, D1's
+bench 116 s and the two early runs 70 s and 39 s. The bench's processor time
+was 47.9 s for the top (``rtl_simulation_s``) and 53.1 s for D1's twelve runs.

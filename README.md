@@ -35,7 +35,11 @@ run gave the same figures as the run named for it below. A0, B0 and C0 are byte
 for byte those of release 1.1 (commit 3cf2502), whose release runs gave the
 figures below for them; D0 is byte for byte that of release 1.2 (commit
 b1409f3), and D1's DEF and netlist those of its recorded run. Figures below
-name the run that gave them; the run records are in `runs/`.
+name the run that gave them; the run records are in `runs/`. Later commits change
+documents and run records only: the interface, specification and integration
+notes now give the port behaviour at resets, the walk length and the deadline
+in port edges, and the skew between the `clk` and `aclk` pins that each
+revision tolerates (`runs/clock-pin-skew.rst`).
 
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release 1.1 run
   ending 00:28: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the
@@ -113,7 +117,8 @@ Open items:
   in its release run and 51.3 and 60.4 s in its two recorded runs, against the
   40 s that sign-off advises (`signoff/pending`,
   `runs/bench-time.rst`). CI, with D1's bench in it, passed in 955 s, 922 s
-  and 1056 s on an idle machine (commits 6ef83e0, 400d3c3 and f69e7ca).
+  and 1056 s on an idle machine (commits 6ef83e0, 400d3c3 and f69e7ca), and in
+  745 s on a 15-core machine (commit 0694fcd).
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
   three on the top found no violation (`runs/drc-draws.rst`), but no deck run
   over a whole layout was completed.
