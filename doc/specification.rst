@@ -463,8 +463,8 @@ is in the reporter's answer register in cycle g + 19 - 2k, and the root's in
 cycle g + 21. A candidate with no member of H below it takes D = 9 cycles of
 discount work, its WRITE_BACK grant included. The reads then set the pace:
 
-* a node with all 32 entries takes 472 - 32k cycles, or 14.75 - k cycles per
-  READ_ENTRY (the walk's first node 464),
+* a node with all 32 entries takes 464 - 32k cycles, or 14.5 - k cycles per
+  READ_ENTRY,
 * a node with no entry takes 20 - 2k cycles, for the READ_ENTRY that finds
   nothing,
 * the root takes 22 cycles plus its D.
@@ -476,15 +476,25 @@ After its last ESTIMATE the candidate also waits for that answer, 19 - 2k
 cycles after the grant (21 for the root).
 
 The walk starts DRAIN + 1 cycles after T at the earliest and must end by the
-deadline cycle below, so it has L - 219 cycles. In simulation an empty walk
-took 392 cycles. With every region full and all 16 members of H found at node
-0, so that only the root's candidate had members in G(p) and no lower bound was
-fetched, the walk took 9,703 cycles, and it overruns in windows shorter than
-9,922 cycles. Larger covers and fetched lower bounds make a full walk longer.
-Counted with the rules above, with the 16 members under one candidate of every
-node and spread over as many level pairs as allow lower bounds, a full walk
-takes at most about 20,300 cycles, so windows of at least about 20,500 cycles
-leave room for any walk. That bound was not simulated.
+deadline cycle below, so it has L - 219 cycles. Its first READ_ENTRY is granted
+one cycle after it starts. In simulation an empty walk took 392 cycles. With
+every region full and all 16 members of H found at node 0, so that only the
+root's candidate had members in G(p) and no lower bound was fetched, the walk
+took 9,519 cycles, and it overruns in windows shorter than 9,738 cycles.
+
+Larger covers and fetched lower bounds make a full walk longer. The count below
+gives each candidate with members D - 9 cycles more than its node's read pace,
+and, if it fetches a lower bound, 19 more for the answer to its last ESTIMATE.
+In simulation, such a candidate at node 4 (16 members, no lower bound) added 271
+cycles to its full node, as counted, and one at node 12 (16 members, 64 lower
+bounds fetched) added 463, where the count gives 482. Two members on the same
+level pair, or on level pairs of which one is finer in both levels, have no
+lower bound. Counted with one candidate at every node but node 0 having all 16
+members, spread evenly over the most level pairs below it of which none is finer
+in both levels than another, and every pair of members on different level pairs
+fetching its lower bound, a full walk takes at most 19,845 cycles, so windows of
+20,064 cycles or more leave room for any walk. That bound was not simulated. The
+runs and the count are in ``runs/walk-length.rst``.
 
 Deadline and clear
 ~~~~~~~~~~~~~~~~~~

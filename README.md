@@ -37,9 +37,9 @@ figures below for them; D0 is byte for byte that of release 1.2 (commit
 b1409f3), and D1's DEF and netlist those of its recorded run. Figures below
 name the run that gave them; the run records are in `runs/`. Later commits change
 documents and run records only: the interface, specification and integration
-notes now give the port behaviour at resets, the walk length and the deadline
-in port edges, and the skew between the `clk` and `aclk` pins that each
-revision tolerates (`runs/clock-pin-skew.rst`).
+notes now give the port behaviour at resets, the walk length
+(`runs/walk-length.rst`) and the deadline in port edges, and the skew between
+the `clk` and `aclk` pins that each revision tolerates (`runs/clock-pin-skew.rst`).
 
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release 1.1 run
   ending 00:28: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the
@@ -129,6 +129,9 @@ Open items:
   Between the channels the strip holds only repeaters and ties, so it has no
   spare groups beyond those under the channels, and its reach is reported and
   not held (review finding D2).
+- The bound on the walk of a full window, 19,845 cycles, so windows of 20,064
+  cycles or more, is counted with the rules in specification, Walk length;
+  no walk that long was simulated (`runs/walk-length.rst`).
 - D1's frozen table excepts the 32 rewired nets from its M1 comparison, because
   sign-off counts each new V1 via as a change of M1. The project's mask
   comparison holds the M1 mask for them (`runs/d1-eco.rst`).
