@@ -313,12 +313,13 @@ and ``rpt_overrun`` high and key, levels and count 0. Owed records are sent in
 window order, before the records of any later window. They are kept in a counter
 with a limit of 255 in A0 to D0 and of 15 from D1 on. A lost window is owed
 while the count is below the limit, and also at the limit when an owed record
-leaves in the same cycle, so that the count then stays at the limit. Here a
-window is lost on edge B + L - 187, with B and L as in Tavua-HHD specification,
-section Deadline and clear, and an owed record leaves on the edge at which
-``rpt_valid`` is raised for it (``runs/owed-edge.rst``). A window lost at the
-limit otherwise is counted only in ``WALK_OVERRUNS``. Every window therefore
-ends in exactly one final record, unless the owed count was at its limit.
+leaves in the same cycle, so that the count then stays at the limit. For this
+rule, a window is lost on edge B + L - 187, with B and L as in Tavua-HHD
+specification, section Deadline and clear, and an owed record leaves on the edge
+at which ``rpt_valid`` is raised for it (``runs/owed-edge.rst``). A window lost
+at the limit otherwise is counted only in ``WALK_OVERRUNS``. Every window
+therefore ends in exactly one final record, unless the owed count was at its
+limit.
 
 The next walk waits for the owed records, so the limit bounds that wait: 30
 cycles at 15 owed records against 510 at 255. How many records a stall of the

@@ -38,8 +38,9 @@ b1409f3), and D1's DEF and netlist those of its recorded run. Figures below
 name the run that gave them; the run records are in `runs/`. Later commits change
 documents and run records only: the interface, specification and integration
 notes now give the port behaviour at resets, the walk length
-(`runs/walk-length.rst`) and the deadline in port edges, and the skew between
-the `clk` and `aclk` pins that each revision tolerates (`runs/clock-pin-skew.rst`).
+(`runs/walk-length.rst`), the deadline and the owed limit in port edges
+(`runs/owed-edge.rst`), and the skew between the `clk` and `aclk` pins that
+each revision tolerates (`runs/clock-pin-skew.rst`).
 
 - **A0 slice (960 MHz): signed off.** `SIGNOFF PASS hhd_slice`, release 1.1 run
   ending 00:28: +47.4 ps setup, +10.1 ps hold, 0.67% static drop fed by the
