@@ -188,3 +188,11 @@ an otherwise idle machine with 15 cores: 13 passed, 0 failed. The top's
 function checks took 367 s, the slice's 258 s, the mutant proofs 143 s, D1's
 bench 116 s and the two early runs 70 s and 39 s. The bench's processor time
 was 47.9 s for the top (``rtl_simulation_s``) and 53.1 s for D1's twelve runs.
+
+On 2026-12-27 a clean clone of commit 007a626 (documents and run records only
+changed since 0694fcd) passed the same way in 766 s (12 min 46 s), from 06:51
+to 07:04, on an otherwise idle machine with 15 cores: 13 passed, 0 failed. The
+top's function checks took 380 s, the slice's 255 s, the mutant proofs 157 s,
+D1's bench 124 s and the two early runs 72 s and 50 s. The bench's processor
+time was 57.3 s for the top (``rtl_simulation_s``) and 63.3 s for D1's twelve
+runs.

@@ -119,7 +119,7 @@ Open items:
   40 s that sign-off advises (`signoff/pending`,
   `runs/bench-time.rst`). CI, with D1's bench in it, passed in 955 s, 922 s
   and 1056 s on an idle machine (commits 6ef83e0, 400d3c3 and f69e7ca), and in
-  745 s on a 15-core machine (commit 0694fcd).
+  745 s and 766 s on a 15-core machine (commits 0694fcd and 007a626).
 - Sign-off's DRC samples windows of each layout. Seven draws on the slice and
   three on the top found no violation (`runs/drc-draws.rst`), but no deck run
   over a whole layout was completed.
